@@ -1,0 +1,65 @@
+{
+  "top": "millau_t1",
+  "files": [
+    "rtl/t1_sync.sv",
+    "rtl/t1_reset_sync.sv",
+    "rtl/t1_clock_gate.sv",
+    "rtl/t1_sram_512x32.sv",
+    "rtl/t1_sram_256x32.sv",
+    "rtl/t1_distributor.sv",
+    "rtl/t1_loader.sv",
+    "rtl/t1_bitplane_context.sv",
+    "rtl/t1_bitplane_coder.sv",
+    "rtl/t1_cx_fifo.sv",
+    "rtl/t1_mq_byte_out.sv",
+    "rtl/t1_mq_coder.sv",
+    "rtl/t1_engine_output.sv",
+    "rtl/t1_engine.sv",
+    "rtl/t1_merger.sv",
+    "rtl/t1_ring_core.sv",
+    "rtl/t1_ring_node.sv",
+    "rtl/millau_t1.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 13.333, "target_ns": 13.333},
+    {"port": "ring_clk", "period_ns": 50.0, "target_ns": 50.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [
+    {"port": "ring_rst_n", "active": "low", "sync": true}
+  ],
+  "bench": {
+    "top": "millau_t1_tb",
+    "files": [
+      "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
+      "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v",
+      "tb/millau_t1_ring_master.sv",
+      "tb/millau_t1_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=bands",
+      "+test=edge",
+      "+test=stress",
+      "+test=framing",
+      "+test=ring",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/t1_model.py",
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
+  "platform": "sky130hd",
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "goal": {"figure": "bench_msamples_per_s", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,60 @@
+#!/usr/bin/env bash
+set -u
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+build=${UNIT_BUILD:-$root/build/unit_top}
+here=$root/tests/unit/top
+# --negative builds each bench with one wrong expectation, which must fail
+negative=0
+if [ "${1:-}" = "--negative" ]; then
+  negative=1
+  shift
+fi
+benches=${*:-"t1_distributor_tb t1_merger_tb t1_ring_node_tb"}
+
+sources_t1_distributor_tb="rtl/t1_reset_sync.sv rtl/t1_distributor.sv"
+sources_t1_merger_tb="rtl/t1_merger.sv"
+sources_t1_ring_node_tb="rtl/t1_sync.sv rtl/t1_reset_sync.sv rtl/t1_ring_core.sv rtl/t1_ring_node.sv"
+
+passed=0
+failed=0
+for bench in $benches; do
+  sources_name=sources_$bench
+  sources=""
+  for file in ${!sources_name}; do
+    sources="$sources $root/$file"
+  done
+
+  folder=$build/$bench
+  defines=""
+  if [ $negative -eq 1 ]; then
+    folder=$build/${bench}_negative
+    defines="-DWRONG_EXPECTATION"
+  fi
+  mkdir -p "$folder"
+
+  if ! verilator --binary --timing -j 2 -Wno-fatal $defines --top-module "$bench" \
+      -Mdir "$folder" $sources "$here/$bench.sv" > "$folder/build.log" 2>&1; then
+    echo "$bench: build failed (see $folder/build.log)"
+    failed=$((failed + 1))
+    continue
+  fi
+
+  "$folder/V$bench" > "$folder/run.log" 2>&1
+  status=$?
+  tail -n 3 "$folder/run.log"
+
+  if [ $negative -eq 0 ] && [ $status -eq 0 ] && grep -q "^UNIT PASS" "$folder/run.log"; then
+    echo "$bench: pass"
+    passed=$((passed + 1))
+  elif [ $negative -eq 1 ] && [ $status -ne 0 ] && ! grep -q "^UNIT PASS" "$folder/run.log"; then
+    echo "$bench: failed as it must with a wrong expectation"
+    passed=$((passed + 1))
+  else
+    echo "$bench: FAIL (exit $status, see $folder/run.log)"
+    failed=$((failed + 1))
+  fi
+done
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
