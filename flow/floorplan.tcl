@@ -1,0 +1,297 @@
+source flow/settings.tcl
+source flow/stage.tcl
+set_thread_count $threads
+
+# NETLIST
+read_libraries
+read_verilog $netlist
+link_design $design
+read_sdc $func_sdc
+set_dont_use $dont_use
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# CELLS BY UNIT
+# A cell counts to the first two unit instances on its path (u_engine.u_mq); generate indices are dropped.
+set counts {}
+foreach inst [$block getInsts] {
+  set units [lsearch -all -inline -glob [lrange [split [$inst getName] .] 0 end-1] u_*]
+  set unit [expr {[llength $units] ? [join [lrange $units 0 1] .] : "top"}]
+  dict incr counts $unit
+}
+set out [open $build_dir/cells_by_unit.txt w]
+dict for {unit count} [lsort -stride 2 -index 1 -integer -decreasing $counts] { puts $out [format "%-32s %7d" $unit $count] }
+puts $out [format "%-32s %7d" total [llength [$block getInsts]]]
+close $out
+
+# STARTING AREA
+# Every flop is counted as its scan twin, since the swap follows the floorplan, and every SRAM address driver
+# with the predriver that the floorplan adds.
+set db [ord::get_db]
+set cell_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  foreach pattern $address_driver_patterns {
+    if {[string match $pattern [$inst getName]]} {
+      set predriver [$db findMaster $address_predriver]
+      set cell_area [expr {$cell_area + [$predriver getWidth] * double([$predriver getHeight]) / $dbu / $dbu}]
+    }
+  }
+  if {[$master isBlock]} { lappend macros $inst }
+  if {[regexp {^sky130_fd_sc_hd__dfxtp_[0-9]+$} [$master getName]]} {
+    set master [$db findMaster $scan_twin_prefix[string range [$master getName] [string length sky130_fd_sc_hd__] end]]
+  }
+  set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+}
+set core_area [expr {$cell_area / $utilization}]
+foreach lib [$db getLibs] {
+  if {[$lib findSite $site] ne "NULL"} { set site_master [$lib findSite $site] }
+}
+set site_width [expr {[$site_master getWidth] / double($dbu)}]
+set row_height [expr {[$site_master getHeight] / double($dbu)}]
+set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
+set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "starting area %.0f um2 (cells and macros), core %.2f x %.2f um" $cell_area $core_width $core_height]
+
+# DIE AND ROWS
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+make_tracks
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+
+lassign [reserved_tracks] reserved_offset reserved_pitch
+
+# MACRO GROUPS
+# Each engine's macros share the first path level that carries an index, such as g_engine[1].
+set engines {}
+foreach inst $macros {
+  set key [lsearch -inline -regexp [split [$inst getName] .] {[0-9]}]
+  dict lappend engines $key $inst
+}
+set engine_keys [lsort -dictionary [dict keys $engines]]
+
+# A pin counts as blocked where its met4 shape comes within the clearance of a reserved track.
+proc blocked_pins {inst x} {
+  set count 0
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne $::reserved_layer} continue
+        set low [expr {$x + [$box xMin] / double($dbu) - $::reserved_pin_clearance}]
+        set high [expr {$x + [$box xMax] / double($dbu) + $::reserved_pin_clearance}]
+        set track [expr {$::reserved_offset + ceil(($low - $::reserved_offset) / $::reserved_pitch) * $::reserved_pitch}]
+        if {$track < $high} { incr count; break }
+      }
+    }
+  }
+  return $count
+}
+
+# Sweep one track period from the nominal x, on the 5 nm grid, and keep the offset with the fewest blocked pins.
+proc best_x {inst nominal} {
+  set nominal [expr {round($nominal * 200) / 200.0}]
+  set best_x $nominal
+  set best_count 1000000
+  for {set step 0} {$step < 460} {incr step} {
+    set x [expr {$nominal + $step * 0.01}]
+    set count [blocked_pins $inst $x]
+    if {$count < $best_count} { set best_x $x; set best_count $count }
+  }
+  return [list $best_x $best_count]
+}
+
+# MACRO PLACEMENT
+# Two rows of macros, one slice per engine from west to east. The south row is R0 and the north row MX, so that
+# the read port's data edge of every macro faces the central band.
+set data_master [$db findMaster [lindex $sram_masters 0]]
+set state_master [$db findMaster [lindex $sram_masters 1]]
+set data_width [expr {[$data_master getWidth] / double($dbu)}]
+set state_width [expr {[$state_master getWidth] / double($dbu)}]
+set slice_width [expr {$data_width + $macro_channel + $state_width}]
+set span [expr {[llength $engine_keys] * ($slice_width + $macro_channel) - $macro_channel}]
+set slice_x [expr {$core_x0 + ($core_x1 - $core_x0 - $span) / 2}]
+set south_y [expr {$core_y0 + ceil($macro_channel / $row_height) * $row_height}]
+set placement_log [open $build_dir/macros.txt w]
+proc place_fixed_macro {inst x y orient blocked} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  puts $::placement_log [format "%-50s %-4s x %9.3f y %9.3f blocked_met4_pins %d" [$inst getName] $orient $x $y $blocked]
+}
+foreach key $engine_keys {
+  set data {}
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict get $engines $key]] {
+    if {[[$inst getMaster] getName] eq [$data_master getName]} { lappend data $inst } else { set state $inst }
+  }
+  set north_data [lindex $data 0]
+  set south_data [lindex $data 1]
+  set data_height [expr {[$data_master getHeight] / double($dbu)}]
+  set state_height [expr {[$state_master getHeight] / double($dbu)}]
+  set north_top [expr {floor(($core_y1 - $macro_channel - $core_y0) / $row_height) * $row_height + $core_y0}]
+  set data_right $slice_x
+  foreach {inst y orient} [list $south_data $south_y R0 $north_data [expr {$north_top - $data_height}] MX] {
+    lassign [best_x $inst $slice_x] x blocked
+    place_fixed_macro $inst $x $y $orient $blocked
+    set data_right [expr {max($data_right, $x + $data_width)}]
+  }
+  lassign [best_x $state [expr {$data_right + $macro_channel}]] x blocked
+  place_fixed_macro $state $x [expr {$north_top - $state_height}] MX $blocked
+  set slice_x [expr {$x + $state_width + $macro_channel}]
+}
+close $placement_log
+
+# ROWS, TAPS AND CHANNELS
+# Rows run up to 2 um from the macro edges, so that the address drivers can sit at the pins. Soft blockages keep other
+# logic out of the 40 um channels, which carry the macros' pin escapes.
+tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo
+foreach inst $macros {
+  set box [$inst getBBox]
+  set margin [expr {round($macro_channel * $dbu)}]
+  set blockage [odb::dbBlockage_create $block \
+    [expr {max([$core xMin], [$box xMin] - $margin)}] [expr {max([$core yMin], [$box yMin] - $margin)}] \
+    [expr {min([$core xMax], [$box xMax] + $margin)}] [expr {min([$core yMax], [$box yMax] + $margin)}]]
+  $blockage setSoft
+}
+
+# RESERVED TRACKS
+# One met4 track in five is kept for the chip's north-south routes: a thin routing blockage on each reserved
+# track over the whole die, broken only where an SRAM outline covers it.
+set die [$block getDieArea]
+set half [expr {round($reserved_width * $dbu / 2)}]
+set track_layer [[$db getTech] findLayer $reserved_layer]
+for {set x $reserved_offset} {$x * $dbu < [$die xMax]} {set x [expr {$x + $reserved_pitch}]} {
+  set center [expr {round($x * $dbu)}]
+  set covered {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {$center + $half > [$box xMin] && $center - $half < [$box xMax]} { lappend covered [list [$box yMin] [$box yMax]] }
+  }
+  set y [$die yMin]
+  foreach span [lsort -integer -index 0 $covered] {
+    lassign $span low high
+    if {$low > $y} { odb::dbObstruction_create $block $track_layer [expr {$center - $half}] $y [expr {$center + $half}] $low }
+    set y [expr {max($y, $high)}]
+  }
+  if {$y < [$die yMax]} { odb::dbObstruction_create $block $track_layer [expr {$center - $half}] $y [expr {$center + $half}] [$die yMax] }
+}
+
+# PINS
+# Pins stand on met3 within the height of the central band: the stream in, ring in, clocks, resets and scan on the
+# west edge, the codeword stream and ring out on the east edge. The clock enters at the middle of the west edge.
+set band_low [expr {$south_y + [$data_master getHeight] / double($dbu) + $macro_channel}]
+set band_high [expr {$north_top - [$data_master getHeight] / double($dbu) - $macro_channel}]
+set west_ports [get_ports {clk rst_n ring_clk ring_rst_n in_* ring_in_* scan_*}]
+set east_ports [get_ports {out_* ring_out_*}]
+place_pin -pin_name clk -layer $pin_layer -location [list 0 [expr {($band_low + $band_high) / 2}]] -force_to_die_boundary
+set_io_pin_constraint -pin_names [lmap port $west_ports { get_name $port }] -region left:$band_low-$band_high
+set_io_pin_constraint -pin_names [lmap port $east_ports { get_name $port }] -region right:$band_low-$band_high
+place_pins -hor_layers $pin_layer -ver_layers met2
+
+# ADDRESS DRIVERS
+# Each inv_16 that drives an SRAM address pin is fixed in the rows next to that pin. Its own input has to switch
+# within about 0.1 ns for its output to meet the 40 ps limit of the macro's view, which no flop gives into the
+# 34 fF of an inv_16, so a bufbuf_16 is put in front of it and fixed beside it. Both cells and their two nets are
+# kept from repair.
+set row_orient {}
+set row_spans {}
+foreach row [$block getRows] {
+  dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+  dict lappend row_spans [lindex [$row getOrigin] 1] [list [[$row getBBox] xMin] [[$row getBBox] xMax]]
+}
+set site_dbu [expr {round($site_width * $dbu)}]
+set row_dbu [expr {round($row_height * $dbu)}]
+set halo [expr {round($macro_row_halo * $dbu)}]
+set predriver_master [$db findMaster $address_predriver]
+set occupied {}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced]} { dict lappend occupied [lindex [$inst getLocation] 1] [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]] }
+}
+proc overlaps {occupied x y width} {
+  if {![dict exists $occupied $y]} { return 0 }
+  foreach span [dict get $occupied $y] {
+    if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} { return 1 }
+  }
+  return 0
+}
+proc in_row {row_spans x y width} {
+  if {![dict exists $row_spans $y]} { return 0 }
+  foreach span [dict get $row_spans $y] {
+    if {$x >= [lindex $span 0] && $x + $width <= [lindex $span 1]} { return 1 }
+  }
+  return 0
+}
+proc place_fixed {inst x y orient} {
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  $inst setDoNotTouch 1
+}
+set drivers {}
+foreach inst [$block getInsts] {
+  foreach pattern $address_driver_patterns {
+    if {[string match $pattern [$inst getName]]} { lappend drivers $inst; break }
+  }
+}
+foreach inst $drivers {
+  set pin_net [[$inst findITerm Y] getNet]
+  foreach iterm [$pin_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} { set pin $iterm }
+  }
+  set input [$inst findITerm A]
+  set source [$input getNet]
+  set predriver [odb::dbInst_create $block $predriver_master "[$inst getName]_predriver"]
+  set driven [odb::dbNet_create $block "[$inst getName]_predriven"]
+  $input disconnect
+  $input connect $driven
+  [$predriver findITerm A] connect $source
+  [$predriver findITerm X] connect $driven
+  $driven setDoNotTouch 1
+  $pin_net setDoNotTouch 1
+
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set macro_box [[$pin getInst] getBBox]
+  set inverter_width [[$inst getMaster] getWidth]
+  set width [expr {$inverter_width + [$predriver_master getWidth]}]
+  set gaps [list [expr {$pin_x - [$macro_box xMin]}] [expr {[$macro_box xMax] - $pin_x}] \
+                 [expr {$pin_y - [$macro_box yMin]}] [expr {[$macro_box yMax] - $pin_y}]]
+  switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
+    0 { set x [expr {[$macro_box xMin] - $halo - $width}]; set y $pin_y; set out [list [expr {-$site_dbu}] 0]; set along [list 0 $row_dbu] }
+    1 { set x [expr {[$macro_box xMax] + $halo}]; set y $pin_y; set out [list $site_dbu 0]; set along [list 0 $row_dbu] }
+    2 { set x [expr {$pin_x - $inverter_width / 2}]; set y [expr {[$macro_box yMin] - $halo - $row_dbu}]; set out [list 0 [expr {-$row_dbu}]]; set along [list $site_dbu 0] }
+    3 { set x [expr {$pin_x - $inverter_width / 2}]; set y [expr {[$macro_box yMax] + $halo}]; set out [list 0 $row_dbu]; set along [list $site_dbu 0] }
+  }
+  set snap_x [expr {[lindex $out 0] < 0 ? "floor" : "ceil"}]
+  set snap_y [expr {[lindex $out 1] < 0 ? "floor" : "ceil"}]
+  set x [expr {[$core xMin] + int([tcl::mathfunc::$snap_x [expr {double($x - [$core xMin]) / $site_dbu}]]) * $site_dbu}]
+  set y [expr {[$core yMin] + int([tcl::mathfunc::$snap_y [expr {double($y - [$core yMin]) / $row_dbu}]]) * $row_dbu}]
+
+  # Nearest free spot in a row: outward from the macro edge, then along it.
+  set spot {}
+  for {set outward 0} {$outward < 200 && ![llength $spot]} {incr outward} {
+    foreach lateral {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10 12 -12 14 -14 16 -16 20 -20 24 -24 30 -30} {
+      set try_x [expr {$x + $outward * [lindex $out 0] + $lateral * [lindex $along 0]}]
+      set try_y [expr {$y + $outward * [lindex $out 1] + $lateral * [lindex $along 1]}]
+      if {![in_row $row_spans $try_x $try_y $width]} continue
+      if {![overlaps $occupied $try_x $try_y $width]} { set spot [list $try_x $try_y]; break }
+    }
+  }
+  lassign $spot x y
+  dict lappend occupied $y [list $x [expr {$x + $width}]]
+  if {[lindex $out 0] < 0} {
+    place_fixed $predriver $x $y [dict get $row_orient $y]
+    place_fixed $inst [expr {$x + [$predriver_master getWidth]}] $y [dict get $row_orient $y]
+  } else {
+    place_fixed $inst $x $y [dict get $row_orient $y]
+    place_fixed $predriver [expr {$x + $inverter_width}] $y [dict get $row_orient $y]
+  }
+}
+
+save_checkpoint 1_floorplan

@@ -1,0 +1,71 @@
+# LAYOUT FLOW
+FLOW_DIR := build/flow
+ENGINES ?=
+RTL := $(sort $(wildcard rtl/*.sv))
+NETLIST := $(FLOW_DIR)/synth/millau_t1.v
+KIT := $(PDK_ROOT)/sky130A/libs.ref
+SLOW_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM_MASTERS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+FLOW_SCRIPTS := flow/settings.tcl flow/stage.tcl
+FLOW_LIBS := $(foreach master,$(SRAM_MASTERS),$(FLOW_DIR)/lib/$(master).lib)
+STAGE_TIMES := $(FLOW_DIR)/times.txt
+OPENROAD ?= openroad
+
+# Each stage appends its wall time to the stage table.
+timed = start=$$(date +%s); $(2) > $(FLOW_DIR)/$(1).log 2>&1; status=$$?; \
+  echo "$(1) $$(( $$(date +%s) - start )) s" >> $(STAGE_TIMES); \
+  if [ $$status -ne 0 ]; then tail -20 $(FLOW_DIR)/$(1).log; exit $$status; fi
+
+.PHONY: synth floorplan place ci-flow timing picture utilization check-floorplan early
+
+synth: $(NETLIST)
+floorplan: $(FLOW_DIR)/3_scan_swap.odb
+place: $(FLOW_DIR)/6_place_detail.odb
+ci-flow: $(FLOW_DIR)/5_scan_stitch.odb
+
+# SYNTHESIS
+$(NETLIST): $(RTL) tools/synth.tcl constraints/func.sdc
+	mkdir -p $(FLOW_DIR)/synth
+	$(call timed,synth,ENGINES=$(ENGINES) $(SYNTHESIZE) $(FLOW_DIR)/synth $(RTL))
+
+# The SRAM views without their 40 ps pin limit, which stops repair at the slow corner; the constraints and the
+# timing report keep the kit's own views.
+$(FLOW_DIR)/lib/%.lib: $(KIT)/sky130_sram_macros/lib/%_TT_1p8V_25C.lib
+	mkdir -p $(dir $@)
+	sed '/max_transition *: *0.04 *;/d' $< > $@
+
+# STAGES
+$(FLOW_DIR)/1_floorplan.odb: $(NETLIST) flow/floorplan.tcl $(FLOW_SCRIPTS) $(FLOW_LIBS)
+	$(call timed,floorplan,$(PLACE) flow/floorplan.tcl)
+
+$(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/1_floorplan.odb flow/pdn.tcl
+	$(call timed,pdn,$(PLACE) flow/pdn.tcl)
+
+$(FLOW_DIR)/3_scan_swap.odb: $(FLOW_DIR)/2_pdn.odb flow/scan_swap.tcl
+	$(call timed,scan_swap,$(PLACE) flow/scan_swap.tcl)
+
+$(FLOW_DIR)/4_place_global.odb: $(FLOW_DIR)/3_scan_swap.odb flow/place_global.tcl
+	$(call timed,place_global,$(PLACE) flow/place_global.tcl)
+
+$(FLOW_DIR)/5_scan_stitch.odb: $(FLOW_DIR)/4_place_global.odb flow/scan_stitch.tcl
+	$(call timed,scan_stitch,$(PLACE) flow/scan_stitch.tcl)
+
+$(FLOW_DIR)/6_place_detail.odb: $(FLOW_DIR)/5_scan_stitch.odb flow/place_detail.tcl
+	$(call timed,place_detail,$(PLACE) flow/place_detail.tcl)
+
+# REPORTS
+timing: $(FLOW_DIR)/6_place_detail.odb flow/report_timing.tcl
+	$(call timed,report_timing,$(PLACE) flow/report_timing.tcl)
+	cat $(FLOW_DIR)/reports/wns.txt
+
+picture: $(FLOW_DIR)/6_place_detail.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+
+utilization: $(FLOW_DIR)/3_scan_swap.odb
+	$(OPENROAD) -exit -no_splash scripts/utilization.tcl
+
+check-floorplan: $(FLOW_DIR)/5_scan_stitch.odb
+	$(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
+
+early: $(FLOW_DIR)/5_scan_stitch.odb
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/5_scan_stitch.def
