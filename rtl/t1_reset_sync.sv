@@ -8,8 +8,16 @@ module t1_reset_sync (
 
   // Assertion is synchronous too, so that every register of the domain
   // enters reset on the same timed edge and no port sees a partial clear.
+  logic stage1;
+
   always_ff @(posedge clk) begin
-    rst_early <= ~rst_n;
+    stage1 <= ~rst_n;
+    rst_early <= stage1;
+  end
+
+  // The domain's logic takes its reset one cycle after the synchronizer's
+  // output, so that in_ready can fall a cycle before the logic is cleared.
+  always_ff @(posedge clk) begin
     rst <= rst_early;
   end
 

@@ -81,8 +81,8 @@ module millau_t1_ring_master (
       reset_slots = 0;
     end
 
-    // outputs low from the third reset edge
-    if (reset_slots > 3 && ring_out_frame !== 1'b0) begin
+    // outputs low from the fourth reset edge
+    if (reset_slots > 4 && ring_out_frame !== 1'b0) begin
       fail($sformatf("ring_out_frame %b during ring reset", ring_out_frame));
     end
 

@@ -49,12 +49,32 @@ module millau_t1_tb;
     end
   end
 
+  bit ring_locked = 1'b0;
+
   // odd phase against clk
   initial begin
     #(RING_PHASE_NS);
-    forever begin
+    while (!ring_locked) begin
       ring_clk = ~ring_clk;
       #(RING_HALF_PERIOD_NS);
+    end
+  end
+
+  // LOCKED RING CLOCK
+  // Four ring periods to fifteen core periods, with every ring edge placed from a
+  // clk edge, so that the crossings repeat exactly from one round to the next. The
+  // ring edges fall at least 1/16 of a core period from every clk edge.
+  always @(posedge clk) begin
+    if (ring_locked && cycle % 15 == 0) begin
+      for (int k = 0; k < 8; k++) begin
+        fork
+          automatic int toggle = k;
+          begin
+            #(period_ns * (0.0625 + 1.875 * toggle));
+            ring_clk = ~ring_clk;
+          end
+        join_none
+      end
     end
   end
 
@@ -165,8 +185,8 @@ module millau_t1_tb;
   end
 
   // CORE RESET WINDOWS
-  // Counted in rising edges: in_ready is held low from the second edge of a reset
-  // and the other outputs from the third, until two edges after the release.
+  // Counted in rising edges: in_ready is held low from the third edge of a reset
+  // and the other outputs from the fourth, until three edges after the release.
   int reset_edges = 0;
   int release_edges = 0;
   bit outputs_defined = 1'b0;
@@ -175,7 +195,7 @@ module millau_t1_tb;
     if (!rst_n) begin
       reset_edges <= (release_edges > 0) ? 1 : reset_edges + 1;
       release_edges <= 0;
-      if (reset_edges >= 2) begin
+      if (reset_edges >= 3) begin
         outputs_defined <= 1'b1;
       end
     end else if (release_edges < 1000) begin
@@ -184,11 +204,11 @@ module millau_t1_tb;
   end
 
   function automatic bit ready_held_low();
-    return reset_edges >= 2 && release_edges <= 1;
+    return reset_edges >= 3 && release_edges <= 2;
   endfunction
 
   function automatic bit output_held_low();
-    return reset_edges >= 3 && release_edges <= 2;
+    return reset_edges >= 4 && release_edges <= 3;
   endfunction
 
   // CASE FILES
@@ -306,6 +326,26 @@ module millau_t1_tb;
     return expect_memory[pool_record_base[pool] + position][15:0];
   endfunction
 
+  // EMPTY BLOCKS
+  // An all-zero block has P = 0, no pass and no codeword, so the bench writes its
+  // expectation itself: one trailer with L = 0.
+  function automatic int add_empty_block(input logic [1:0] band, input logic [3:0] flags);
+    int pool;
+
+    if (pool_count >= POOL) begin
+      fail("no room for another expected block");
+      finish_run();
+    end
+    pool = pool_count;
+    pool_count++;
+    pool_trailer[pool] = {4'd0, flags, 2'd0, band, 4'd0, 16'd0};
+    pool_words[pool] = 0;
+    pool_records[pool] = 0;
+    pool_word_base[pool] = 0;
+    pool_record_base[pool] = 0;
+    return pool;
+  endfunction
+
   // SOURCE
   typedef struct packed {
     logic [31:0] pool;
@@ -365,6 +405,23 @@ module millau_t1_tb;
       last = segment_beats[segment];
     end
     queue_beats(segment, first, last - first);
+  endtask
+
+  // A short block without in_last is cut by the next block's first beat, which the
+  // caller must queue next.
+  task automatic queue_empty_block(input logic [1:0] band, input int length, input bit last);
+    queued_beat_t item;
+    logic [3:0] flags;
+
+    flags = '0;
+    flags[0] = length < BEATS;
+    flags[1] = length < BEATS && !last;
+    flags[2] = length == BEATS && !last;
+    for (int i = 0; i < length; i++) begin
+      item.pool = (i == 0) ? add_empty_block(band, flags) : -1;
+      item.beat = {4'd0, i == 0, last && i == length - 1, band, 64'd0};
+      source_queue.push_back(item);
+    end
   endtask
 
   // drive on the falling edge
@@ -439,6 +496,28 @@ module millau_t1_tb;
   int outstanding = 0;
   int blocks_since_reset = 0;
 
+  // every value of BLOCKS_IN, BLOCKS_OUT and BYTES_OUT with the time it was reached
+  localparam int COUNTER_BLOCKS_IN = 0;
+  localparam int COUNTER_BLOCKS_OUT = 1;
+  localparam int COUNTER_BYTES_OUT = 2;
+
+  typedef struct {
+    int      counter;
+    realtime reached;
+    longint  value;
+  } counter_note_t;
+
+  counter_note_t counter_history[$];
+
+  function automatic void note_counter(input int counter, input longint value);
+    counter_note_t note;
+
+    note.counter = counter;
+    note.reached = $realtime;
+    note.value = value;
+    counter_history.push_back(note);
+  endfunction
+
   bit frame_open = 1'b0;
   int frame_count = 0;
   int frame_serial = -1;
@@ -482,6 +561,7 @@ module millau_t1_tb;
     serials++;
     tag = blocks_since_reset % 256;
     blocks_since_reset++;
+    note_counter(COUNTER_BLOCKS_IN, longint'(blocks_since_reset));
     previous = tag_serial[tag];
     if (previous >= 0 && (serial_state[previous] == STATE_OPEN || serial_state[previous] == STATE_ENDED)) begin
       fail($sformatf("tag %0d reused while block %0d is outstanding", tag, previous));
@@ -645,6 +725,7 @@ module millau_t1_tb;
     end
     if (rst_n) begin
       bytes_since_reset += count;
+      note_counter(COUNTER_BYTES_OUT, bytes_since_reset);
     end
   endfunction
 
@@ -708,6 +789,7 @@ module millau_t1_tb;
     last_done_cycle = cycle + 1;
     if (rst_n) begin
       trailers_since_reset++;
+      note_counter(COUNTER_BLOCKS_OUT, trailers_since_reset);
     end
   endfunction
 
@@ -775,7 +857,7 @@ module millau_t1_tb;
     end
 
     // beat held until taken
-    stalled = previous_valid && !previous_ready && rst_n && previous_rst_n && release_edges > 2;
+    stalled = previous_valid && !previous_ready && rst_n && previous_rst_n && release_edges > 3;
     if (stalled) begin
       assert (out_valid == 1'b1) else fail("out_valid withdrawn before the beat was taken");
       assert (out_valid == 1'b0
@@ -839,6 +921,9 @@ module millau_t1_tb;
     blocks_since_reset = 0;
     trailers_since_reset = 0;
     bytes_since_reset = 0;
+    for (int counter = 0; counter < 3; counter++) begin
+      note_counter(counter, 0);
+    end
     last_engine = ENGINES - 1;
   endtask
 
@@ -898,6 +983,56 @@ module millau_t1_tb;
     poll_register(REG_STATUS, 32'h0, 32'h0000_0300, 20);
     core_mask = mask;
     mask_known = 1'b1;
+  endtask
+
+  // A read returns the last snapshot, which is less than 1 us old when the address
+  // byte arrives. The read ends about 0.3 us after that, and the bench notes each
+  // count a cycle or two before the tile does, so 1.5 us are allowed.
+  function automatic bit counter_held(input int counter, input longint value, input realtime read_end);
+    realtime next_reached;
+
+    // newest first, each value held until the next one was reached
+    next_reached = read_end;
+    for (int i = counter_history.size() - 1; i >= 0; i--) begin
+      if (counter_history[i].counter == counter) begin
+        if (next_reached < read_end - 1500.0) begin
+          return 1'b0;
+        end
+        if (counter_history[i].value == value && counter_history[i].reached <= read_end) begin
+          return 1'b1;
+        end
+        next_reached = counter_history[i].reached;
+      end
+    end
+    return value == 0 && next_reached >= read_end - 1500.0;
+  endfunction
+
+  // Reads the three counters while blocks move, until every block is done.
+  task automatic watch_counters();
+    logic [7:0] addresses[3] = '{REG_BLOCKS_IN, REG_BLOCKS_OUT, REG_BYTES_OUT};
+    logic [31:0] value;
+    logic [31:0] previous[3] = '{32'd0, 32'd0, 32'd0};
+    int changes[3] = '{0, 0, 0};
+
+    while (outstanding > 0 || source_queue.size() > 0 || source_holding) begin
+      for (int counter = 0; counter < 3; counter++) begin
+        read_register(addresses[counter], value);
+        if (!counter_held(counter, longint'(value), $realtime)) begin
+          fail($sformatf("register %02h reads %0d, which the counter did not hold in the last 1.5 us",
+                         addresses[counter], value));
+        end
+        if (value < previous[counter]) begin
+          fail($sformatf("register %02h went back from %0d to %0d", addresses[counter], previous[counter], value));
+        end
+        if (value != previous[counter]) begin
+          changes[counter]++;
+        end
+        previous[counter] = value;
+      end
+    end
+    if (changes[COUNTER_BYTES_OUT] < 10) begin
+      fail($sformatf("BYTES_OUT changed only %0d times between reads", changes[COUNTER_BYTES_OUT]));
+    end
   endtask
 
   task automatic check_counters();
@@ -976,6 +1111,8 @@ module millau_t1_tb;
     int single_block;
     int first;
     int length;
+    int first_seen;
+    bit seen;
 
     load_case("framing", "", 0);
     queue_segment(0);
@@ -1020,6 +1157,89 @@ module millau_t1_tb;
     wait_quiet(2000);
     check_all_done();
     check_counters();
+
+    // CLEAR OF ERRORS AS A NEW EVENT ARRIVES
+    // A sweep of reads finds the first read that sees the stray event of a round.
+    // The event arrived in the cycle before that read's address byte, or in that
+    // cycle itself. A clear that takes effect in the cycle before must therefore
+    // leave the bit set, whether it came first or met the event, and a clear that
+    // takes effect in the cycle after that address byte must remove it.
+    first_seen = -1;
+    for (int offset = 0; offset < 64 && first_seen < 0; offset++) begin
+      stray_round(1'b0, offset, seen);
+      if (seen) begin
+        first_seen = offset;
+      end
+    end
+    if (first_seen < 8) begin
+      fail($sformatf("the stray event of a round was first read at offset %0d, too early for the clears",
+                     first_seen));
+      return;
+    end
+    stray_round(1'b1, first_seen - 7, seen);
+    if (!seen) begin
+      fail("a clear before the stray event arrived removed it");
+    end
+    stray_round(1'b1, first_seen - 6, seen);
+    if (!seen) begin
+      fail("a clear in the cycle in which the stray event arrived removed it");
+    end
+    stray_round(1'b1, first_seen - 4, seen);
+    if (seen) begin
+      fail("a clear after the stray event arrived left ERRORS[3] set");
+    end
+
+    // the rounds must have repeated exactly
+    stray_round(1'b0, first_seen - 1, seen);
+    if (seen) begin
+      fail("the stray event reached a read earlier than in the sweep");
+    end
+    stray_round(1'b0, first_seen, seen);
+    if (!seen) begin
+      fail("the stray event missed a read that saw it in the sweep");
+    end
+    expected_errors = 5'b01000;
+    check_counters();
+  endtask
+
+  // One round: a core reset with ERRORS cleared, then a read or a clear of ERRORS
+  // queued after offset idle ring cycles, and the release of the reset at the same
+  // point of the locked clock pattern, with one stray beat waiting.
+  task automatic stray_round(input bit clear, input int offset, output bit seen);
+    localparam int RELEASE_SLOT = 8;
+    logic [31:0] value;
+    int transaction;
+    int base;
+
+    assert_core_reset();
+    write_register(REG_ERRORS, 32'h0000_001F);
+    do begin
+      @(posedge ring_clk);
+    end while (ring.slot % 4 != 0);
+    base = ring.slot;
+    ring.queue_gap(offset);
+    if (clear) begin
+      ring.queue_packet(OP_WRITE, 6'd0, REG_ERRORS, 32'h0000_0008, 1, transaction);
+    end else begin
+      ring.queue_packet(OP_READ, 6'd0, REG_ERRORS, 32'h0, 1, transaction);
+    end
+    while (ring.slot != base + RELEASE_SLOT) begin
+      @(posedge ring_clk);
+    end
+    queue_strays(1);
+    release_core_reset();
+    ring.wait_for(transaction, value);
+    seen = value[3];
+
+    // the event has arrived before the next round
+    repeat (40) begin
+      @(negedge ring_clk);
+    end
+    if (clear) begin
+      read_register(REG_ERRORS, value);
+      seen = value[3];
+    end
+    wait_quiet(100);
   endtask
 
   task automatic test_ring();
@@ -1126,6 +1346,9 @@ module millau_t1_tb;
       wait_cycles(1);
     end
     poll_register(REG_STATUS, 32'(1 << serial_engine[first_serial]), 32'(1 << serial_engine[first_serial]), 20);
+
+    // counters read while they move
+    watch_counters();
     wait_quiet(2000);
     check_counters();
 
@@ -1177,6 +1400,13 @@ module millau_t1_tb;
     int cut_pool;
     logic [31:0] value;
     bit seen_in_reset;
+    longint accepted_before;
+    int blocks_in_before;
+    longint blocks_out_before;
+    longint bytes_out_before;
+    logic [2:0] mask;
+    int transaction;
+    int header_slot;
 
     set_mask(3'b110);
     load_case("core_reset", "_0", 0);
@@ -1212,6 +1442,17 @@ module millau_t1_tb;
 
     // RESET BETWEEN BLOCKS
     // Held long enough for ring accesses, with the next block offered throughout.
+    // Stray beats stream in up to the reset, so the last snapshot before it carries
+    // a stray event. No snapshot arrives while the core is in reset, so a clear of
+    // ERRORS then must hold, and the counters keep their last values.
+    accepted_before = beats_accepted;
+    queue_strays(400);
+    while (beats_accepted < accepted_before + 200) begin
+      wait_cycles(1);
+    end
+    blocks_in_before = blocks_since_reset;
+    blocks_out_before = trailers_since_reset;
+    bytes_out_before = bytes_since_reset;
     assert_core_reset();
     seen_in_reset = 1'b0;
     repeat (3) begin
@@ -1221,6 +1462,15 @@ module millau_t1_tb;
     if (!seen_in_reset) begin
       fail("STATUS[8] stayed low while the core was held in reset");
     end
+    expect_register(REG_ERRORS, {27'd0, expected_errors}, 32'hFFFF_FFFF);
+    write_register(REG_ERRORS, 32'h0000_001F);
+    expected_errors = '0;
+    repeat (2) begin
+      expect_register(REG_ERRORS, 32'h0, 32'hFFFF_FFFF);
+      expect_register(REG_BLOCKS_IN, 32'(blocks_in_before), 32'hFFFF_FFFF);
+      expect_register(REG_BLOCKS_OUT, 32'(blocks_out_before), 32'hFFFF_FFFF);
+      expect_register(REG_BYTES_OUT, 32'(bytes_out_before), 32'hFFFF_FFFF);
+    end
     write_register(REG_CONTROL, 32'h0000_0003);
     core_mask = 3'b011;
     queue_block(1, 1);
@@ -1229,6 +1479,32 @@ module millau_t1_tb;
     wait_quiet(4000);
     check_all_done();
     expect_register(REG_CONTROL, 32'h0000_0003, 32'hFFFF_FFFF);
+    check_counters();
+
+    // RESET DURING A CONTROL TRANSFER
+    // The reset falls one ring cycle later on each round, from just before the write
+    // takes effect to just after its handshake has ended. The block offered from the
+    // release on shows which mask the core started with: the new mask gives another
+    // engine than the old one or the all-ones reset value.
+    for (int round = 0; round < 10; round++) begin
+      mask = round % 2 == 0 ? 3'b100 : 3'b010;
+      @(posedge ring_clk);
+      header_slot = ring.slot;
+      ring.queue_packet(OP_WRITE, 6'd0, REG_CONTROL, {29'd0, mask}, 1, transaction);
+      while (ring.slot < header_slot + 5 + round) begin
+        @(posedge ring_clk);
+      end
+      core_mask = mask;
+      assert_core_reset();
+      repeat (round % 3 == 0 ? 9 : 40) begin
+        @(posedge clk);
+      end
+      queue_empty_block(2'(round), 1, 1'b1);
+      release_core_reset();
+      ring.wait_for(transaction, value);
+      wait_quiet(200);
+    end
+    expect_register(REG_CONTROL, 32'h0000_0002, 32'hFFFF_FFFF);
     check_counters();
   endtask
 
@@ -1251,7 +1527,7 @@ module millau_t1_tb;
 
     // RING RESET WHILE A BLOCK COMES IN
     // The strays after block 2 fall into the reset, and their event must still
-    // reach ERRORS. A frame started with the release loses its first two bytes.
+    // reach ERRORS. A frame started with the release loses its first three bytes.
     watched_pool = segment_first_pool[0] + 2;
     while (!(frame_open && serial_pool[frame_serial] == watched_pool && frame_count >= 240)) begin
       wait_cycles(1);
@@ -1260,7 +1536,7 @@ module millau_t1_tb;
     mask_known = 1'b0;
     expected_errors = '0;
     ring.start_reset(40);
-    ring.queue_cut_packet(REG_CONTROL, 32'h0, 2, transaction);
+    ring.queue_cut_packet(REG_CONTROL, 32'h0, 3, transaction);
     ring.wait_for(transaction, value);
     expected_errors[4] = 1'b1;
 
@@ -1295,9 +1571,64 @@ module millau_t1_tb;
     wait_quiet(4000);
     check_all_done();
     check_counters();
+
+    // RING RESET INSIDE A LONG CORE RESET
+    // The ring copies restart from 0, and no snapshot arrives while the core is in
+    // reset, so the counters read 0 until the core has left it, although the core
+    // held other counts before.
+    if (trailers_since_reset == 0 || bytes_since_reset == 0) begin
+      fail("the counters are still 0 before the ring reset inside the core reset");
+    end
+    assert_core_reset();
+    wait_cycles(20);
+    expected_errors = '0;
+    core_mask = ALL_ENGINES;
+    ring.start_reset(10);
+    ring.wait_reset_released();
+    repeat (4) begin
+      @(negedge ring_clk);
+    end
+    repeat (2) begin
+      expect_register(REG_BLOCKS_IN, 32'h0, 32'hFFFF_FFFF);
+      expect_register(REG_BLOCKS_OUT, 32'h0, 32'hFFFF_FFFF);
+      expect_register(REG_BYTES_OUT, 32'h0, 32'hFFFF_FFFF);
+      expect_register(REG_STATUS, 32'h0000_0300, 32'hFFFF_FFFF);
+      expect_register(REG_CONTROL, {29'd0, ALL_ENGINES}, 32'hFFFF_FFFF);
+    end
+    release_core_reset();
+    queue_block(0, 0);
+    wait_quiet(4000);
+    check_all_done();
+    check_counters();
+  endtask
+
+  // The input backs up once no beat is taken for the given number of cycles.
+  task automatic wait_input_blocked(input int cycles);
+    longint accepted;
+    int still;
+
+    accepted = beats_accepted;
+    still = 0;
+    while (still < cycles) begin
+      wait_cycles(1);
+      if (source_queue.size() == 0 && !source_holding) begin
+        fail("the tile took every beat, so the input never backed up");
+        return;
+      end
+      if (beats_accepted == accepted) begin
+        still++;
+      end else begin
+        accepted = beats_accepted;
+        still = 0;
+      end
+    end
   endtask
 
   task automatic test_stall();
+    localparam int EMPTY_LENGTHS = 6;
+    int empty_lengths[EMPTY_LENGTHS] = '{1, 256, 40, 256, 100, 256};
+    bit empty_lasts[EMPTY_LENGTHS] = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b1};
+
     load_case("edge", "", 0);
     load_case("bands", "", 1);
 
@@ -1314,6 +1645,22 @@ module millau_t1_tb;
       end
       wait_quiet(2000);
     end
+
+    // EMPTY BLOCKS BEHIND A STOPPED OUTPUT
+    // A block with P = 0 leaves its coder at once as a trailer alone, so the coders
+    // go on starting blocks while the output is stopped, until every engine holds
+    // two blocks behind its full output path and the input backs up.
+    set_mask(ALL_ENGINES);
+    stall_left = 1_000_000;
+    for (int b = 0; b < 2 * EMPTY_LENGTHS; b++) begin
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        queue_empty_block(2'(b + engine), empty_lengths[b % EMPTY_LENGTHS], empty_lasts[b % EMPTY_LENGTHS]);
+      end
+    end
+    wait_input_blocked(3000);
+    stall_left = 0;
+    wait_quiet(2000);
+    check_all_done();
 
     // LONG RANDOM STALLS
     set_mask(ALL_ENGINES);
@@ -1363,6 +1710,8 @@ module millau_t1_tb;
       end
     join_none
 
+    // the ERRORS rounds of the framing run need crossings that repeat exactly
+    ring_locked = test_name == "framing";
     start_run();
     case (test_name)
       "bands": run_case("bands");
