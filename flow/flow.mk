@@ -58,8 +58,10 @@ timing: $(FLOW_DIR)/6_place_detail.odb flow/report_timing.tcl
 	$(call timed,report_timing,$(PLACE) flow/report_timing.tcl)
 	cat $(FLOW_DIR)/reports/wns.txt
 
-picture: $(FLOW_DIR)/6_place_detail.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+# The routed tile's picture; PICTURE_DEF=$(FLOW_DIR)/6_place_detail.def gives the placed one.
+picture: flow/picture.tcl scripts/shrink_picture.py
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(FLOW_DIR) $(OPENROAD) -exit -no_splash flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+	$(PYTHON) scripts/shrink_picture.py $(FLOW_DIR)/millau_t1.png doc/millau_t1_layout.png
 
 utilization: $(FLOW_DIR)/3_scan_swap.odb
 	$(OPENROAD) -exit -no_splash scripts/utilization.tcl
