@@ -1,0 +1,170 @@
+=======================
+Millau-T1 design review
+=======================
+
+The architecture was reviewed before design work by working concrete cases
+through it. Each row is a fault shown by its failing case, with the fix now in
+the design and the test or run that covers it. Rows R1 to R11 are the findings on
+the plan, and rows C1 to C5 are further cases on resets, framing and sizing. No
+requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - At P = 12 a block takes 8,704 cycles and the throughput goal allows
+       8,861. After 50 cycles of overhead only 1.2% is left for stalls. A
+       low-plane MR pass brings about 1,024 pairs in 256 cycles against 512
+       drained, and a FIFO of 512 entries (32 in flops, 480 in the planes above
+       P) still lost 1.0% to 2.5% at Laplacian mean 1000.
+     - high
+     - The spill also uses the planes already coded (plane indices p+2 to 15
+       while bit p is coded), 160(14-p) entries, over 1,000 at the low planes.
+       The workload's statistics are stated (mean 400).
+     - the model's queue statistics at mean 400 and 1000, and bench run
+       workload (at least 26.0 Msample/s)
+   * - R2
+     - A column whose row 0 became significant in an earlier plane, with rows 1
+       to 3 and the other neighbours of row 1 insignificant. The paper's printed
+       equation (2) gives Pflag[1] = 0, so row 1 goes to CP instead of SP and the
+       codeword is wrong from there on. Equations (3) and (4) drop the row above
+       the same way.
+     - high
+     - The Millau-T1 specification (Pass flags) states Pflag[j] = ~sig[j] &
+       (Kout[j] | sig'[j-1] | sig[j+1]) with sig'[j-1] = sig[j-1] |
+       (Pflag[j-1] & bit[j-1]).
+     - bench run edge (that column), and the model's decoder checks, including
+       an independent decoder
+   * - R3
+     - With CT in the MQ loop and byte-out after it, CT cannot reload with 7
+       after a 0xFF byte, so every later byte boundary of a codeword containing
+       0xFF is one bit late.
+     - medium
+     - CT, the pending byte and the stuffing rule are in the byte-out stage
+       after the loop, which the loop feeds with the bits that leave C and the
+       carry.
+     - bench run edge (0xFF, and 0xFF followed by a carry), and the model's
+       decoder checks
+   * - R4
+     - At power-on a gate enable holds a random value. Once it is reset to 0 the
+       gate stays shut. The engine's registers then see no reset edge, and a stray
+       beat leaves with a random tag or the engine stays busy.
+     - high
+     - Every clock gate passes the clock while its domain's synchronized reset
+       is asserted. The reset pins are held for at least eight cycles.
+     - the four-state reset simulation, in which no control output is unknown
+       after reset
+   * - R5
+     - A core reset alone at beat 130 of a block. The sender goes on with the
+       rest of the block, and framing by count then splits every later block
+       across two engines. in_ready also took beat 131 while the tile was in
+       reset.
+     - high
+     - Blocks start only on in_first and end on in_last or beat 256. Short
+       blocks are padded, stray beats dropped, and each case is flagged.
+       in_ready is low while the core is in reset.
+     - bench runs framing and core_reset
+   * - R6
+     - A mask write of 000 and then 011 two frames later. The second write
+       arrives during the first handshake (about 460 ns) and is lost, so no
+       engine is enabled and in_ready stays low for good.
+     - high
+     - The held data never change while the request is up. A write during a
+       transfer marks the register pending, and it is sent again after the
+       acknowledge.
+     - bench run ring (back-to-back writes to CONTROL, read back and checked in
+       effect)
+   * - R7
+     - After a core reset alone the core's mask returns to its default while
+       the ring still reads the written value. A ring reset alone does the
+       reverse.
+     - medium
+     - The release of either reset sends the control register again.
+     - bench runs core_reset and ring_reset, each after a non-default mask
+   * - R8
+     - A clock trunk fed from the west and tapped on the way adds 1.3 to 2.0 ns
+       between the west and east taps, which breaks the 0.7 ns skew limit and
+       the 500 ps rule for port registers. Padding the near taps costs 3.5 to
+       4.4 ns of insertion against 4.0.
+     - high
+     - An unloaded trunk to mid-tile and two equal arms, one level of clock
+       gating, and a budget of 3.3 ns.
+     - the flow's skew and insertion reports at ss, tt and ff after the clock
+       tree and after routing, and sign-off's clock check
+   * - R9
+     - The SRAM address and mask pins allow 40 ps of slew. A scan flop gives 74
+       to 86 ps into 7 to 10 fF at ss and a 16x buffer 43 to 50 ps, and repair
+       cannot meet the limit.
+     - medium
+     - The wrappers drive the address pins from inv_16 cells placed at the
+       pins, each behind a bufbuf_16, with the flops holding the complement.
+       The mask is tied. After placement the pins see 44 to 48 ps, which no kit
+       cell betters, so they stand as a written exception of the macro view.
+     - the flow's slew report on every SRAM address and mask pin at ss, and
+       sign-off's electrical check
+   * - R10
+     - At the best x offset, 15 of the 75 used met4 pins of the data SRAM (17 of
+       76 of the state SRAM) lie within 0.3 um of a reserved track, so their
+       straight met4 exits cross it.
+     - medium
+     - Each macro at its best offset, a trial route with the blockages before
+       RTL freeze, and a scripted via3-to-met3 escape where needed.
+     - the flow's trial route report, and the rule-compliance report on the
+       final database
+   * - R11
+     - in_ready, an output, had the 5.3 ns input budget, while outputs have
+       6.0 ns.
+     - medium
+     - in_ready has the 6.0 ns output budget, which meets either reading.
+     - sign-off's constraint check
+   * - C1
+     - After a core reset alone, rate control still holds the start of an old
+       block under a tag, and appends the first words of the new block with the
+       same tag to it.
+     - high
+     - out_first marks each block's first beat. The receiver drops any
+       unfinished codeword and records held under that tag.
+     - bench run core_reset, with a receiver that keeps its per-tag state over
+       the reset
+   * - C2
+     - A beat with in_first inside an open block joined two blocks into one and
+       shifted every later tag.
+     - high
+     - in_first also ends an open block. The beat is held with in_ready low,
+       the old block is padded and flagged (padded, cut), and the new block
+       starts with the held beat.
+     - bench run framing
+   * - C3
+     - The rule of setting ENGINES to the value nearest 37,000 cells can select
+       two engines, which give 17.6 Msample/s against 26.0. The latest synthesis
+       gives 53,798 cells with three engines and 36,157 with two, and the
+       rule would indeed pick two.
+     - high
+     - ENGINES stays 3 in the delivered tile, within the cell ceiling of
+       74,000. Trial synthesis sets the outline.
+     - the first synthesis cell counts in runs/, and bench run workload
+   * - C4
+     - A reset asserted asynchronously at the flops could clear some output
+       flops a cycle before others, showing a wrong tag with out_valid high, and
+       in_ready fell a cycle late.
+     - high
+     - The reset synchronizer passes assertion and release through two flops
+       with no asynchronous clear, and a third flop resets the logic. in_ready
+       is cleared from the synchronizer's output, one cycle before the logic's
+       reset acts.
+     - bench run core_reset (a beat offered around the reset), the four-state
+       reset simulation, and setup timing of the reset net
+   * - C5
+     - The first block after a core reset could go to an engine that was
+       disabled before the reset, because the core's mask had returned to its
+       default.
+     - medium
+     - After a core reset in_ready stays low until the control register has
+       arrived again from the ring domain.
+     - bench run core_reset with engine 0 disabled before the reset

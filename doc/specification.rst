@@ -1,0 +1,731 @@
+=======================
+Millau-T1 specification
+=======================
+
+Millau-T1 is the tier-1 block coder of the radiography encoder. It takes 32x32
+code-blocks of 16-bit sign-magnitude coefficients from the wavelet transform on
+its west edge, codes each block with the JPEG 2000 bit-plane coder and MQ coder
+(ISO/IEC 15444-1 Annex C and Annex D, all mode switches off), and sends the
+codewords with their pass lengths to rate control on its east edge. The tile is
+one flat level, ``millau_t1``, built in the sky130hd library at 75 MHz. It
+contains three code-block engines and nine SRAM macros.
+
+The ports and registers are specified in the Millau-T1 interface.
+
+Design
+======
+
+Data flow
+---------
+
+An input distributor frames the beat stream into blocks and deals them
+round-robin to the engines. Each engine loads a block into one of its two data
+SRAMs while it codes the block in the other. The coder emits context-decision
+pairs into a compacting FIFO, and the MQ coder takes two pairs a cycle from it.
+An output stage packs the bytes into beats with the block's tag, and a merger
+interleaves the three engines' beats onto the output port. A ring node on the ring
+clock holds the registers.
+
+::
+
+   in_*  -->  distributor  --+-->  engine 0  --+-->  merger  -->  out_*
+                             +-->  engine 1  --+
+                             +-->  engine 2  --+
+   ring_in_*  -->  ring node  -->  ring_out_*
+                   (control and status cross to and from clk)
+
+   engine:  loader --> data SRAM A/B --> bit-plane coder <--> state SRAM
+                                              |
+                                              v
+            output stage <-- MQ coder <-- compacting FIFO (spills into data SRAM)
+
+Units
+-----
+
+The top module has one parameter, ``ENGINES`` (2 or 3). The delivered tile has
+``ENGINES = 3``, because two engines cannot reach the throughput goal (see
+Throughput below), and three stay well within the ceiling of 74,000 cells. The
+plan's estimates are replaced by the latest synthesis, which gives 53,798 cells
+(10,266 of them registers) before scan insertion and tap cells.
+
+==================== ===== ============================================== ======== ==========
+unit                 count function                                       estimate synthesis
+==================== ===== ============================================== ======== ==========
+t1_distributor       1     input slice, block framing, engine pointer     1,200    687
+t1_loader            3     transpose buffer, plane words, plane count     1,500    765
+t1_bitplane_coder    3     SP, MR and CP passes, context stage            4,000    3,198
+t1_cx_fifo           3     compacting FIFO with spill                     2,000    2,892
+t1_mq_coder          3     two symbols a cycle, byte-out, pass lengths    3,500    7,491
+t1_engine_output     3     beat packing, pass records, trailer            500      997
+engine glue          3     buffer multiplexers, SRAM wrappers, busy count            1,610
+t1_merger            1     round-robin over engines, output slice         1,000    955
+t1_ring_node         1     ring forwarding, registers, ring side          800      562
+t1_ring_core         1     core side of the crossings, counters                    661
+total                                                                     37,500   53,798
+==================== ===== ============================================== ======== ==========
+
+Counts are for one instance, and the total includes the reset synchronizers and
+the top level. The same RTL with two engines synthesizes to 36,157 cells. That is
+nearest to the planned 37,000, but two engines give only 17.6 Msample/s against
+the goal of 26.0 (run record "First synthesis and the engine count").
+
+SRAMs, clock gates and synchronizers stand behind wrappers (``t1_sram_512x32``,
+``t1_sram_256x32``, ``t1_clock_gate``, ``t1_sync``, ``t1_reset_sync``). The
+engine (``t1_engine``) holds one loader, coder (with its context stage,
+``t1_bitplane_context``), FIFO, MQ coder and output stage, its two data SRAMs,
+its state SRAM and their multiplexers.
+
+SRAM wrappers
+-------------
+
+Both wrappers have a write port (port 0 of the macro) and a read port (port 1).
+The write mask is tied to all ones, because all writes are full words. An
+address, enable or data value presented in cycle k is registered in the wrapper,
+the macro samples it at the next edge, and the read data is registered again, so
+``rd_data`` is valid in cycle k+3. A write presented in cycle k is seen by a read
+presented in cycle k+1 or later. No unit reads the word that it writes in the same
+cycle.
+
+The macros' address pins allow 40 ps of slew at the slow corner (a limit of the
+typical-only view). Into 7 to 10 fF a scan flop gives 74 to 86 ps and a 16x
+buffer 43 to 50 ps. The wrapper's flops therefore hold the complement of each
+address bit and drive the pin through a ``sky130_fd_sc_hd__inv_16``, which the
+floorplan script fixes in the row next to the pin. An ``inv_16`` needs an input
+edge of about 0.1 ns to meet the limit, which no flop gives into its 34 fF, so the
+script also puts a ``sky130_fd_sc_hd__bufbuf_16`` in front of it and fixes it
+beside it. After placement the address pins still see 44 to 48 ps at the slow
+corner. No kit cell does better, so these pins stand as a written exception of
+the macro view, held to the design-wide slew limit, and the layout flow reads
+copies of the SRAM views without the 40 ps entry.
+
+Because the macros give read data after the falling edge, each read lands in a
+flop with no logic in front of it.
+
+Distributor
+-----------
+
+The distributor takes each input beat into a two-entry input slice (a main
+register and a skid register) and applies the block framing rules of the
+interface (Millau-T1 interface, Block framing). It counts the beats of the
+open block, adds zero beats to a short block, drops beats outside a block and
+collects the four trailer flags. Each block is numbered in start order (the tag)
+and sent to the next enabled engine after the one that took the previous block.
+The engine mask is sampled at the block's first beat.
+
+One registered bus runs from the distributor to all engines (``eng_data``,
+``eng_first``, ``eng_last``, ``eng_tag``, ``eng_band``, ``eng_flags``) with a
+valid and ready pair for each engine. Exactly 256 beats reach an engine for each
+block. ``in_ready`` comes from a flop and is high only when the slice will have
+room. It is cleared from the output of the core reset synchronizer, while a
+block's first beat waits for its engine, while zero beats are being added, while
+no engine is enabled and no block is open, and after a core reset until the
+engine mask has arrived from the ring domain.
+
+Loader and data SRAM
+--------------------
+
+Each engine has two ``t1_sram_512x32`` data buffers, used in turn. The loader
+owns the write port of the free buffer. It collects eight beats (eight columns of
+one stripe) in a transpose buffer and then writes the sixteen plane words of that
+group, one a cycle, while it accepts no beats. A block is therefore written in
+32 groups of 24 cycles, 768 cycles in all, which is well under the 8,704 cycles
+that the coder spends on a 12-plane block. The loader also ORs the magnitudes to
+find P, the number of magnitude bit planes.
+
+================ =========== ===================================================
+field            bits        meaning
+================ =========== ===================================================
+plane index      addr[8:5]   0 is the sign plane, q (1 to 15) is magnitude bit q-1
+stripe           addr[4:2]   rows 4s to 4s+3 of the block
+column group     addr[1:0]   columns 8g to 8g+7
+sample bit       data[4k+r]  column 8g+k (k = 0 to 7), row 4s+r (r = 0 to 3)
+================ =========== ===================================================
+
+When all 512 words are written, the loader hands the buffer to the coder with a
+descriptor (buffer, P, band, tag, flags). A buffer returns to the loader
+only when the coder and the FIFO spill have both finished with it.
+
+Bit-plane coder
+---------------
+
+The coder follows the stripe-column method of "High Speed VLSI Architecture for
+Bit Plane Encoder of JPEG2000" (section III). It visits one stripe column in each
+cycle of a pass, with no bubble at stripe, pass or plane boundaries. A
+block with P magnitude planes therefore takes 3P-2 passes of 256 cycles. The first pass is
+the CP pass of magnitude bit P-1, and each lower bit has an SP, an MR and a CP
+pass. A block with P = 0 has no passes and sends only an end marker.
+
+The coder runs as a short pipeline:
+
+- Group fetch. For each group of eight columns the coder reads the magnitude
+  word of the current plane from the data SRAM, and in the top pass also the sign
+  words of the same stripe and of the stripes above and below. The words land in
+  one of two group slots. The data SRAM's read port is busy at most four
+  cycles in eight in the top pass and one in eight after it.
+- Column issue. Each column's state word is read from the state SRAM up to five
+  columns ahead of the window and waits in a five-entry column queue. In the top
+  pass the state is not read but built from the sign words, with all other
+  bits zero. The state SRAM therefore needs no clearing between blocks.
+- State loop. The window holds column c (the centre), the updated state of
+  column c-1 and the head of the queue as column c+1. The pass flags of all four
+  rows, the new significance and the new coded bits are computed in one cycle,
+  and the updated state of column c is registered as the next left neighbour and
+  written back to the state SRAM in the following cycle. This loop cannot be
+  pipelined.
+- Context stage. In the loop cycle the coder also finds which entry slots of
+  the column are used and each entry's place in the packed column, and
+  registers them with the inputs of context formation. The contexts are formed
+  in the next cycle, outside the loop.
+
+The coder stalls, with no state change, while the FIFO lacks room for the column
+in the context stage and the most that the next column can bring: 9 entries in
+an SP pass, 5 in MR and 11 in CP, a pass-end marker included.
+
+State SRAM word
+~~~~~~~~~~~~~~~
+
+The state SRAM (``t1_sram_256x32``) holds one word for each stripe column at
+address {stripe[2:0], column[4:0]}. Bit r of each 4-bit field belongs to row r of
+the stripe.
+
+======== =========== ==============================================================
+bits     field       meaning
+======== =========== ==============================================================
+3:0      sig         significant
+7:4      refined     refined at least once (set in the first MR pass that codes it)
+11:8     coded       coded in the SP pass of the current plane, cleared by CP
+15:12    sign        sign of the sample
+16       sign_above  sign of row 3 of the stripe above, same column
+17       sign_below  sign of row 0 of the stripe below, same column
+31:18    0
+======== =========== ==============================================================
+
+Row-3 line and row-0 file
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two sets of flops hold the significance of the stripes above and below, because
+one read and one write a cycle cannot fetch it:
+
+- The row-3 line is a 33-bit shift register of the row-3 significance of the
+  last 33 columns coded. Bits 32, 31 and 30 are then columns c-1, c and c+1 of
+  the stripe above, already updated in the current pass.
+- The row-0 file holds the row-0 significance of all eight stripes (256 bits).
+  It is written as each column is coded and read, for columns c-1, c and c+1 of
+  the stripe below, when a column enters the window. Its clock gate opens
+  only when the window advances.
+
+Neither is cleared between blocks. The top pass treats the stripe below as
+insignificant, which it is before any sample of the block is coded, and rewrites
+the whole file. Neighbours beyond the block's edges are insignificant.
+
+Pass flags
+~~~~~~~~~~
+
+For row j (0 to 3) of column c, let ``sig[j]`` be its significance before the
+column is coded, ``coded[j]`` its coded bit and ``bit[j]`` its magnitude bit in
+the current plane. ``Kout[j]`` is the OR of the significance of its neighbours
+outside rows 0 to 3 of column c. For rows 1 and 2 these are the six samples in
+columns c-1 and c+1. Row 0 adds the three samples of the row above, and row 3 the
+three samples of the row below. Then
+
+::
+
+   sig'[j]     = sig[j] | (Pflag_SP[j] & bit[j])
+
+   Pflag_SP[0] = ~sig[0] & (Kout[0] | sig[1])
+   Pflag_SP[j] = ~sig[j] & (Kout[j] | sig'[j-1] | sig[j+1])      j = 1, 2
+   Pflag_SP[3] = ~sig[3] & (Kout[3] | sig'[2])
+
+   Pflag_MR[j] =  sig[j] & ~coded[j]
+   Pflag_CP[j] = ~sig[j] & ~coded[j]
+
+Row j-1 is thus taken after its update in the same cycle, whether it was
+significant before the pass or became significant in it. Note that the paper's
+printed equations (2) to (4) use only ``Pflag[j-1] & bit[j-1]`` for the row
+above, although its pseudo-code keeps ``sig[j-1]``. Take a column whose row 0
+became significant in an earlier plane, with rows 1 to 3 and the other
+neighbours of row 1 insignificant. The standard codes row 1 in SP, but the
+printed equation (2) gives ``Pflag[1] = 0``, because ``Pflag[0] = 0`` when row 0
+is already significant.
+
+The state update is:
+
+- SP sets ``sig`` to ``sig'`` and ``coded`` to ``Pflag_SP``
+- MR sets ``refined`` for each row that it codes
+- CP sets ``sig`` for each coded row whose bit is 1 and clears ``coded``
+
+In SP and CP the context of row j sees row j-1 after its update in the same
+column and row j+1 before it, as the coding order requires.
+
+Run-length coding and contexts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the CP pass a column enters run mode when all four samples are insignificant
+and uncoded and none has a significant neighbour. It then codes one run-length
+symbol (0 when all four bits are zero). Otherwise the run-length symbol is 1, two
+uniform symbols give the row of the first 1 (most significant bit first), that
+sample's sign is coded, and the rows below it are coded as usual. The largest
+output of one column is therefore ten pairs: the run-length symbol, two uniform
+symbols, the first sign, and a zero-coding symbol and a sign for each of the three
+rows below.
+
+The context stage forms the zero-coding label from the horizontal, vertical and
+diagonal counts by band (ISO/IEC 15444-1 Table D.1), the sign label and XOR bit
+(Table D.3) and the refinement label (Table D.4). It packs up to ten pairs a
+cycle, and a pass-end marker after the last column of a pass, in the standard's
+coding order, as 6-bit entries {cx[4:0], d}:
+
+========== =====================================================================
+cx         meaning
+========== =====================================================================
+0 to 8     zero coding, label of Table D.1 for the block's band
+9 to 13    sign coding, label of Table D.3, d = sign XOR xorbit
+14         first refinement, no significant neighbour
+15         first refinement, some significant neighbour
+16         later refinement
+17         run-length
+18         uniform
+30         end of a block with P = 0 (no passes)
+31         end of a pass (d = 0) or of the block's last pass (d = 1)
+========== =====================================================================
+
+Pass ends travel through the FIFO as markers, and the MQ coder closes each pass
+length at its marker.
+
+Compacting FIFO
+---------------
+
+The coder can emit ten pairs in one cycle, and four a cycle through a whole MR
+pass once most samples are significant, while the MQ coder takes two. A low-plane
+MR pass of a 12-plane block brings 4 x 256 = 1,024 pairs in 256 cycles, of which
+the MQ coder takes 512, and about 512 pairs back up. A 64-entry FIFO would stall
+the coder for much of such a pass.
+
+The FIFO therefore keeps 48 entries in flops and spills the rest, in order, into
+dead plane words of the buffer being coded:
+
+- The context stage's entries of one column, up to eleven (ten pairs and a
+  marker), are packed in order into a register by the places that the coder
+  found, and written into the tail (32 entries) in the next cycle. The free room
+  is kept in a register and compared with the coder's claim for its column and
+  the next.
+- The head (16 entries) presents zero, one or two entries to the MQ coder. A
+  marker is only ever the last entry presented.
+- While the spill is empty and the head has room, entries move from the tail to
+  the head directly, up to five a cycle. Otherwise the tail writes words of five
+  6-bit entries into the spill, once it holds ten entries or while the spill is
+  not empty, and the head is refilled by spill reads, five entries at a time.
+  Because direct moves happen only while the spill is empty, the order is kept.
+
+While magnitude bit p is coded (plane index p+1), plane indices p+2 to 15 are
+dead, because indices above P were never used and indices p+2 to P are finished.
+The spill uses that region, [32(p+2), 511], as a ring. It grows by 32 words a
+plane and holds
+
+::
+
+   spill(p) = 5 x 32 x (14 - p) = 160 x (14 - p) entries
+
+which is 480 entries for the top plane of a 12-plane block (p = 11) and 1,120 or
+more from p = 7 down, where the MR bursts occur. A 15-plane block has no spill
+region in its top pass. The region's buffer follows the coder only while the
+spill is empty and no spill read is in flight. A block's spill can therefore
+drain after the coder has moved to the next block. The base follows the coder at the same
+times, and it also moves down, to the coder's lower base in the same buffer, when
+the write side wraps at word 511. The words below the old base hold nothing then,
+and the read side wraps to wherever the write side went. The buffer is not given
+back to the loader while the spill still uses it.
+
+Spill writes use the write port of the buffer being coded. The loader does not
+write that buffer, because a buffer that the coder or the spill holds is not
+free. Spill reads share that buffer's read port with the coder, which has
+priority and needs it at most four cycles in eight.
+
+The sizing target is no lost cycle at the workload's statistics (Laplacian
+magnitudes of mean 400, conditioned on 12 planes) and under 1% at mean 1000. The
+reference model's queue statistics, over 24 blocks of 12 planes for each mean
+with 50 cycles of overhead a block and three engines, give:
+
+===== ===================================================== ======== ===========
+mean  FIFO                                                  stalls   Msample/s
+===== ===================================================== ======== ===========
+400   64 entries, all in flops                              20.1%    21.93
+400   flops and spill, base moved only while empty          0.00%    26.32
+1000  64 entries, all in flops                              25.0%    21.08
+1000  512 entries, all in flops                             1.83%    25.85
+1000  flops and spill, base moved only while empty          1.76%    25.87
+1000  flops and spill, region grows as each plane ends      0.87%    26.09
+===== ===================================================== ======== ===========
+
+At mean 1000 the spill peaked at 97 words, about the 96 words that the region
+has at the top plane of a 12-plane block. The stalls there come from the base
+staying where it was when the spill last emptied, not from the size of the dead
+region. The RTL also lowers the base when the write side wraps, which lies
+between the two policies of the table. The queue model does not cover that
+policy yet, and the figure of the design as built at mean 1000 is not known. The
+goal is met at the workload's statistics with either policy.
+
+MQ coder
+--------
+
+The MQ coder codes two symbols a cycle with the 47-state probability table of
+ISO/IEC 15444-1 Annex C and 19 contexts held in flops. At each block start a
+context takes state 0 with MPS 0, except zero-coding context 0 (state 4),
+run-length (state 3) and uniform (state 46). It has three parts:
+
+- Input stage. It registers the pair presented by the FIFO and reads both
+  contexts' states, with the updates of the pair now in the loop forwarded, so
+  the loop starts from registered state indices. At a block end the next pair
+  reads the initial states, and consecutive blocks follow without a bubble.
+- Loop. It holds A and the low 16 bits of C. The first symbol falls into one of
+  six outcome classes (MPS without renormalization, MPS with A-Qe >= Qe, MPS
+  with exchange, LPS without exchange, and LPS with exchange and one or two
+  shifts). The second symbol's interval, exchange test and code sum are formed
+  for each class from registered values, with carry-save adders, and the class
+  selects one late. Each table row also holds Qe already normalized with its
+  shift count, which spares the loop a leading-zero count after an LPS. When both
+  symbols share a context, the second sees the first's new state.
+- Byte-out stage. The loop hands on, through a register and a six-entry queue,
+  the bits that leave C with each symbol and their carries. The stage keeps CT,
+  the pending byte B and the stuffing rule, resolves the carry into B, and cuts
+  up to four bytes a step. A byte that follows a 0xFF takes 7 bits. When a byte
+  is cut within the first symbol's bits and the second symbol's carry follows
+  it, the entry takes two steps. A 0xFF byte then keeps its value and passes
+  the carry on.
+
+CT is not in the loop, because the standard reloads it with 7 after a 0xFF byte
+and with 8 otherwise, and only the byte-out stage knows the pending byte. The
+FIFO is read only while the byte-out queue has room for all pairs in flight, so
+the loop itself does not stall.
+
+At a block end the loop passes the final C and A, and the byte-out stage runs the
+standard flush (Annex C.2.9) and drops a final 0xFF. The byte before the first
+real byte (the encoder's initial BP-1) is never output. At each pass-end marker
+the stage records the pass length from the number of bytes already moved out of
+B (Millau-T1 interface, Codeword and pass lengths). The MQ coder stalls when the
+output stage is not ready, and the FIFO and then the coder stall behind it. No
+pair is lost.
+
+Output stage and merger
+-----------------------
+
+The output stage packs the bytes into 32-bit beats, inserts a record beat for
+each pass length and ends the block with its trailer. It keeps a queue of two
+block descriptors, which the coder fills when it starts a block, and a buffer of
+two beats in front of its output register. From each MQ output it forms, in
+this order, the data beat that the new bytes complete, the block's last partial
+data beat, the pass record and the trailer, one beat a cycle. The MQ output
+stays in the MQ coder's output register until its last beat has left, and no
+copy of it is kept. Up to three codeword bytes can wait
+for the next MQ output, which lets a pass record leave before the last bytes of
+its pass.
+
+The merger takes beats from the engines round-robin at beat granularity, each
+through a separate input register, and drives all ``out_`` ports from a
+register slice. It counts
+trailers and codeword bytes for the status registers, and the distributor counts
+blocks started.
+
+Ring node
+---------
+
+The ring node runs on ``ring_clk`` in the west region. It forwards each ring byte
+with a latency of two cycles, executes the packets addressed to the tile, and
+holds the registers (Millau-T1 interface, Register ring). The engine mask crosses
+into ``clk`` by a four-phase request and acknowledge with the data held while the
+request is up. A register written again during a transfer is marked pending and
+sent again after the acknowledge. Status crosses back the same way as repeated
+snapshots of the busy bits, the counters and the error events. Whether the core
+has had a mask since its reset is passed to the ring domain as a level
+through a two-flop synchronizer.
+
+Clocks, resets and test
+=======================
+
+Clocks and modes
+----------------
+
+========== ========== ======================================================
+clock      period     use
+========== ========== ======================================================
+clk        13.333 ns  core, 75 MHz
+ring_clk   50 ns      register ring, 20 MHz, asynchronous to clk
+both pins  40 ns      scan shift at 25 MHz from the tester
+========== ========== ======================================================
+
+The tile has two modes. In the functional mode (``func``) ``scan_en`` is low
+and the two clocks are independent. In the shift mode (``shift``) ``scan_en`` is
+high, both clock pins take the tester's clock and all clock gates are open.
+Every path between the two functional clocks ends on a two-flop synchronizer
+(``t1_sync``) or on a word held stable under a request. Such a path is bounded at
+one core period (13.3 ns) and has no hold check.
+
+Resets
+------
+
+``t1_reset_sync`` passes both the assertion and the release of each reset pin
+through a two-flop synchronizer of its clock, with no asynchronous clear, and
+then through a third flop whose output ``rst`` resets the domain. Each flop of
+the domain takes ``rst`` synchronously. Because the reset net
+is timed like any other path, all registers of the domain enter reset on the
+same edge, and no output changes a cycle before another. A synchronizer whose
+flops cleared asynchronously would reach the output flops at arbitrary times, so
+some ``out_`` flops could clear a cycle before others and show a wrong tag with
+``out_valid`` high.
+
+``in_ready`` is cleared from the synchronizer's output (``rst_early``), so it
+falls one cycle before the logic's reset takes effect and no beat is accepted
+into logic that is in reset. The synchronizer's first flop feeds nothing but the
+second, as the crossing rules require, which is why ``rst`` takes a third flop. After a core reset ``in_ready`` stays low until the
+engine mask has arrived again from the ring domain. The first block after the
+reset therefore never goes to an engine that was disabled before it.
+
+Clock gating
+------------
+
+Register groups that share an enable are clocked through ``t1_clock_gate`` on
+``sky130_fd_sc_hd__sdlclkp_4``, with ``scan_en`` on its test enable. In each
+engine these are the loader's transpose buffer, the coder's row-0 file and the
+FIFO's tail and head storage. Each enable is the group's write condition, so
+an idle engine's groups are gated off without a separate engine enable, and no
+clock path passes more than one gate.
+
+Every gate enable includes the domain's synchronized reset. At power-on a gate
+enable holds a random value, and a group whose gate is shut would see no reset
+edge. An engine could then leave a stray beat with a random tag or stay busy. With
+reset in the enable, each gated group is clocked while reset is asserted. The
+reset pins must be held for at least eight cycles of their clock, which covers
+the three reset flops and several reset edges at each gated group.
+
+Scan
+----
+
+The tile has full scan on eight chains of near-equal length. The flops are
+swapped for scan flops after the floorplan and stitched by location after the
+first global placement. At the latest placement the 10,266 flops form chains of
+1,283 or 1,284 flops. Chain 0 holds the 184 flops of the ring domain, and a
+lockup latch (``sky130_fd_sc_hd__dlxtn_1``) where it passes into the core domain.
+No chain ends on the first stage of a synchronizer.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is 3:1, long east-west, because the tile sits in a strip between the
+detector interface and the memory controller. Starting utilization is the area of
+all instances (the cells of the netlist, each flop counted as its scan flop, and
+the nine macros) over the core area at the floorplan. At 44% it sets the outline:
+
+================================ ================================= ============
+item                             derivation                        area
+================================ ================================= ============
+data SRAMs                       6 x 683.1 um x 416.54 um          1.707 mm2
+state SRAMs                      3 x 479.78 um x 397.5 um          0.572 mm2
+macros                                                             2.279 mm2
+cells, latest synthesis          53,798 cells with scan flops      0.552 mm2
+core area                        (2.279 + 0.552) / 0.44            6.43 mm2
+core width                       sqrt(3 x 6.43 mm2)                4,394 um
+core height                      6.43 mm2 / 4,394 um               1,465 um
+================================ ================================= ============
+
+The plan estimated 0.48 mm2 of cells, which gave a core of 4,338 by 1,446 um. The
+floorplan rounds the core to whole sites and rows (4,397.14 by 1,460.64 um, from
+x = 10.12 um and y = 10.88 um) and adds a margin of about 10 um on each side, so
+the die is 4,417.60 by 1,483.36 um. The outline is fixed at RTL freeze. The
+padding rule does not change the utilization figure, but it takes two sites
+(2.5 um2) beside each rule cell during placement.
+
+Macro placement
+---------------
+
+::
+
+   west                                                                  east
+   +------------------------------------------------------------------------+
+   |      [   D0a   ][ S0 ]   [   D1a   ][ S1 ]   [   D2a   ][ S2 ]   MX    |
+   | clk                                                                    |
+   | rst_n  distributor                                       merger        |
+   | in_*   ring node    engine 0      engine 1      engine 2   out_*       |
+   | ring_* reset sync   logic         logic         logic      ring_out_*  |
+   | scan_*  ============== clock trunk, met3 and met4 =============        |
+   |      [   D0b   ][pkt ]   [   D1b   ][pkt ]   [   D2b   ][pkt ]   R0    |
+   +------------------------------------------------------------------------+
+          |<- engine 0 ->|    |<- engine 1 ->|    |<- engine 2 ->|
+
+D0a and D0b are engine 0's data SRAMs, S0 its state SRAM and pkt the pocket
+beside its south data SRAM. The north row is mirrored (MX) and the south row
+unrotated (R0).
+
+- Each engine's three macros stand in one slice, in engine order from west to
+  east. The data SRAMs (683.1 by 416.54 um) are in both rows and the state SRAM
+  (479.78 by 397.5 um) in the north row. A slice is 683.1 + 40 + 479.78 =
+  1,203 um wide. The three slices with 40 um between them span 3,689 um and are
+  centred in the core. That leaves about 300 um of logic space, past the
+  channels, in each of the west and east regions.
+- The pocket beside each south data SRAM, under the state SRAM, holds that
+  engine's FIFO and MQ coder.
+- South-row macros are placed R0 and north-row macros MX, and the read data
+  edges of all macros face the central band.
+- Because the macro pins lie on all four edges, each macro keeps a channel of
+  40 um on each side, and the rows stand 40 um from the north and south core edges.
+  Soft blockages keep logic out of the channels, which carry the pin escapes.
+  The rows run to within 2 um of the macros, where the address inverters
+  stand at the pins.
+- The band between the macro rows is 546 um high, and 466 um of it (y = 508.22
+  to 974.18 um) lies clear of the channels.
+- The distributor, ring node and reset synchronizers are placed in the west
+  region, and the merger in the east region, at band height next to their pins.
+- Pins are on met3, within those 466 um of the band. The west edge carries the
+  clocks, resets and the ``in_``, ``ring_in_`` and ``scan_`` ports (100 pins),
+  with ``clk`` at the middle (y = 741.5 um), and the east edge the ``out_`` and
+  ``ring_out_`` ports (75 pins).
+
+Manufacturability rules
+-----------------------
+
+The rules are applied by script from the installed kit at build time.
+
+- Padding. Every cell whose Liberty has five or more signal pins, every scan flop
+  among them, gets one site on each side before every legalization (placement,
+  clock tree, repair, ECO). Only filler cells may stand in those sites.
+- Clock layers. Every clock net above the leaf buffers routes on met3 and met4
+  only, with vias down to its pins.
+- Reserved tracks. The met4 tracks at x = 0.46 + 4.6 k um (k = 0, 1, 2 and so on)
+  from the die's west edge, one track in five of the 0.92 um grid, are blocked
+  over the whole die outside the SRAM outlines. No wire, via, pin or supply
+  stripe touches them.
+
+Many SRAM signal pins are met4 pins on the macros' north and south edges, at
+pitches unrelated to the reserved tracks. Each macro's x position within its
+slice is the offset, swept over one track period, that puts the fewest used met4
+pins within 0.3 um of a reserved track. At the chosen offsets 17 pins of each data
+SRAM and 18 of each state SRAM remain that close. A trial route of the floorplan
+with the blockages in place must show access to all pins, and pins that need it
+escape by a via3 to met3.
+
+Power grid
+----------
+
+The met1 rails (0.48 um) follow the rows. The met4 stripes are 1.6 um wide at a
+pitch of 92 um (20 track periods), each midway between two reserved tracks. The met5 straps are 3.2 um wide at a pitch of 60 um. They
+run east-west across the die and over the macros, are the grid's pins, and join
+the macros' met4 supply pins (``vccd1`` and ``vssd1`` on ``VDD`` and ``VSS``).
+The drop is analysed with the supply fed at the west and east ends of the met5
+straps and 6 mW in each SRAM, because the kit has no characterized SRAM power.
+The limit is 3% per rail.
+
+Clock tree
+----------
+
+The clock enters at the middle of the west edge and must reach the east end,
+about 4.4 mm away, with its trunk on met3 and met4. A trunk fed from the west and
+tapped on the way adds 1.3 to 2.0 ns between the west and east taps at about 0.33
+ns/mm, which breaks the skew limit. The clock is therefore distributed in three
+levels:
+
+- Trunk. A chain of ``sky130_fd_sc_hd__clkinv_16`` stages, about 700 um apart,
+  runs along the clock pin's row from the pin to a branch point midway between
+  the outermost taps, with no load on the way.
+- Arms. Two arms of equal length and stage count leave the branch point east and
+  west, with a node at every tap's x. The trunk and arm nets have twice the
+  normal width and spacing on met3 and met4.
+- Taps. Each engine slice, bounded halfway across the channels to its
+  neighbours, has one tap driver at the centroid of its clock sinks, its SRAMs
+  included. The west and east regions have separate taps when they hold at
+  least 32 sinks, and otherwise join the nearest slice. Each tap hangs on the arm
+  node nearest its x through a drop on met4.
+
+The tree builder works below the taps with a skew bound of 0.3 ns. It builds the
+gated branches first, so that the free branches are balanced against each gate's
+delay and tree. ``ring_clk`` has a small separate tree in the west region. The
+port budgets are taken again from the mean clock arrival once the tree stands.
+
+Sizes and margins
+=================
+
+Throughput
+----------
+
+An engine spends 256 cycles on each pass, and a block with P planes takes
+
+::
+
+   T(P) = 256 x (3P - 2) cycles,   T(12) = 256 x 34 = 8,704 cycles
+
+At 75 MHz one engine then codes 1,024 samples in 116.1 us, which is 8.82
+Msample/s, and three engines give 26.47 Msample/s. Two engines give only 17.6
+Msample/s, and three are needed. The goal of 26.0 Msample/s on three engines
+allows
+
+::
+
+   3 x 1,024 x 75 MHz / 26.0 Msample/s = 8,861 cycles a block
+
+which leaves 157 cycles over T(12). The per-block overhead (the buffer hand-over,
+the read latency of three cycles, the window and context stages, and the MQ
+flush) is held under 50 cycles. About 107 cycles, or 1.2% of T(12), then remain
+for coder stalls behind the FIFO. The loader needs 768 cycles a block and the
+input port about 256 beats, both hidden behind the coding of the other buffer.
+
+Clock budget
+------------
+
+================================ ==========
+part of the path at ss           ns
+================================ ==========
+root buffer and pin              0.3
+trunk, 4.3 mm at 0.33 ns/mm      1.5
+one clock gate                   0.6
+two buffer levels to the leaves  0.9
+insertion delay                  3.3
+================================ ==========
+
+The limit is 4.0 ns of insertion delay and 0.7 ns of skew, and every register on
+a port path must be clocked within 500 ps of the mean arrival. We build to 3.5 ns
+and 0.5 ns, which keeps 0.5 ns and 0.2 ns of margin.
+
+Timing budget
+-------------
+
+At the slow corner (ss, 1.60 V, 100 C) a register-to-register path has:
+
+================================================== =========
+item                                               ns
+================================================== =========
+period                                             13.333
+setup uncertainty                                  -0.400
+clock OCV, 5% of 3.3 ns at launch and capture      -0.330
+scan flop clock to output (sdfxtp_1)               -0.605
+scan flop setup                                    -0.491
+left for logic and wire, derated                   11.507
+left for logic and wire at library delay (/1.05)   10.96
+================================================== =========
+
+A full adder or a 4-input multiplexer takes about 1.2 ns there. The two loops
+that cannot be pipelined were planned at under 10 ns (the MQ two-symbol loop) and
+under 8 ns (the stripe-column state loop, about 12 gate levels) at placement. The
+MQ loop runs through 37 cells and came to 11.7 ns at the trial placement, which
+still leaves 0.76 ns of slack but misses its planned share (run record "Trial
+placement at ss"). Long paths are fixed in the RTL until placed setup at the slow
+corner, with scan, clock gates, OCV and uncertainty, is within 5% of the period.
+
+The SRAM macros have only a typical view. Their cell delays carry a 10% derate,
+and all SRAM figures are estimates. The paths from the distributor to the
+engines and from the engines to the merger run up to 3.5 mm. They are registered
+at both ends, with a repeater register stage where placement shows the need.
+
+The port budgets are counted from the mean clock arrival at the registers:
+
+====================== ================ ============ ===========================
+ports                  outside the tile inside (ns)  path inside the tile
+====================== ================ ============ ===========================
+in_* inputs            5.3 ns           7.63         pin to first flop, within
+                                                     100 um of the west pins
+out_ready              6.0 ns           6.93         pin to first flop
+in_ready, out_*        6.0 ns           6.93         flop to pin
+ring_in_*, ring_out_*  25 ns            24.6         pin to flop, flop to pin
+====================== ================ ============ ===========================
+
+In ``shift`` the scan ports have 10 ns each way on the 40 ns period.
