@@ -1,4 +1,4 @@
-include = "signoff/millau_t1.limits.toml"
+include = ["signoff/millau_t1.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
@@ -83,4 +83,46 @@ driver = "sky130_fd_sc_hd__buf_2"
 # SRAM ADDRESS PINS
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/addr1*"]
-reason = "the 40 ps limit of the macro view is below any kit cell at ss: an inv_16 at each pin behind a bufbuf_16 measured 44 to 48 ps after placement, and the pins are held to the constraints' 60 ps"
+reason = "the 40 ps limit of the macro view is below any kit cell at ss: an inv_16 at each pin behind a bufbuf_16 measured 44 to 48 ps after placement; the timer takes no limit on a pin, so the constraints hold these pins to the design-wide limit"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.rst_early"]
+modes = ["func"]
+reason = "the core reset pin is asynchronous and enters through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.rst_early"]
+modes = ["func"]
+reason = "the ring reset pin is asynchronous and enters through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_core.control_ack", "u_ring_core.control_valid", "u_ring_core.status_req", "u_ring_node.control_pending", "u_ring_node.control_req", "u_ring_node.status_ack"]
+reason = "request, acknowledge and level flags of the four-phase control and status handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.control_mask"]
+to = ["u_ring_core.engine_mask"]
+reason = "the engine mask is held while the control request is up and taken by the core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_core.status_busy", "u_ring_core.status_blocks_in", "u_ring_core.status_blocks_out", "u_ring_core.status_bytes_out", "u_ring_core.status_errors"]
+reason = "the status snapshot is held while the status request is up and captured by the ring side only after the synchronized request"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from ring_clk flops to clk flops"
+
+# REGISTERS THAT SYNTHESIS SIMPLIFIED
+[[retimed]]
+registers = ["g_engine*.u_engine.u_mq.context_mps*", "g_engine*.u_engine.u_mq.loop_mps*", "g_engine*.u_engine.u_mq.a_reg*"]
+reason = "synthesis simplifies the MQ coder's context table and interval register with states that no block reaches from reset; the equivalence proof from reset shows the netlist equal to the RTL"

@@ -1,0 +1,54 @@
+# Millau-T1 build and check entry points
+
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/millau_t1.toml
+SIGNOFF_CORES ?= 6
+
+include tools/tools.mk
+include flow/flow.mk
+include flow/backend.mk
+include tools/checks.mk
+
+.PHONY: all test ci model-test cases cases-check unit bench mutants signoff signoff-checks clean
+
+all: finish views
+
+# MODEL AND CASES
+cases:
+	$(PYTHON) model/gen_cases.py
+
+cases-check:
+	$(PYTHON) model/gen_cases.py --check
+
+model-test:
+	$(PYTHON) -m pytest -q tests/model
+
+# UNIT BENCHES
+unit:
+	$(MAKE) -C tests/unit/mq test BUILD=$(abspath build/unit_mq)
+	$(MAKE) -C tests/unit/coder test BUILD=$(abspath build/unit_coder)
+	UNIT_BUILD=$(abspath build/unit_top) tests/unit/top/run.sh
+
+# TESTBENCH AND MUTANTS
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/mutants
+
+# CONTINUOUS INTEGRATION
+test: ci
+
+ci: model-test cases-check mutants ci-flow equiv early check-floorplan
+
+# SIGN-OFF
+signoff: finish views
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES)
+	$(MAKE) signoff-checks
+
+signoff-checks: utilization clocks check-reset check-scan check-rules
+
+clean:
+	rm -rf build/*

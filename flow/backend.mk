@@ -1,0 +1,61 @@
+# BACK END
+include tools/backend.mk
+CTS_DB := $(FLOW_DIR)/cts/7_cts.odb
+ROUTE_DB := $(FLOW_DIR)/route/9_route.odb
+ECO_DB := $(FLOW_DIR)/eco/10_eco.odb
+FINAL_DIR := $(FLOW_DIR)/final
+FINAL_DEF := $(FINAL_DIR)/millau_t1.def
+FINAL_GDS := $(FINAL_DIR)/millau_t1.gds
+VIEWS_DIR := $(FLOW_DIR)/views
+CONSTRAINTS := constraints/func.sdc constraints/shift.sdc
+KLAYOUT ?= klayout
+
+# GDS INPUTS
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+SRAM_KIT := $(KIT)/sky130_sram_macros
+no_space :=
+separator := ,
+comma_list = $(subst $(no_space) $(no_space),$(separator),$(strip $(1)))
+GDS_LEFS := $(call comma_list,$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+  $(foreach master,$(SRAM_MASTERS),$(SRAM_KIT)/lef/$(master).lef))
+GDS_LAYOUTS := $(call comma_list,$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach master,$(SRAM_MASTERS),$(SRAM_KIT)/gds/$(master).gds))
+
+.PHONY: cts route eco finish views clocks signoff-run
+
+cts: $(CTS_DB)
+route: $(ROUTE_DB)
+eco: $(ECO_DB)
+finish: $(FINAL_GDS)
+views: $(VIEWS_DIR)/millau_t1_ss.lib $(VIEWS_DIR)/millau_t1_ff.lib
+
+# STAGES
+$(CTS_DB): $(FLOW_DIR)/6_place_detail.odb flow/cts.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS)
+	$(call timed,cts,$(PLACE) flow/cts.tcl)
+
+$(ROUTE_DB): $(CTS_DB) flow/route.tcl
+	$(call timed,route,$(PLACE) flow/route.tcl)
+
+$(ECO_DB): $(ROUTE_DB) flow/eco.tcl
+	$(call timed,eco,$(PLACE) flow/eco.tcl)
+
+$(FINAL_DEF): $(ECO_DB) flow/finish.tcl
+	$(call timed,finish,$(PLACE) flow/finish.tcl)
+
+$(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py
+	$(call timed,gds,$(KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$(FINAL_DEF) -rd gds_file=$@ \
+	  -rd lyt=$(PLATFORM_DIR)/sky130hd.lyt -rd lefs=$(GDS_LEFS) -rd layouts=$(GDS_LAYOUTS))
+
+# Each corner's timing model is written in a session of its own.
+$(VIEWS_DIR)/millau_t1_%.lib: $(FINAL_DEF) flow/views.tcl
+	$(call timed,views_$*,CORNER=$* $(PLACE) flow/views.tcl)
+
+# CHECKS
+clocks: $(FINAL_DEF)
+	for corner in ss tt ff; do \
+	  DEF=$(FINAL_DEF) SPEF=$(FINAL_DIR)/millau_t1_$$corner.spef CORNER=$$corner \
+	    $(OPENROAD) -exit -no_splash scripts/clock_report.tcl > $(FINAL_DIR)/clock_$$corner.log 2>&1; \
+	  status=$$?; grep -v '^\[' $(FINAL_DIR)/clock_$$corner.log; [ $$status -eq 0 ] || exit $$status; \
+	done
+
+signoff-run: $(FINAL_GDS)
+	$(SIGNOFF) run $(CONFIG) $(if $(ONLY),--only $(ONLY))

@@ -1,0 +1,15 @@
+Runs
+====
+
+One row for each run that decided something, newest last. Slacks are at ss for setup and at the
+worst corner for hold, in ns; overflow is the global router's count of overflowing gcell edges; DRC
+is the count of KLayout markers (router markers in parentheses). Each run's record is the file named
+in the first column.
+
+================================ ======= ======================= ======== ====== ======== ======== ========= ===================================
+record                           commit  stage reached           WNS      TNS    hold     overflow DRC       area
+================================ ======= ======================= ======== ====== ======== ======== ========= ===================================
+01_first_synthesis.rst           6135f92 synthesis               .        .      .        .        .         53,798 cells (36,157 at two engines)
+02_trial_placement.rst           e7aa436 detailed placement      0.000    0.000  +0.576   .        .         die 6.55 mm2, start 44.09%
+03_first_signoff.rst             e7aa436 whole sign-off          0.000    0.000  +0.074   0        0 (0)     cells 0.598 mm2, 45.9%
+================================ ======= ======================= ======== ====== ======== ======== ========= ===================================
