@@ -27,6 +27,7 @@ model-test:
 
 # UNIT BENCHES
 unit:
+	mkdir -p build/unit_mq/obj build/unit_coder build/unit_top
 	$(MAKE) -C tests/unit/mq test BUILD=$(abspath build/unit_mq)
 	$(MAKE) -C tests/unit/coder test BUILD=$(abspath build/unit_coder)
 	UNIT_BUILD=$(abspath build/unit_top) tests/unit/top/run.sh
@@ -41,7 +42,7 @@ mutants:
 # CONTINUOUS INTEGRATION
 test: ci
 
-ci: model-test cases-check mutants ci-flow equiv early check-floorplan
+ci: model-test cases-check unit check-reset-rtl mutants ci-flow equiv early check-floorplan
 
 # SIGN-OFF
 signoff: finish views

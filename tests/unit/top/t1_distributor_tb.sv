@@ -230,6 +230,12 @@ module t1_distributor_tb;
       model_stray = 1'b0;
       bus_beat = 0;
     end else begin
+      // Zero beats are being added while the bus shows a pad beat that is not the
+      // last. Checked ahead of this edge's updates, which belong to the next cycle.
+      if (|eng_valid && bus_block < expect_count && bus_beat >= expect_real[bus_block] && !eng_last && in_ready) begin
+        fail($sformatf("in_ready high while block %0d is padded", bus_block));
+      end
+
       if (in_valid && in_ready) begin
         model_beat(in_data, in_first, in_last, in_band);
         beats_taken++;
@@ -237,11 +243,6 @@ module t1_distributor_tb;
 
       if (|(eng_valid & eng_ready)) begin
         check_bus_beat();
-      end
-
-      // Zero beats are being added while the bus shows a pad beat that is not the last.
-      if (|eng_valid && bus_block < expect_count && bus_beat >= expect_real[bus_block] && !eng_last && in_ready) begin
-        fail($sformatf("in_ready high while block %0d is padded", bus_block));
       end
     end
   end
@@ -297,17 +298,54 @@ module t1_distributor_tb;
     end
   endtask
 
-  // PORT RULES
-  logic control_valid_before = 1'b0;
+  // CORE RESET WINDOWS
+  // Edges are counted from the first that samples rst_n low, and again from the
+  // first that samples it high.
+  int low_edges = 0;
+  int high_edges = 0;
 
   always @(posedge clk) begin
-    if (in_ready && rst) begin
-      fail("in_ready high while the reset is asserted");
+    if (!rst_n) begin
+      low_edges <= (high_edges > 0) ? 1 : low_edges + 1;
+      high_edges <= 0;
+    end else if (high_edges < 4) begin
+      high_edges <= high_edges + 1;
+    end
+  end
+
+  function automatic bit ready_held_low();
+    return low_edges >= 3 && high_edges <= 3;
+  endfunction
+
+  function automatic bit logic_in_reset();
+    return low_edges >= 4 && high_edges <= 3;
+  endfunction
+
+  // PORT RULES
+  logic                control_valid_before = 1'b0;
+  logic [ENGINES+77:0] bus_word;
+  logic [ENGINES+77:0] bus_word_before = '0;
+  logic                bus_stalled = 1'b0;
+
+  assign bus_word = {eng_valid, eng_data, eng_first, eng_last, eng_tag, eng_flags};
+
+  // Each check reads the ports as the previous edge left them.
+  always @(posedge clk) begin
+    if (ready_held_low() && in_ready !== 1'b0) begin
+      fail("in_ready high during the core reset");
+    end
+    if (logic_in_reset() && (eng_valid !== '0 || block_started !== 1'b0 || error_events !== '0)) begin
+      fail($sformatf("eng_valid %b block_started %b error_events %b during the core reset", eng_valid, block_started, error_events));
+    end
+    if (bus_stalled && !logic_in_reset() && bus_word !== bus_word_before) begin
+      fail("engine bus changed before its beat was taken");
     end
     if (in_ready && !control_valid_before) begin
       fail("in_ready high before control arrived");
     end
     control_valid_before <= control_valid;
+    bus_stalled <= |eng_valid && !(|(eng_valid & eng_ready));
+    bus_word_before <= bus_word;
   end
 
   // ENGINE READY
@@ -354,6 +392,8 @@ module t1_distributor_tb;
     control_grant <= 1'b1;
   endtask
 
+  // A short block without in_last stays open until the next first beat, so a
+  // round ends on a whole block to leave nothing open when the bus drains.
   task automatic push_random(input int blocks);
     for (int block = 0; block < blocks; block++) begin
       case ($urandom_range(19))
@@ -364,6 +404,7 @@ module t1_distributor_tb;
         default: push_block(256, 1'b1, 2'($urandom));
       endcase
     end
+    push_block(256, 1'b1, 2'($urandom));
   endtask
 
   task automatic wait_taken(input int count);
@@ -431,6 +472,17 @@ module t1_distributor_tb;
     core_reset(8);
     push_block(256, 1'b1, 2'd3);
     push_block(100, 1'b1, 2'd0);
+    wait_drained();
+
+    // core reset with the engine bus stalled, so that a clear before the fourth
+    // edge shows as a lost beat
+    push_block(256, 1'b1, 2'd1);
+    push_block(256, 1'b1, 2'd2);
+    wait_taken(source_count - 256 - 256 + 60);
+    ready_percent = 0;
+    core_reset(10);
+    ready_percent = 70;
+    push_block(256, 1'b1, 2'd3);
     wait_drained();
 
     // random traffic past the tag wrap
