@@ -11,6 +11,19 @@ FLOW_LIBS := $(foreach master,$(SRAM_MASTERS),$(FLOW_DIR)/lib/$(master).lib)
 STAGE_TIMES := $(FLOW_DIR)/times.txt
 OPENROAD ?= openroad
 
+# SOURCE DIGESTS
+# A stage is redone when the content of a source changes, not its date: each source has a digest file
+# that is rewritten only when the digest differs, and the stages depend on the digests.
+DIGEST_DIR := $(FLOW_DIR)/digest
+digest = $(patsubst %,$(DIGEST_DIR)/%.sha256,$(1))
+
+$(DIGEST_DIR)/%.sha256: % FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $< | cmp -s - $@ 2>/dev/null || sha256sum $< > $@
+
+.PHONY: FORCE
+FORCE:
+
 # Each stage appends its wall time to the stage table.
 timed = start=$$(date +%s); $(2) > $(FLOW_DIR)/$(1).log 2>&1; status=$$?; \
   echo "$(1) $$(( $$(date +%s) - start )) s" >> $(STAGE_TIMES); \
@@ -24,7 +37,7 @@ place: $(FLOW_DIR)/6_place_detail.odb
 ci-flow: $(FLOW_DIR)/5_scan_stitch.odb
 
 # SYNTHESIS
-$(NETLIST): $(RTL) tools/synth.tcl constraints/func.sdc
+$(NETLIST): $(call digest,$(RTL) tools/synth.tcl constraints/func.sdc)
 	mkdir -p $(FLOW_DIR)/synth
 	$(call timed,synth,ENGINES=$(ENGINES) $(SYNTHESIZE) $(FLOW_DIR)/synth $(RTL))
 
@@ -35,22 +48,22 @@ $(FLOW_DIR)/lib/%.lib: $(KIT)/sky130_sram_macros/lib/%_TT_1p8V_25C.lib
 	sed '/max_transition *: *0.04 *;/d' $< > $@
 
 # STAGES
-$(FLOW_DIR)/1_floorplan.odb: $(NETLIST) flow/floorplan.tcl $(FLOW_SCRIPTS) $(FLOW_LIBS)
+$(FLOW_DIR)/1_floorplan.odb: $(NETLIST) $(call digest,flow/floorplan.tcl $(FLOW_SCRIPTS)) $(FLOW_LIBS)
 	$(call timed,floorplan,$(PLACE) flow/floorplan.tcl)
 
-$(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/1_floorplan.odb flow/pdn.tcl
+$(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/1_floorplan.odb $(call digest,flow/pdn.tcl)
 	$(call timed,pdn,$(PLACE) flow/pdn.tcl)
 
-$(FLOW_DIR)/3_scan_swap.odb: $(FLOW_DIR)/2_pdn.odb flow/scan_swap.tcl
+$(FLOW_DIR)/3_scan_swap.odb: $(FLOW_DIR)/2_pdn.odb $(call digest,flow/scan_swap.tcl)
 	$(call timed,scan_swap,$(PLACE) flow/scan_swap.tcl)
 
-$(FLOW_DIR)/4_place_global.odb: $(FLOW_DIR)/3_scan_swap.odb flow/place_global.tcl
+$(FLOW_DIR)/4_place_global.odb: $(FLOW_DIR)/3_scan_swap.odb $(call digest,flow/place_global.tcl)
 	$(call timed,place_global,$(PLACE) flow/place_global.tcl)
 
-$(FLOW_DIR)/5_scan_stitch.odb: $(FLOW_DIR)/4_place_global.odb flow/scan_stitch.tcl
+$(FLOW_DIR)/5_scan_stitch.odb: $(FLOW_DIR)/4_place_global.odb $(call digest,flow/scan_stitch.tcl)
 	$(call timed,scan_stitch,$(PLACE) flow/scan_stitch.tcl)
 
-$(FLOW_DIR)/6_place_detail.odb: $(FLOW_DIR)/5_scan_stitch.odb flow/place_detail.tcl
+$(FLOW_DIR)/6_place_detail.odb: $(FLOW_DIR)/5_scan_stitch.odb $(call digest,flow/place_detail.tcl)
 	$(call timed,place_detail,$(PLACE) flow/place_detail.tcl)
 
 # REPORTS
