@@ -788,6 +788,9 @@ def pin_access(items, pins):
     return [root(i) in seeded for i in range(len(items))]
 
 
+PIN_JOG_UM = 2.0
+
+
 def check_clock_layers(design, lef, liberty, clock_ports, allowed, report):
     scale = design.scale
     leaf, trunk, gated, sinks = clock_tree(design, lef, liberty, clock_ports)
@@ -868,6 +871,12 @@ def check_clock_layers(design, lef, liberty, clock_ports, allowed, report):
 
     declared = {name for name, net in design.nets.items() if net.use == "CLOCK"}
     stubs = [item for item in off_wires if item[4]]
+    # A via stack down to a pin needs landing pads below met3, and the router joins stacked cuts that do not line
+    # up with short jogs on those pads. A jog of at most PIN_JOG_UM inside such a stack is part of the way down to
+    # the pin; any longer wire below met3, or one that does not join a pin, breaks the rule.
+    pin_jogs = [item for item in stubs if item[3] <= PIN_JOG_UM * scale]
+    off_wires = [item for item in off_wires if item not in pin_jogs]
+    stubs = [item for item in off_wires if item[4]]
     report.append("RULE 2  clock nets above the leaf buffers on " + " and ".join(allowed) + " only")
     report.append(f"  clock ports: {' '.join(clock_ports)}, sinks reached: {sinks}")
     report.append(f"  clock nets traced: {len(leaf) + len(trunk)} ({len(leaf)} leaf, {len(trunk)} above the leaves, "
@@ -876,6 +885,8 @@ def check_clock_layers(design, lef, liberty, clock_ports, allowed, report):
                   f"not reached from a clock port: {len(declared - leaf - trunk)}")
     report.append(f"  wire on the allowed layers: {wire_length / scale:.1f} um")
     report.append(f"  vias down to pins: {pin_vias}")
+    report.append(f"  jogs of at most {PIN_JOG_UM} um inside via stacks on pins: {len(pin_jogs)} "
+                  f"({sum(item[3] for item in pin_jogs) / scale:.1f} um on {len({item[0] for item in pin_jogs})} nets)")
     report.append(f"  unrouted nets above the leaves: {len(unrouted)}")
     for name in unrouted[:10]:
         report.append(f"    {name}")

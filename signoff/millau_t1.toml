@@ -1,10 +1,13 @@
 include = ["signoff/millau_t1.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/millau_t1.v"
-def = "build/flow/final/millau_t1.def"
-gds = "build/flow/final/millau_t1.gds"
+synth = "$flow/synth/millau_t1.v"
+def = "$flow/final/millau_t1.def"
+gds = "$flow/final/millau_t1.gds"
 
 # MODES
 [[mode]]
