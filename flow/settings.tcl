@@ -49,7 +49,7 @@ set strap_pitch 60.0
 # PLACEMENT
 set padding_sites 1
 set padding_min_signal_pins 5
-set place_density 0.62
+set place_density 0.55
 set signal_layers met1-met4
 set clock_layers met3-met4
 

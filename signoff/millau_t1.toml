@@ -92,14 +92,14 @@ reason = "the 40 ps limit of the macro view is below any kit cell at ss: an inv_
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.rst_early"]
+to = ["u_core_reset.stage1"]
 modes = ["func"]
 reason = "the core reset pin is asynchronous and enters through its own two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-to = ["u_ring_reset.rst_early"]
+to = ["u_ring_reset.stage1"]
 modes = ["func"]
 reason = "the ring reset pin is asynchronous and enters through its own two-flop synchronizer"
 
