@@ -8,6 +8,7 @@ SLOW_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 SRAM_MASTERS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 FLOW_SCRIPTS := flow/settings.tcl flow/stage.tcl
 FLOW_LIBS := $(foreach master,$(SRAM_MASTERS),$(FLOW_DIR)/lib/$(master).lib)
+FLOW_LEFS := $(foreach master,$(SRAM_MASTERS),$(FLOW_DIR)/lef/$(master).lef)
 STAGE_TIMES := $(FLOW_DIR)/times.txt
 OPENROAD ?= openroad
 
@@ -47,8 +48,13 @@ $(FLOW_DIR)/lib/%.lib: $(KIT)/sky130_sram_macros/lib/%_TT_1p8V_25C.lib
 	mkdir -p $(dir $@)
 	sed '/max_transition *: *0.04 *;/d' $< > $@
 
+# The SRAM abstracts with a gate area of 0.06 um2 on every input pin, which the kit's LEF leaves out.
+$(FLOW_DIR)/lef/%.lef: $(KIT)/sky130_sram_macros/lef/%.lef
+	mkdir -p $(dir $@)
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
 # STAGES
-$(FLOW_DIR)/1_floorplan.odb: $(NETLIST) $(call digest,flow/floorplan.tcl $(FLOW_SCRIPTS)) $(FLOW_LIBS)
+$(FLOW_DIR)/1_floorplan.odb: $(NETLIST) $(call digest,flow/floorplan.tcl $(FLOW_SCRIPTS)) $(FLOW_LIBS) $(FLOW_LEFS)
 	$(call timed,floorplan,$(PLACE) flow/floorplan.tcl)
 
 $(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/1_floorplan.odb $(call digest,flow/pdn.tcl)

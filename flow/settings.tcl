@@ -12,7 +12,9 @@ set platform $::env(FLOW_HOME)/platforms/sky130hd
 set tech_lef $platform/lef/sky130_fd_sc_hd.tlef
 set cell_lefs [list $platform/lef/sky130_fd_sc_hd_merged.lef]
 set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
-foreach master $sram_masters { lappend cell_lefs $kit/sky130_sram_macros/lef/$master.lef }
+# The SRAM views are run-time copies that give each input pin a gate area, since the kit's carry no antenna
+# figures and antenna repair would not see the long nets into the macros.
+foreach master $sram_masters { lappend cell_lefs $build_dir/lef/$master.lef }
 set slow_lib $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set sram_views [lmap master $sram_masters { string cat $kit/sky130_sram_macros/lib/$master _TT_1p8V_25C.lib }]
 set sram_libs [lmap master $sram_masters { string cat $build_dir/lib/$master .lib }]
