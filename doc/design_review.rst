@@ -113,10 +113,15 @@ requirement was eased.
        76 of the state SRAM) lie within 0.3 um of a reserved track, so their
        straight met4 exits cross it.
      - medium
-     - Each macro at its best offset, a trial route with the blockages before
-       RTL freeze, and a scripted via3-to-met3 escape where needed.
+     - Each macro at its best offset and a trial route with the blockages.
+       The trial route left 69 pins without access. The planned via3 escape
+       on the pin cannot be built, because the macro's met3 obstruction starts
+       0.62 um inside its edge and leaves the via short of spacing. The route
+       stage therefore opens the blockage 1.2 um in front of each such pin.
+       That routes clean, but 192 met4 shapes then lie on reserved tracks
+       within 5 um of a macro. This is still open.
      - the flow's trial route report, and the rule-compliance report on the
-       final database
+       final database (fails on these shapes)
    * - R11
      - in_ready, an output, had the 5.3 ns input budget, while outputs have
        6.0 ns.

@@ -1,5 +1,7 @@
 # LAYOUT FLOW
 FLOW_DIR := build/flow
+# The stage scripts find their checkpoints through BUILD_DIR.
+export BUILD_DIR = $(FLOW_DIR)
 ENGINES ?=
 RTL := $(sort $(wildcard rtl/*.sv))
 NETLIST := $(FLOW_DIR)/synth/millau_t1.v
@@ -83,7 +85,7 @@ picture: flow/picture.tcl scripts/shrink_picture.py
 	$(PYTHON) scripts/shrink_picture.py $(FLOW_DIR)/millau_t1.png doc/millau_t1_layout.png
 
 utilization: $(FLOW_DIR)/3_scan_swap.odb
-	$(OPENROAD) -exit -no_splash scripts/utilization.tcl
+	FLOORPLAN_DEF=$(FLOW_DIR)/3_scan_swap.def $(OPENROAD) -exit -no_splash scripts/utilization.tcl
 
 check-floorplan: $(FLOW_DIR)/5_scan_stitch.odb
 	$(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
