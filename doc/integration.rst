@@ -11,8 +11,8 @@ carries four of these tiles behind its wavelet transform.
 Outline and pins
 ================
 
-The die is 4,417.60 um by 1,483.36 um at the latest synthesis (Millau-T1
-specification, Outline). It is fixed at RTL freeze.
+The die is 4,416.22 um by 1,486.08 um, from the netlist at RTL freeze (Millau-T1
+specification, Outline).
 
 All signal pins are on met3, between y = 508.22 um and y = 974.18 um of the west
 and east edges, where the band between the two macro rows lies. ``clk`` is at the
@@ -154,12 +154,10 @@ extra 10% derate, and all timing figures through a macro are estimates.
 Sign-off status
 ===============
 
-The tile is not signed off. The first whole sign-off run failed (run record
-"First whole sign-off run"). Its layout checks (placement, grid, routing, antenna,
-DRC, LVS, IR drop) and its timing in both modes at all corners passed, and the
-faults that it found in the structure, crossing and electrical checks have been
-fixed since. No sign-off run has passed yet, and this section will be updated
-when one does. Until then the port timing, the clock figures, the IR drop, DRC
-and LVS, the rule compliance and the throughput of 26.0 Msample/s are targets,
-not results. The die size and the scan chain lengths come from the latest
-synthesis and placement and will move until RTL freeze.
+The sign-off command passes on the routed tile (run record "Sign-off pass"), in
+both modes at the slow, typical and fast corners, with DRC and LVS clean. The tile
+is not yet signed off, because the project's own rule script still finds met4
+shapes on reserved tracks next to the SRAM outlines. Where those tracks end at an
+SRAM anyway, they carry no chip route, but the rule as written is not met. The
+open items are listed in the README and in the pending list of the sign-off
+configuration.

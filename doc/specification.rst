@@ -524,16 +524,17 @@ item                             derivation                        area
 data SRAMs                       6 x 683.1 um x 416.54 um          1.707 mm2
 state SRAMs                      3 x 479.78 um x 397.5 um          0.572 mm2
 macros                                                             2.279 mm2
-cells, latest synthesis          53,798 cells with scan flops      0.552 mm2
-core area                        (2.279 + 0.552) / 0.44            6.43 mm2
-core width                       sqrt(3 x 6.43 mm2)                4,394 um
-core height                      6.43 mm2 / 4,394 um               1,465 um
+cells at RTL freeze              54,728 cells with scan flops      0.557 mm2
+core area                        (2.279 + 0.557) / 0.44            6.44 mm2
+core width                       sqrt(3 x 6.44 mm2)                4,397 um
+core height                      6.44 mm2 / 4,397 um               1,466 um
 ================================ ================================= ============
 
 The plan estimated 0.48 mm2 of cells, which gave a core of 4,338 by 1,446 um. The
-floorplan rounds the core to whole sites and rows (4,397.14 by 1,460.64 um, from
-x = 10.12 um and y = 10.88 um) and adds a margin of about 10 um on each side, so
-the die is 4,417.60 by 1,483.36 um. The outline is fixed at RTL freeze. The
+floorplan rounds the core to whole sites and rows (4,395.76 by 1,463.36 um, 6.433
+mm2) and adds a margin of about 10 um on each side, so the die is 4,416.22 by
+1,486.08 um (6.563 mm2). These are the figures of the netlist at RTL freeze, where
+the project's utilization script measures 44.09%, and the outline is now fixed. The
 padding rule does not change the utilization figure, but it takes two sites
 (2.5 um2) beside each rule cell during placement.
 

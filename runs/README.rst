@@ -12,4 +12,6 @@ record                           commit  stage reached           WNS      TNS   
 01_first_synthesis.rst           6135f92 synthesis               .        .      .        .        .         53,798 cells (36,157 at two engines)
 02_trial_placement.rst           e7aa436 detailed placement      0.000    0.000  +0.576   .        .         die 6.55 mm2, start 44.09%
 03_first_signoff.rst             e7aa436 whole sign-off          0.000    0.000  +0.074   0        0 (0)     cells 0.598 mm2, 45.9%
+04_scan_enable_and_density.rst   1a695f1 whole sign-off, timing  0.000    0.000  .        1 at 62% .         placed at 55% density next
+05_signoff_pass.rst              cae8aa6 whole sign-off, PASS    0.000    0.000  +0.107   0        0 (0)     cells 0.598 mm2, 61,588 placed
 ================================ ======= ======================= ======== ====== ======== ======== ========= ===================================
