@@ -94,7 +94,7 @@ runs. `build/` holds every generated file and is never committed.
 | `tests/` | generated cases, model tests, unit benches, the reset and scan simulations |
 | `constraints/` | one SDC for each mode, `func` and `shift` |
 | `flow/` | one Tcl script for each layout stage, with the flow's settings |
-| `scripts/` | the project's own checks and helpers |
+| `scripts/` | the project's own checks and small utilities |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and the design review |
 | `runs/` | the table of runs and a record of each run that decided something |
