@@ -79,3 +79,7 @@ macro_mw = { "sky130_sram_2kbyte_1rw1r_32x512_8" = 6.0, "sky130_sram_1kbyte_1rw1
 [[goal]]
 figure = "bench_msamples_per_s"  # FIGURE msamples_per_s from the sustained workload run
 min = 26.0
+
+[[goal]]
+figure = "die_area_um2"          # outline fixed at RTL freeze: 4,416.22 x 1,486.08 um from 44% starting utilization
+max = 6563000
