@@ -49,7 +49,7 @@ signoff: finish views
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES)
 	$(MAKE) signoff-checks
 
-signoff-checks: utilization clocks check-reset check-scan check-rules
+signoff-checks: utilization clocks check-reset check-scan check-rules escapes
 
 clean:
 	rm -rf build/*

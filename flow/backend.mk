@@ -8,7 +8,6 @@ FINAL_DEF := $(FINAL_DIR)/millau_t1.def
 FINAL_GDS := $(FINAL_DIR)/millau_t1.gds
 VIEWS_DIR := $(FLOW_DIR)/views
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc
-KLAYOUT ?= klayout
 
 # GDS INPUTS
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
@@ -20,7 +19,7 @@ GDS_LEFS := $(call comma_list,$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFOR
   $(foreach master,$(SRAM_MASTERS),$(SRAM_KIT)/lef/$(master).lef))
 GDS_LAYOUTS := $(call comma_list,$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach master,$(SRAM_MASTERS),$(SRAM_KIT)/gds/$(master).gds))
 
-.PHONY: cts route eco finish views clocks signoff-run
+.PHONY: cts route eco finish views clocks escapes signoff-run
 
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
@@ -56,6 +55,10 @@ clocks: $(FINAL_DEF)
 	    $(OPENROAD) -exit -no_splash scripts/clock_report.tcl > $(FINAL_DIR)/clock_$$corner.log 2>&1; \
 	  status=$$?; grep -v '^\[' $(FINAL_DIR)/clock_$$corner.log; [ $$status -eq 0 ] || exit $$status; \
 	done
+
+# The SRAM edge pins next to reserved tracks: each reached by a via3 on the pin or by met4 clear of the track.
+escapes: $(FINAL_DEF)
+	$(PYTHON) scripts/sram_pin_escapes.py --def $(FINAL_DEF) --report $(FINAL_DIR)/reports/sram_pin_escapes.txt
 
 signoff-run: $(FINAL_GDS)
 	$(SIGNOFF) run $(CONFIG) $(if $(ONLY),--only $(ONLY))

@@ -166,7 +166,34 @@ foreach inst $macros {
 # track over the whole die, broken only where an SRAM outline covers it.
 set die [$block getDieArea]
 set half [expr {round($reserved_width * $dbu / 2)}]
+set clearance [expr {round($reserved_pin_clearance * $dbu)}]
 set track_layer [[$db getTech] findLayer $reserved_layer]
+
+# Used SRAM pins on met4 at the north and south edges, as x spans at each edge.
+set edge_pins {}
+foreach inst $macros {
+  set outline [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[[$shape getTechLayer] getName] ne $reserved_layer} continue
+        set box [odb::Rect]
+        $box init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+        [$inst getTransform] apply $box
+        if {[$box yMin] == [$outline yMin]} { dict lappend edge_pins [$outline yMin] [list [$box xMin] [$box xMax]] }
+        if {[$box yMax] == [$outline yMax]} { dict lappend edge_pins [$outline yMax] [list [$box xMin] [$box xMax]] }
+      }
+    }
+  }
+}
+
+# Where a used pin stands on the track or within the met4 spacing of it, the last 0.3 um of the blockage in front
+# of the SRAM edge has no spacing of its own and is widened over the pin. The pin is fixed inside the outline, so
+# the router would count its corner against the blockage as a violation that no route can mend. The widened end
+# keeps met4 off the pin's front as well, so the pin is reached by a via3 on the pin inside the outline, where the
+# macro's layout has no met3 before its ground ring 1.36 um from the edge, and the net leaves on met3.
+set end_pieces 0
 for {set x $reserved_offset} {$x * $dbu < [$die xMax]} {set x [expr {$x + $reserved_pitch}]} {
   set center [expr {round($x * $dbu)}]
   set covered {}
@@ -174,14 +201,39 @@ for {set x $reserved_offset} {$x * $dbu < [$die xMax]} {set x [expr {$x + $reser
     set box [$inst getBBox]
     if {$center + $half > [$box xMin] && $center - $half < [$box xMax]} { lappend covered [list [$box yMin] [$box yMax]] }
   }
+  set pieces {}
   set y [$die yMin]
   foreach span [lsort -integer -index 0 $covered] {
     lassign $span low high
-    if {$low > $y} { odb::dbObstruction_create $block $track_layer [expr {$center - $half}] $y [expr {$center + $half}] $low }
+    if {$low > $y} { lappend pieces [list $y $low] }
     set y [expr {max($y, $high)}]
   }
-  if {$y < [$die yMax]} { odb::dbObstruction_create $block $track_layer [expr {$center - $half}] $y [expr {$center + $half}] [$die yMax] }
+  if {$y < [$die yMax]} { lappend pieces [list $y [$die yMax]] }
+  set x0 [expr {$center - $half}]
+  set x1 [expr {$center + $half}]
+  foreach piece $pieces {
+    lassign $piece low high
+    foreach {edge inward} [list $low 1 $high -1] {
+      if {![dict exists $edge_pins $edge]} continue
+      set end_x0 $x0
+      set end_x1 $x1
+      foreach span [dict get $edge_pins $edge] {
+        if {[lindex $span 0] - $x1 < $clearance && $x0 - [lindex $span 1] < $clearance} {
+          set end_x0 [expr {min($end_x0, [lindex $span 0])}]
+          set end_x1 [expr {max($end_x1, [lindex $span 1])}]
+        }
+      }
+      if {$end_x0 == $x0 && $end_x1 == $x1} continue
+      set cut [expr {$edge + $inward * $clearance}]
+      set end [odb::dbObstruction_create $block $track_layer $end_x0 [expr {min($edge, $cut)}] $end_x1 [expr {max($edge, $cut)}]]
+      $end setMinSpacing 0
+      incr end_pieces
+      if {$inward > 0} { set low $cut } else { set high $cut }
+    }
+    odb::dbObstruction_create $block $track_layer $x0 $low $x1 $high
+  }
 }
+puts "reserved-track blockage ends next to SRAM pins without spacing: $end_pieces"
 
 # PINS
 # Pins stand on met3 within the height of the central band: the stream in, ring in, clocks, resets and scan on the

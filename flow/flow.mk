@@ -13,6 +13,7 @@ FLOW_LIBS := $(foreach master,$(SRAM_MASTERS),$(FLOW_DIR)/lib/$(master).lib)
 FLOW_LEFS := $(foreach master,$(SRAM_MASTERS),$(FLOW_DIR)/lef/$(master).lef)
 STAGE_TIMES := $(FLOW_DIR)/times.txt
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
 
 # SOURCE DIGESTS
 # A stage is redone when the content of a source changes, not its date: each source has a digest file
@@ -50,10 +51,14 @@ $(FLOW_DIR)/lib/%.lib: $(KIT)/sky130_sram_macros/lib/%_TT_1p8V_25C.lib
 	mkdir -p $(dir $@)
 	sed '/max_transition *: *0.04 *;/d' $< > $@
 
-# The SRAM abstracts with a gate area of 0.06 um2 on every input pin, which the kit's LEF leaves out.
-$(FLOW_DIR)/lef/%.lef: $(KIT)/sky130_sram_macros/lef/%.lef
+# The SRAM abstracts: run-time copies of the kit's LEF with a gate area on every input pin and, within 2 um of the
+# north and south edges, the met3 obstruction that the macro's own layout gives (flow/sram_abstract.py).
+SRAM_EDGE_BAND := 2.0
+$(FLOW_DIR)/lef/%.lef: $(KIT)/sky130_sram_macros/lef/%.lef $(KIT)/sky130_sram_macros/gds/%.gds $(call digest,flow/sram_abstract.py)
 	mkdir -p $(dir $@)
-	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+	$(KLAYOUT) -zz -r flow/sram_abstract.py -rd lef_in=$< -rd gds=$(word 2,$^) -rd lef_out=$@ \
+	  -rd report=$(basename $@).txt -rd band=$(SRAM_EDGE_BAND)
+	cat $(basename $@).txt
 
 # STAGES
 $(FLOW_DIR)/1_floorplan.odb: $(NETLIST) $(call digest,flow/floorplan.tcl $(FLOW_SCRIPTS)) $(FLOW_LIBS) $(FLOW_LEFS)

@@ -21,53 +21,7 @@ set_mode func
 set_dont_use $dont_use
 source $platform/setRC.tcl
 
-# PIN ESCAPES
-# Some 70 SRAM met4 pins stand on a reserved track or within 0.3 um of one, and the track's blockage starts at the
-# SRAM outline, so those pins have no legal exit. A via3 cannot land in them either, because the macro's met3
-# obstruction runs 0.62 um inside its edge. In front of each such pin the blockage is shortened by 1.2 um, room
-# for one met4 jog to a free track. Note that the jogs and vias may touch the track within those 1.2 um, where it
-# ends at the SRAM.
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set clearance [expr {round(0.3 * $dbu)}]
-set escape [expr {round(1.2 * $dbu)}]
-set pin_boxes {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set outline [$inst getBBox]
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
-    foreach mpin [[$iterm getMTerm] getMPins] {
-      foreach shape [$mpin getGeometry] {
-        if {[[$shape getTechLayer] getName] ne $reserved_layer} continue
-        set box [odb::Rect]
-        $box init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
-        [$inst getTransform] apply $box
-        if {[$box yMin] == [$outline yMin]} { lappend pin_boxes [list [$box xMin] [$box xMax] [$outline yMin] below] }
-        if {[$box yMax] == [$outline yMax]} { lappend pin_boxes [list [$box xMin] [$box xMax] [$outline yMax] above] }
-      }
-    }
-  }
-}
-set shortened 0
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  set layer [$box getTechLayer]
-  if {[$layer getName] ne $reserved_layer} continue
-  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-  foreach pin $pin_boxes {
-    lassign $pin low high edge side
-    if {$low - $x1 >= $clearance || $x0 - $high >= $clearance} continue
-    if {$side eq "below" && $y1 == $edge} { set y1 [expr {$edge - $escape}] }
-    if {$side eq "above" && $y0 == $edge} { set y0 [expr {$edge + $escape}] }
-  }
-  if {$y0 != [$box yMin] || $y1 != [$box yMax]} {
-    odb::dbObstruction_destroy $obstruction
-    odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
-    incr shortened
-  }
-}
-puts "reserved-track blockages shortened at SRAM pins: $shortened"
 
 # CLOCK LAYERS
 # The router's clock layer range covers the nets that reach no register, but it counts a clock gate as a register,
