@@ -131,3 +131,44 @@ reason = "lockup latch where a scan chain passes from ring_clk flops to clk flop
 [[retimed]]
 registers = ["g_engine*.u_engine.u_mq.context_mps*", "g_engine*.u_engine.u_mq.loop_mps*", "g_engine*.u_engine.u_mq.a_reg*"]
 reason = "synthesis simplifies the MQ coder's context table and interval register with states that no block reaches from reset; the equivalence proof from reset shows the netlist equal to the RTL"
+
+# FAULTS
+[[fault]]
+name = "reserved_track_wire"
+build = "python3 tests/faults/reserved_track_wire.py build/flow/final/millau_t1.def"
+command = "make check-rules"
+says = "reserved tracks  FAIL"
+needs = ["build/flow/final/millau_t1.def"]
+
+[[fault]]
+name = "unpadded_cell"
+build = "python3 tests/faults/unpadded_cell.py build/flow/final/millau_t1.def"
+command = "make check-rules"
+says = "padding          FAIL"
+needs = ["build/flow/final/millau_t1.def"]
+
+[[fault]]
+name = "clock_trunk_met2"
+build = "python3 tests/faults/clock_trunk_met2.py build/flow/final/millau_t1.def"
+command = "make check-rules"
+says = "clock layers     FAIL"
+needs = ["build/flow/final/millau_t1.def"]
+
+[[fault]]
+name = "swapped_scan_in"
+build = "python3 tests/faults/swapped_scan_in.py build/flow/final/millau_t1.v"
+command = "make check-scan"
+says = "chains do not shift as described"
+needs = ["build/flow/final/millau_t1.v"]
+
+[[fault]]
+name = "control_valid_no_reset"
+patch = "tests/faults/control_valid_no_reset.patch"
+command = "make check-reset-rtl"
+says = "RESET FAIL: control outputs unknown after reset"
+
+[[fault]]
+name = "control_req_no_reset"
+patch = "tests/faults/control_req_no_reset.patch"
+command = "make check-reset-rtl"
+says = "RESET FAIL: in_ready never rose after reset"

@@ -1,4 +1,4 @@
-// Four-state check that every control output of the tile is known once both resets have acted.
+// Four-state check that the control outputs are known once both resets have acted and that in_ready rises.
 `timescale 1ns/1ps
 
 module millau_t1_reset_tb;
@@ -102,8 +102,11 @@ module millau_t1_reset_tb;
 
   // CORE OUTPUTS
   // Outputs are sampled on the falling edge, clear of the rising edge at which the registers change.
+  // An if on an unknown condition takes its else branch in the RTL, so a handshake register left unknown can
+  // hold the tile idle with every output known. The first control transfer must therefore raise in_ready.
   int core_checks = 0;
   int core_unknown = 0;
+  int core_ready = 0;
 
   task automatic expect_known(input string name, input logic [31:0] value, input int width, ref int unknown);
     logic [31:0] used;
@@ -124,6 +127,7 @@ module millau_t1_reset_tb;
       expect_known("out_first", 32'(out_first), 1, core_unknown);
       expect_known("out_last", 32'(out_last), 1, core_unknown);
       expect_known("out_pass_valid", 32'(out_pass_valid), 1, core_unknown);
+      if (in_ready === 1'b1) core_ready++;
       if (out_valid === 1'b1) begin
         expect_known("out_tag", 32'(out_tag), 8, core_unknown);
         expect_known("out_keep", 32'(out_keep), 4, core_unknown);
@@ -148,12 +152,14 @@ module millau_t1_reset_tb;
   initial begin
     wait (core_released && ring_released);
     #(2.0 * CLK_HALF_NS * CORE_WATCH_CYCLES + 2.0 * RING_HALF_NS * RING_WATCH_CYCLES);
-    $display("RESET core samples %0d unknown %0d", core_checks, core_unknown);
+    $display("RESET core samples %0d unknown %0d ready %0d", core_checks, core_unknown, core_ready);
     $display("RESET ring samples %0d unknown %0d", ring_checks, ring_unknown);
     if (core_checks != CORE_WATCH_CYCLES || ring_checks != RING_WATCH_CYCLES) begin
       $error("RESET FAIL: the watch windows did not complete");
     end else if (core_unknown != 0 || ring_unknown != 0) begin
       $error("RESET FAIL: control outputs unknown after reset");
+    end else if (core_ready == 0) begin
+      $error("RESET FAIL: in_ready never rose after reset");
     end else begin
       $display("RESET PASS");
     end
