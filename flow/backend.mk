@@ -19,7 +19,7 @@ GDS_LEFS := $(call comma_list,$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFOR
   $(foreach master,$(SRAM_MASTERS),$(SRAM_KIT)/lef/$(master).lef))
 GDS_LAYOUTS := $(call comma_list,$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach master,$(SRAM_MASTERS),$(SRAM_KIT)/gds/$(master).gds))
 
-.PHONY: cts route eco finish views clocks escapes signoff-run
+.PHONY: cts route eco finish views clocks escapes edge-picture signoff-run
 
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
@@ -59,6 +59,11 @@ clocks: $(FINAL_DEF)
 # The SRAM edge pins next to reserved tracks: each reached by a via3 on the pin or by met4 clear of the track.
 escapes: $(FINAL_DEF)
 	$(PYTHON) scripts/sram_pin_escapes.py --def $(FINAL_DEF) --report $(FINAL_DIR)/reports/sram_pin_escapes.txt
+
+# One SRAM edge of the final GDS with the reserved tracks drawn.
+RESERVED_TRACKS := -rd offset=0.46 -rd pitch=4.6 -rd width=0.3
+edge-picture: $(FINAL_GDS) flow/edge_picture.py
+	$(KLAYOUT) -zz -r flow/edge_picture.py -rd gds_file=$(FINAL_GDS) -rd image=doc/millau_t1_sram_edge.png $(RESERVED_TRACKS)
 
 signoff-run: $(FINAL_GDS)
 	$(SIGNOFF) run $(CONFIG) $(if $(ONLY),--only $(ONLY))

@@ -42,6 +42,6 @@ print(f"pin shapes copied to drawing: {copied}")
 
 empty = [cell.name for cell in layout.each_cell() if cell.is_empty() and cell.cell_index() != top.cell_index()]
 if empty:
-    raise SystemExit(f"cells without layout: {' '.join(sorted(empty))}")
+    raise RuntimeError(f"cells without layout: {' '.join(sorted(empty))}")
 
 layout.write(gds_file)

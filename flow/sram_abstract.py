@@ -21,7 +21,7 @@ cell = layout.cell(macro)
 dbu = layout.dbu
 outline = cell.bbox()
 if abs(outline.width() * dbu - width) > 1e-6 or abs(outline.height() * dbu - height) > 1e-6 or outline.left or outline.bottom:
-    raise SystemExit(f"{macro}: layout outline {outline} does not match the abstract's size {width} x {height}")
+    raise RuntimeError(f"{macro}: layout outline {outline} does not match the abstract's size {width} x {height}")
 met3 = pya.Region(cell.begin_shapes_rec(layout.layer(70, 20))).merged()
 met4 = pya.Region(cell.begin_shapes_rec(layout.layer(71, 20))).merged()
 to_dbu = lambda value: int(round(value / dbu))
@@ -61,7 +61,7 @@ def boxes(region):
         for piece in polygon.decompose_trapezoids(pya.Polygon.TD_htrapezoids):
             box = piece.bbox()
             if piece.num_points() != 4 or piece.area() != box.area():
-                raise SystemExit(f"{macro}: met3 obstruction piece {piece} is not a rectangle")
+                raise RuntimeError(f"{macro}: met3 obstruction piece {piece} is not a rectangle")
             found.append(box)
     return sorted(found, key=lambda box: (box.bottom, box.left))
 
