@@ -49,7 +49,7 @@ signoff: finish views
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES)
 	$(MAKE) signoff-checks
 
-signoff-checks: utilization clocks check-reset check-scan check-rules escapes
+signoff-checks: utilization clocks check-reset check-scan check-rules escapes check-abstract check-model
 
 clean:
 	rm -rf build/*

@@ -19,13 +19,12 @@ GDS_LEFS := $(call comma_list,$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFOR
   $(foreach master,$(SRAM_MASTERS),$(SRAM_KIT)/lef/$(master).lef))
 GDS_LAYOUTS := $(call comma_list,$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach master,$(SRAM_MASTERS),$(SRAM_KIT)/gds/$(master).gds))
 
-.PHONY: cts route eco finish views clocks escapes edge-picture signoff-run
+.PHONY: cts route eco finish views copy-views check-abstract check-model clocks escapes edge-picture signoff-run
 
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
 eco: $(ECO_DB)
 finish: $(FINAL_GDS)
-views: $(VIEWS_DIR)/millau_t1_ss.lib $(VIEWS_DIR)/millau_t1_ff.lib
 
 # STAGES
 $(CTS_DB): $(FLOW_DIR)/6_place_detail.odb flow/cts.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS)
@@ -44,11 +43,54 @@ $(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py
 	$(call timed,gds,$(KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$(FINAL_DEF) -rd gds_file=$@ \
 	  -rd lyt=$(PLATFORM_DIR)/sky130hd.lyt -rd lefs=$(GDS_LEFS) -rd layouts=$(GDS_LAYOUTS))
 
-# Each corner's timing model is written in a session of its own.
-$(VIEWS_DIR)/millau_t1_%.lib: $(FINAL_DEF) flow/views.tcl
-	$(call timed,views_$*,CORNER=$* $(PLACE) flow/views.tcl)
+# VIEWS
+VIEW_WORK := $(VIEWS_DIR)/work
+VIEW_LEF := $(VIEWS_DIR)/millau_t1.lef
+VIEW_LIBS := $(VIEWS_DIR)/millau_t1_ss.lib $(VIEWS_DIR)/millau_t1_ff.lib
+VIEW_SDCS := $(VIEWS_DIR)/millau_t1_func.sdc $(VIEWS_DIR)/millau_t1_shift.sdc
+SMALL_VIEWS := $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_SDCS)
+ABSTRACT_INPUTS := $(VIEW_WORK)/abstract_pins.lef $(VIEW_WORK)/abstract_shapes.lef $(VIEW_WORK)/abstract_plan.txt
+VIEW_SOURCES := $(call digest,flow/views.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS))
+HANDOFF_FILES := millau_t1.gds millau_t1.v millau_t1_power.v millau_t1_ss.spef millau_t1_ff.spef
+
+views: $(SMALL_VIEWS) $(VIEWS_DIR)/SHA256SUMS
+
+# Each corner's timing model is written in a session of its own. The slow corner's session also writes the
+# constraints and the abstract's inputs.
+$(VIEWS_DIR)/millau_t1_ss.lib $(VIEW_SDCS) $(ABSTRACT_INPUTS) &: $(FINAL_DEF) $(VIEW_SOURCES)
+	$(call timed,views_ss,CORNER=ss $(PLACE) flow/views.tcl)
+
+$(VIEWS_DIR)/millau_t1_ff.lib: $(FINAL_DEF) $(VIEW_SOURCES)
+	$(call timed,views_ff,CORNER=ff $(PLACE) flow/views.tcl)
+
+$(VIEW_LEF): $(ABSTRACT_INPUTS) $(call digest,scripts/abstract_lef.py)
+	$(PYTHON) scripts/abstract_lef.py --pins $(VIEW_WORK)/abstract_pins.lef --shapes $(VIEW_WORK)/abstract_shapes.lef \
+	  --plan $(VIEW_WORK)/abstract_plan.txt --out $@
+
+# Sums of the large views, by file name, for the release notes.
+$(VIEWS_DIR)/SHA256SUMS: $(FINAL_GDS) $(FINAL_DEF)
+	sha256sum $(addprefix $(FINAL_DIR)/,$(HANDOFF_FILES)) | sed "s|  .*/|  |" > $@.new
+	mv $@.new $@
+	cat $@
+
+# The small views are committed under views/, and sign-off compares them with fresh builds.
+copy-views: $(SMALL_VIEWS)
+	mkdir -p views
+	cp $(SMALL_VIEWS) views/
 
 # CHECKS
+check-abstract: $(VIEW_LEF) $(FINAL_DEF)
+	$(PYTHON) scripts/check_abstract.py --lef $(VIEW_LEF) --def $(FINAL_DEF) --settings flow/settings.tcl \
+	  --report $(VIEWS_DIR)/abstract_check.txt
+
+# Flat timing of the routed tile against each corner's model, both under the functional constraints.
+check-model: $(VIEW_LIBS) $(FINAL_DEF)
+	for corner in ss ff; do for side in flat model; do \
+	  CORNER=$$corner SIDE=$$side $(PLACE) scripts/port_timing.tcl > $(VIEW_WORK)/ports_$${side}_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEW_WORK)/ports_$${side}_$$corner.log; exit 1; }; \
+	done; done
+	$(PYTHON) scripts/compare_model.py --tables $(VIEW_WORK) --report $(VIEWS_DIR)/model_vs_flat.txt
+
 clocks: $(FINAL_DEF)
 	for corner in ss tt ff; do \
 	  DEF=$(FINAL_DEF) SPEF=$(FINAL_DIR)/millau_t1_$$corner.spef CORNER=$$corner \

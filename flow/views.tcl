@@ -2,14 +2,16 @@ source flow/settings.tcl
 source flow/stage.tcl
 set_thread_count $threads
 set views_dir $build_dir/views
-file mkdir $views_dir
+set work_dir $views_dir/work
+file mkdir $work_dir
 
 # CORNER
 # One corner a session: with both loaded, the fast model takes the slow clock-to-output and hides hold misses at
 # the level above.
 set corner $::env(CORNER)
 set libraries [dict create ss $slow_lib ff $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib]
-set liberty [list [dict get $libraries $corner] {*}$sram_libs]
+set cell_lib [dict get $libraries $corner]
+set liberty [list $cell_lib {*}$sram_libs]
 foreach lib $liberty { read_liberty $lib }
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
@@ -20,26 +22,116 @@ set ::clock_tree_built 1
 # The model is written under a copy of the functional constraints without set_driving_cell, since the timing
 # model would count the clock port's driver into every arc.
 set source [open $func_sdc]
-set text [read $source]
+set lines [split [read $source] \n]
 close $source
-set model_sdc $views_dir/model_$corner.sdc
+if {[llength [lsearch -all -regexp $lines {^\s*set_driving_cell.*\\\s*$}]]} {
+  error "$func_sdc continues a set_driving_cell command on the next line, which the model's copy cannot drop"
+}
+set model_sdc $work_dir/model_$corner.sdc
 set copy [open $model_sdc w]
-puts $copy [join [lsearch -all -inline -not -glob [split $text \n] set_driving_cell*] \n]
+puts $copy [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}] \n]
 close $copy
+
+# Each mode has its scene before its constraints are read, since the port budgets are placed against the
+# mean clock arrival that the timer finds while the file is read.
 read_spef -name extracted $build_dir/final/millau_t1_$corner.spef
-read_sdc -mode func $func_sdc
-read_sdc -mode shift $shift_sdc
-read_sdc -mode model $model_sdc
-foreach mode {func shift model} {
+foreach {mode sdc} [list func $func_sdc shift $shift_sdc model $model_sdc] {
+  set_mode $mode
   define_scene ${mode}_$corner -mode $mode -liberty $liberty -spef extracted
+  read_sdc -mode $mode $sdc
+}
+
+# The writers open each file with a comment line that gives their name and version, which would make the
+# views differ between releases of the tool for the same layout.
+proc copy_without_stamp {from to} {
+  set source [open $from]
+  set text [read $source]
+  close $source
+  regsub {^(/\*|#)[^\n]*\n} $text {} text
+  set out [open $to w]
+  puts -nonewline $out $text
+  close $out
+  file delete $from
 }
 
 # TIMING MODEL
-write_timing_model -scene model_$corner -library_name millau_t1_$corner -cell_name millau_t1 $views_dir/millau_t1_$corner.lib
+# The writer gives the model a nominal 1.8 V and 25 C, whatever the corner, so the library takes the
+# operating conditions of the cell library it was timed with.
+set condition [string range [file rootname [file tail $cell_lib]] [string length sky130_fd_sc_hd__] end]
+set raw_model $work_dir/model_$corner.lib
+write_timing_model -scene model_$corner -library_name millau_t1__$condition -cell_name millau_t1 $raw_model
 
-# ABSTRACT AND CONSTRAINTS
+set source [open $cell_lib]
+set header {}
+while {[gets $source line] >= 0 && ![regexp {^\s*cell\s*\(} $line]} { append header $line \n }
+close $source
+foreach key {nom_process nom_temperature nom_voltage} {
+  if {![regexp "\\m$key\\s*:\\s*(\[-0-9.\]+)" $header -> nominal($key)]} { error "$cell_lib gives no $key" }
+}
+if {![regexp {operating_conditions\s*\(\s*"?([^")]+)"?\s*\)\s*\{([^\}]*)\}} $header -> name body]} {
+  error "$cell_lib gives no operating conditions"
+}
+set conditions "operating_conditions (\"$name\") \{\n"
+foreach key {process temperature voltage tree_type} {
+  if {![regexp "\\m$key\\s*:\\s*(\[^;\]+);" $body -> value]} { error "$cell_lib gives no $key for $name" }
+  append conditions "    $key : [string trim $value];\n"
+}
+append conditions "  \}"
+
+set source [open $raw_model]
+set text [read $source]
+close $source
+regsub {^/\*[^\n]*\n} $text {} text
+set note "millau_t1 at $condition: routed layout with its $corner parasitics, cells from [file tail $cell_lib],\
+  SRAMs from their typical views"
+foreach {pattern replacement} [list \
+    {comment : "";} "comment : \"$note\";" \
+    {nom_process : [-0-9.]+;} "nom_process : $nominal(nom_process);" \
+    {nom_temperature : [-0-9.]+;} "nom_temperature : $nominal(nom_temperature);" \
+    {nom_voltage : [-0-9.]+;} "nom_voltage : $nominal(nom_voltage);" \
+    {voltage_map\("VDD", [-0-9.]+\);} "voltage_map(\"VDD\", $nominal(nom_voltage));" \
+    {(voltage_map\("VSS", [-0-9.]+\);)} "\\1\n  $conditions\n  default_operating_conditions : \"$name\";"] {
+  if {![regsub $pattern $text $replacement text]} { error "the timing model has no line like $pattern" }
+}
+set out [open $views_dir/millau_t1_$corner.lib w]
+puts -nonewline $out $text
+close $out
+file delete $raw_model
+
+# SLOW CORNER ONLY
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $views_dir/millau_t1.lef
-  write_sdc -mode func $views_dir/millau_t1_func.sdc
-  write_sdc -mode shift $views_dir/millau_t1_shift.sdc
+  # CONSTRAINTS AS WRITTEN
+  foreach mode {func shift} {
+    write_sdc -mode $mode $work_dir/millau_t1_$mode.sdc
+    copy_without_stamp $work_dir/millau_t1_$mode.sdc $views_dir/millau_t1_$mode.sdc
+  }
+
+  # ABSTRACT
+  # The writer gives the outline and the pins. Its obstructions close every layer, so a second, exact abstract
+  # gives the met4 and met5 shapes, from which scripts/abstract_lef.py opens the reserved tracks. The routing
+  # blockages that keep the tracks empty are taken out of the session first, since they are no metal.
+  write_abstract_lef -bloat_occupied_layers $work_dir/abstract_pins.lef
+  set block [ord::get_db_block]
+  foreach obstruction [$block getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq $reserved_layer} { odb::dbObstruction_destroy $obstruction }
+  }
+  write_abstract_lef -bloat_factor 0 $work_dir/abstract_shapes.lef
+
+  # Track grid, clearance and SRAM outlines for the script, in database units.
+  set tech [[ord::get_db] getTech]
+  set dbu [$tech getDbUnitsPerMicron]
+  set layer [$tech findLayer $reserved_layer]
+  lassign [reserved_tracks] reserved_offset reserved_pitch
+  set die [$block getDieArea]
+  set plan [open $work_dir/abstract_plan.txt w]
+  puts $plan "units $dbu"
+  puts $plan "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+  puts $plan "tracks $reserved_layer [expr {round($reserved_offset * $dbu)}] [expr {round($reserved_pitch * $dbu)}]\
+    [expr {round($reserved_width * $dbu)}] [$layer getSpacing]"
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    puts $plan "macro [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
+  close $plan
 }

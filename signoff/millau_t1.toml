@@ -172,3 +172,25 @@ name = "control_req_no_reset"
 patch = "tests/faults/control_req_no_reset.patch"
 command = "make check-reset-rtl"
 says = "RESET FAIL: in_ready never rose after reset"
+
+# HAND-OFF VIEWS
+# The committed views equal those that 'make views' builds from the final database.
+[[rebuilt]]
+committed = "views/millau_t1.lef"
+built = "$flow/views/millau_t1.lef"
+
+[[rebuilt]]
+committed = "views/millau_t1_ss.lib"
+built = "$flow/views/millau_t1_ss.lib"
+
+[[rebuilt]]
+committed = "views/millau_t1_ff.lib"
+built = "$flow/views/millau_t1_ff.lib"
+
+[[rebuilt]]
+committed = "views/millau_t1_func.sdc"
+built = "$flow/views/millau_t1_func.sdc"
+
+[[rebuilt]]
+committed = "views/millau_t1_shift.sdc"
+built = "$flow/views/millau_t1_shift.sdc"
