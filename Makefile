@@ -49,7 +49,8 @@ signoff: finish views
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES)
 	$(MAKE) signoff-checks
 
-signoff-checks: utilization clocks check-reset check-scan check-rules escapes check-abstract check-model
+signoff-checks: utilization clocks clock-segments sram-slew check-reset check-scan check-rules escapes check-abstract \
+  check-model
 
 clean:
 	rm -rf build/*

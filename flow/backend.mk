@@ -19,7 +19,8 @@ GDS_LEFS := $(call comma_list,$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFOR
   $(foreach master,$(SRAM_MASTERS),$(SRAM_KIT)/lef/$(master).lef))
 GDS_LAYOUTS := $(call comma_list,$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach master,$(SRAM_MASTERS),$(SRAM_KIT)/gds/$(master).gds))
 
-.PHONY: cts route eco finish views copy-views check-abstract check-model clocks escapes edge-picture signoff-run
+.PHONY: cts route eco finish views copy-views check-abstract check-model clocks clock-segments sram-slew escapes edge-picture \
+  signoff-run
 
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
@@ -96,6 +97,25 @@ clocks: $(FINAL_DEF)
 	  DEF=$(FINAL_DEF) SPEF=$(FINAL_DIR)/millau_t1_$$corner.spef CORNER=$$corner \
 	    $(OPENROAD) -exit -no_splash scripts/clock_report.tcl > $(FINAL_DIR)/clock_$$corner.log 2>&1; \
 	  status=$$?; grep -v '^\[' $(FINAL_DIR)/clock_$$corner.log; [ $$status -eq 0 ] || exit $$status; \
+	done
+
+# The clock path of the latest, the earliest and each tap's latest and median register, cut into segments.
+SEGMENT_CORNERS ?= ss
+clock-segments: $(FINAL_DEF)
+	for corner in $(SEGMENT_CORNERS); do \
+	  DEF=$(FINAL_DEF) SPEF=$(FINAL_DIR)/millau_t1_$$corner.spef CORNER=$$corner REPORT=$(FINAL_DIR)/reports/clock_segments_$$corner.txt \
+	    $(PLACE) scripts/clock_segments.tcl > $(FINAL_DIR)/clock_segments_$$corner.log 2>&1; \
+	  status=$$?; sed -n '/^clock segments/,/^$$/p;/^tap /,/^$$/p;/^register/,/^$$/p;/^FAIL/p;/^Error/p' $(FINAL_DIR)/clock_segments_$$corner.log; \
+	  [ $$status -eq 0 ] || exit $$status; \
+	done
+
+# Slew at every SRAM pin that the macro views limit, at typical, where the views were characterized, and at ss.
+sram-slew: $(FINAL_DEF)
+	for corner in tt ss; do \
+	  DEF=$(FINAL_DEF) SPEF=$(FINAL_DIR)/millau_t1_$$corner.spef CORNER=$$corner REPORT=$(FINAL_DIR)/reports/sram_slew_$$corner.txt \
+	    $(PLACE) scripts/sram_slew.tcl > $(FINAL_DIR)/sram_slew_$$corner.log 2>&1; \
+	  status=$$?; sed -n '/^SRAM pin slew/,/^$$/p;/^class/,/^$$/p;/^FAIL/p;/^Error/p' $(FINAL_DIR)/sram_slew_$$corner.log; \
+	  [ $$status -eq 0 ] || exit $$status; \
 	done
 
 # The SRAM edge pins next to reserved tracks: each reached by a via3 on the pin or by met4 clear of the track.

@@ -107,8 +107,10 @@ set branch_x [expr {([tcl::mathfunc::min {*}$tap_xs] + [tcl::mathfunc::max {*}$t
 puts "clock branch point at x [expr {$branch_x / double($dbu)}] um, trunk at y [expr {$trunk_y / double($dbu)}] um"
 
 # TRUNK CELLS
+# The stages stand up to 1.2 mm apart, because a clkinv_16's own delay outweighs that of the doubled met3 and met4
+# wire it drives. At ss one stage over 1.1 mm took 0.38 ns, and two stages over 0.55 mm each took 0.49 ns.
 set trunk_master [$db findMaster sky130_fd_sc_hd__clkinv_16]
-set trunk_stage [expr {700 * $dbu}]
+set trunk_stage [expr {1200 * $dbu}]
 set trunk_cells {}
 set trunk_nets {}
 proc clock_cell {master name input x y} {
@@ -124,25 +126,11 @@ proc clock_cell {master name input x y} {
   return $output
 }
 
-# The first stage stands at the pin, and the run to the branch point carries no load, with its stages spaced
-# evenly. The port's own net is marked as a clock, so that the router keeps it on the clock layers too.
-$root_net setSigType CLOCK
-set pin_x [expr {[$core xMin] + [$trunk_master getWidth] / 2}]
-set stages [expr {max(1, int(ceil(double($branch_x - $pin_x) / $trunk_stage)))}]
-set net $root_net
-set inversions 0
-for {set i 0} {$i <= $stages} {incr i} {
-  set x [expr {$pin_x + ($branch_x - $pin_x) * $i / $stages}]
-  set net [clock_cell $trunk_master clock_trunk_$i $net $x $trunk_y]
-  incr inversions
-}
-set branch_net $net
-set branch_inversions $inversions
-
-# Two arms of equal length and stage count leave the branch point, with a node at every tap's x on the way.
+# Each arm runs from the branch point to the outermost tap, with a stage at every stage point and every tap's x on
+# the way. These are the ends of the arm's runs.
 set arm_length [expr {$branch_x - [tcl::mathfunc::min {*}$tap_xs]}]
 set arm_stages [expr {max(1, int(ceil(double($arm_length) / $trunk_stage)))}]
-set arm_nodes [dict create $branch_x [list $branch_net $branch_inversions]]
+set arm_ends {}
 foreach {arm sign} {west -1 east 1} {
   set offsets {}
   for {set i 1} {$i <= $arm_stages} {incr i} { lappend offsets [expr {$arm_length * $i / $arm_stages}] }
@@ -150,23 +138,52 @@ foreach {arm sign} {west -1 east 1} {
     set offset [expr {$sign * ([lindex $place 0] - $branch_x)}]
     if {$offset > $trunk_stage / 4} { lappend offsets $offset }
   }
-  set net $branch_net
-  set inversions $branch_inversions
   set last 0
-  set node 0
+  dict set arm_ends $arm {}
   foreach offset [lsort -integer -unique $offsets] {
     if {$offset - $last < $trunk_stage / 4} continue
+    dict lappend arm_ends $arm $offset
+    set last $offset
+  }
+}
+
+# The first stage stands at the pin, and the run to the branch point carries no load, with its stages spaced
+# evenly. Every tap inverts, so an outer tap takes the arm's last run straight only after an odd count of stages.
+# The trunk takes one stage more where the count would be even, since that costs less than a drop inverter at the
+# tap. The port's own net is marked as a clock, so that the router keeps it on the clock layers too.
+$root_net setSigType CLOCK
+set pin_x [expr {[$core xMin] + [$trunk_master getWidth] / 2}]
+set stages [expr {max(1, int(ceil(double($branch_x - $pin_x) / $trunk_stage)))}]
+set arm_cells [tcl::mathfunc::max {*}[lmap {arm ends} $arm_ends { llength $ends }]]
+if {($stages + $arm_cells) % 2 == 0} { incr stages }
+set net $root_net
+for {set i 0} {$i < $stages} {incr i} {
+  set x [expr {$pin_x + ($branch_x - $pin_x) * $i / $stages}]
+  set net [clock_cell $trunk_master clock_trunk_$i $net $x $trunk_y]
+}
+set branch_net $net
+
+# Each arm starts with a stage of its own beside the branch point, so that the branch net ends at two pins and
+# each arm's run starts from a sharp edge. An arm node is the end of a run, and the branch point is one too.
+set arm_nodes [dict create $branch_x [list $branch_net $stages]]
+foreach {arm sign} {west -1 east 1} {
+  set net [clock_cell $trunk_master clock_${arm}_arm_0 $branch_net [expr {$branch_x + $sign * [$trunk_master getWidth]}] $trunk_y]
+  set inversions [expr {$stages + 1}]
+  set ends [dict get $arm_ends $arm]
+  set node 0
+  foreach offset $ends {
     set x [expr {$branch_x + $sign * $offset}]
+    dict set arm_nodes $x [list $net $inversions]
+    if {$offset == [lindex $ends end]} break
     set net [clock_cell $trunk_master clock_${arm}_arm_[incr node] $net $x $trunk_y]
     incr inversions
-    set last $offset
-    dict set arm_nodes $x [list $net $inversions]
   }
 }
 
 # DROPS AND TAPS
-# Each tap hangs on the arm node nearest its x. Where the count of inversions allows, a driver at the node sends the
-# drop down met4 to the tap driver at the centroid; otherwise the arm node drives the drop itself.
+# Each tap hangs on the arm node nearest its x. Where the run that ends there has passed an odd count of
+# inversions, it goes on down met4 to the tap driver at the centroid; otherwise a drop inverter at the node drives
+# that drop.
 set tap_nets {}
 dict for {region place} $taps {
   lassign $place x y

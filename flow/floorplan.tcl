@@ -189,10 +189,11 @@ foreach inst $macros {
 }
 
 # Where a used pin stands on the track or within the met4 spacing of it, the last 0.3 um of the blockage in front
-# of the SRAM edge has no spacing of its own and is widened over the pin. The pin is fixed inside the outline, so
-# the router would count its corner against the blockage as a violation that no route can mend. The widened end
-# keeps met4 off the pin's front as well, so the pin is reached by a via3 on the pin inside the outline, where the
-# macro's layout has no met3 before its ground ring 1.36 um from the edge, and the net leaves on met3.
+# of the SRAM edge is widened over the pin. The pin then abuts the blockage along its front edge. Left at the
+# track's width, the blockage would face the fixed pin's corner closer than the met4 spacing, a violation that no
+# route can mend. The widened end keeps met4 off the pin's front, so the pin is reached by a via3 on the pin inside
+# the outline, where the macro's layout has no met3 before its ground ring 1.36 um from the edge, and the net
+# leaves on met3.
 set end_pieces 0
 for {set x $reserved_offset} {$x * $dbu < [$die xMax]} {set x [expr {$x + $reserved_pitch}]} {
   set center [expr {round($x * $dbu)}]
@@ -225,15 +226,14 @@ for {set x $reserved_offset} {$x * $dbu < [$die xMax]} {set x [expr {$x + $reser
       }
       if {$end_x0 == $x0 && $end_x1 == $x1} continue
       set cut [expr {$edge + $inward * $clearance}]
-      set end [odb::dbObstruction_create $block $track_layer $end_x0 [expr {min($edge, $cut)}] $end_x1 [expr {max($edge, $cut)}]]
-      $end setMinSpacing 0
+      odb::dbObstruction_create $block $track_layer $end_x0 [expr {min($edge, $cut)}] $end_x1 [expr {max($edge, $cut)}]
       incr end_pieces
       if {$inward > 0} { set low $cut } else { set high $cut }
     }
     odb::dbObstruction_create $block $track_layer $x0 $low $x1 $high
   }
 }
-puts "reserved-track blockage ends next to SRAM pins without spacing: $end_pieces"
+puts "reserved-track blockage ends widened over SRAM pins: $end_pieces"
 
 # PINS
 # Pins stand on met3 within the height of the central band: the stream in, ring in, clocks, resets and scan on the
