@@ -5,6 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/millau_t1.toml
 SIGNOFF_CORES ?= 6
+SIGNOFF_FLAGS ?=
 
 include tools/tools.mk
 include flow/flow.mk
@@ -46,7 +47,7 @@ ci: model-test cases-check unit check-reset-rtl mutants ci-flow equiv early chec
 
 # SIGN-OFF
 signoff: finish views
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) signoff-checks
 
 signoff-checks: utilization clocks clock-segments sram-slew check-reset check-scan check-rules escapes check-abstract \
