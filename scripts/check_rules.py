@@ -886,7 +886,8 @@ def check_clock_layers(design, lef, liberty, clock_ports, allowed, report):
     report.append(f"  wire on the allowed layers: {wire_length / scale:.1f} um")
     report.append(f"  vias down to pins: {pin_vias}")
     report.append(f"  jogs of at most {PIN_JOG_UM} um inside via stacks on pins: {len(pin_jogs)} "
-                  f"({sum(item[3] for item in pin_jogs) / scale:.1f} um on {len({item[0] for item in pin_jogs})} nets)")
+                  f"({sum(item[3] for item in pin_jogs) / scale:.1f} um on {len({item[0] for item in pin_jogs})} nets, "
+                  f"longest {max((item[3] for item in pin_jogs), default=0) / scale:.2f} um)")
     report.append(f"  unrouted nets above the leaves: {len(unrouted)}")
     for name in unrouted[:10]:
         report.append(f"    {name}")
@@ -1022,7 +1023,7 @@ def main():
     args = parser.parse_args()
     clock_ports = args.clock or ["clk", "ring_clk"]
 
-    report = [f"database: {args.def_path}"]
+    report = ["Manufacturability rules, written by scripts/check_rules.py", f"database: {args.def_path}"]
     try:
         tech, cells, liberty_path = kit_views()
         lef = Lef()
