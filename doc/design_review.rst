@@ -26,9 +26,12 @@ requirement was eased.
      - high
      - The spill also uses the planes already coded (plane indices p+2 to 15
        while bit p is coded), 160(14-p) entries, over 1,000 at the low planes.
-       The workload's statistics are stated (mean 400).
-     - the model's queue statistics at mean 400 and 1000, and bench run
-       workload (at least 26.0 Msample/s)
+       The workload's statistics are stated (mean 400). At mean 1000 the aim of
+       under 1% stalls is still missed: 728 stall cycles in 69,632 coding
+       cycles (1.05%) at the unit bench's seed, 0.97% to 1.39% over seeds 1
+       to 8. This stays open, and the RTL is frozen.
+     - bench run workload (26.42 Msample/s at mean 400, at least 26.0), and
+       ``make -C tests/unit/coder stalls`` (run record 06)
    * - R2
      - A column whose row 0 became significant in an earlier plane, with rows 1
        to 3 and the other neighbours of row 1 insignificant. The paper's printed
@@ -104,24 +107,28 @@ requirement was eased.
      - medium
      - The wrappers drive the address pins from inv_16 cells placed at the
        pins, each behind a bufbuf_16, with the flops holding the complement.
-       The mask is tied. After placement the pins see 44 to 48 ps, which no kit
-       cell betters, so they stand as a written exception of the macro view.
-     - the flow's slew report on every SRAM address and mask pin at ss, and
-       sign-off's electrical check
+       The mask is tied. The macro views are characterized at tt only, where
+       the pins see 28.8 to 32.1 ps, within the limit. At ss they see 43.2 to
+       48.4 ps, which no kit cell betters, so the ss figure stands as a written
+       exception of the macro view.
+     - ``make sram-slew`` on the final database at tt and ss (run record 06),
+       and sign-off's electrical check
    * - R10
      - At the best x offset, 15 of the 75 used met4 pins of the data SRAM (17 of
        76 of the state SRAM) lie within 0.3 um of a reserved track, so their
        straight met4 exits cross it.
      - medium
-     - Each macro at its best offset and a trial route with the blockages.
-       The trial route left 69 pins without access. The planned via3 escape
-       on the pin cannot be built, because the macro's met3 obstruction starts
-       0.62 um inside its edge and leaves the via short of spacing. The route
-       stage therefore opens the blockage 1.2 um in front of each such pin.
-       That routes clean, but 192 met4 shapes then lie on reserved tracks
-       within 5 um of a macro. This is still open.
-     - the flow's trial route report, and the rule-compliance report on the
-       final database (fails on these shapes)
+     - The kit's SRAM abstract obstructs met3 from 0.62 um inside the north and
+       south edges, while the macro's own layout has no met3 there before its
+       ground ring at 1.36 um. The flow builds the SRAM abstracts at run time
+       with the layout's met3 along those edges, keeps the reserved-track
+       blockage whole up to every SRAM outline, and widens its last 0.3 um over
+       each used pin on or beside the track. Every one of the 159 such pins is
+       reached by a via3 on the pin inside the outline, and 0 shapes lie on
+       reserved tracks.
+     - ``make check-rules`` and ``make escapes`` on the final database, the
+       picture of one SRAM edge, and sign-off's routing, DRC and LVS checks
+       (run record 06)
    * - R11
      - in_ready, an output, had the 5.3 ns input budget, while outputs have
        6.0 ns.

@@ -45,8 +45,9 @@ Units
 The top module has one parameter, ``ENGINES`` (2 or 3). The delivered tile has
 ``ENGINES = 3``, because two engines cannot reach the throughput goal (see
 Throughput below), and three stay well within the ceiling of 74,000 cells. The
-plan's estimates are replaced by the latest synthesis, which gives 53,798 cells
-(10,266 of them registers) before scan insertion and tap cells.
+plan's estimates are replaced by synthesis. The first gave 53,798 cells, and the
+netlist at RTL freeze gives 54,728 cells (10,268 of them registers) before scan
+insertion and tap cells.
 
 ==================== ===== ============================================== ======== ==========
 unit                 count function                                       estimate synthesis
@@ -502,8 +503,8 @@ Scan
 
 The tile has full scan on eight chains of near-equal length. The flops are
 swapped for scan flops after the floorplan and stitched by location after the
-first global placement. At the latest placement the 10,266 flops form chains of
-1,283 or 1,284 flops. Chain 0 holds the 184 flops of the ring domain, and a
+first global placement. At the latest placement the 10,268 flops form chains of
+1,283 or 1,284 flops. Chain 0 holds the 185 flops of the ring domain, and a
 lockup latch (``sky130_fd_sc_hd__dlxtn_1``) where it passes into the core domain.
 No chain ends on the first stage of a synchronizer.
 
@@ -580,8 +581,8 @@ unrotated (R0).
   region, and the merger in the east region, at band height next to their pins.
 - Pins are on met3, within those 466 um of the band. The west edge carries the
   clocks, resets and the ``in_``, ``ring_in_`` and ``scan_`` ports (100 pins),
-  with ``clk`` at the middle (y = 741.5 um), and the east edge the ``out_`` and
-  ``ring_out_`` ports (75 pins).
+  with ``clk`` at the middle (y = 742.90 um), and the east edge the ``out_`` and
+  ``ring_out_`` ports (74 pins).
 
 Manufacturability rules
 -----------------------
@@ -626,17 +627,22 @@ tapped on the way adds 1.3 to 2.0 ns between the west and east taps at about 0.3
 ns/mm, which breaks the skew limit. The clock is therefore distributed in three
 levels:
 
-- Trunk. A chain of ``sky130_fd_sc_hd__clkinv_16`` stages, about 700 um apart,
+- Trunk. A chain of ``sky130_fd_sc_hd__clkinv_16`` stages, up to 1.2 mm apart,
   runs along the clock pin's row from the pin to a branch point midway between
-  the outermost taps, with no load on the way.
+  the outermost taps, with no load on the way. At ss a clkinv_16 over 1.1 mm of
+  the doubled met3 and met4 wire takes 0.38 ns, against 0.49 ns for two stages
+  over 0.55 mm each, so longer stages give the shorter trunk.
 - Arms. Two arms of equal length and stage count leave the branch point east and
-  west, with a node at every tap's x. The trunk and arm nets have twice the
-  normal width and spacing on met3 and met4.
+  west. Each starts with a stage of its own beside the branch point and ends at
+  its outermost tap. The trunk takes one stage more where that gives the outer
+  taps an odd count of inversions, so that they need no drop inverter. The
+  trunk and arm nets have twice the normal width and spacing on met3 and met4.
 - Taps. Each engine slice, bounded halfway across the channels to its
   neighbours, has one tap driver at the centroid of its clock sinks, its SRAMs
   included. The west and east regions have separate taps when they hold at
   least 32 sinks, and otherwise join the nearest slice. Each tap hangs on the arm
-  node nearest its x through a drop on met4.
+  node nearest its x through a drop on met4, with a drop inverter where the
+  node's count of inversions is even (the centre tap).
 
 The tree builder works below the taps with a skew bound of 0.3 ns. It builds the
 gated branches first, so that the free branches are balanced against each gate's
