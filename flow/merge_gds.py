@@ -44,4 +44,7 @@ empty = [cell.name for cell in layout.each_cell() if cell.is_empty() and cell.ce
 if empty:
     raise RuntimeError(f"cells without layout: {' '.join(sorted(empty))}")
 
-layout.write(gds_file)
+# No write time in the library header, so that the same layout gives the same file.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds_file, options)
