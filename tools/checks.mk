@@ -24,7 +24,8 @@ checks: check-reset check-scan check-rules
 # RESET
 RESET_BENCH := tests/reset/millau_t1_reset_tb.sv
 RESET_RTL ?= $(sort $(wildcard rtl/*.sv))
-RESET_NETLIST ?= $(FLOW_DIR)/synth/millau_t1.v
+# The final netlist where the layout is built, else the synthesized one.
+RESET_NETLIST ?= $(firstword $(wildcard $(FLOW_DIR)/final/millau_t1.v) $(FLOW_DIR)/synth/millau_t1.v)
 
 check-reset: check-reset-rtl check-reset-netlist
 
