@@ -3,161 +3,469 @@ Millau-T1 integration notes
 ===========================
 
 Millau-T1 is a hard block for the strip between the detector interface to the
-north and the memory controller to the south. Its outline is 3:1, long
-east-west, with the coefficient input, the ring input, the clocks and scan on the
-west edge and the codeword output and ring output on the east edge. The chip
-carries four of these tiles behind its wavelet transform.
+north and the memory controller to the south. Its outline is long east-west. The
+coefficient stream, the ring input, both clocks, both resets and scan enter on the
+west edge, and the codeword stream and the ring output leave on the east edge.
+The chip carries four of these tiles behind its wavelet transform. The ports and
+registers are specified in the Millau-T1 interface. These notes give what the chip
+needs to place, power, clock, time and test the tile.
+
+Every figure below names the command, view or run that gives it. Figures marked
+"sign-off" come from the whole sign-off run of release 1.0 (both modes at ss, tt
+and ff, Millau-T1 release notes), and the views are those under ``views/``, which
+``make views`` builds from the same final database.
 
 Outline and pins
 ================
 
-The die is 4,416.22 um by 1,486.08 um, from the netlist at RTL freeze (Millau-T1
-specification, Outline).
+The die is 4,416.22 um by 1,486.08 um, with its origin at the south-west corner.
+The abstract has the same outline as the layout (``make check-abstract``, outline
+PASS).
 
-All signal pins are on met3, between y = 508.22 um and y = 974.18 um of the west
-and east edges, where the band between the two macro rows lies. ``clk`` is at the
-middle of the west edge (y = 741.5 um). No signal of the
-tile is routed above met4, and met5 carries only the supply straps.
+All 174 signal pins are met3 rectangles of 0.8 um by 0.3 um at the die edge, 100
+on the west edge and 74 on the east edge, at least 1.36 um apart. They lie in the
+band between the two macro rows. The pin placer ordered the bits of each bus to
+suit the logic inside, not by bit index. The chip must therefore take the position
+of each bit from the abstract. The tables give each bus's span and each single pin's centre,
+from south to north (``scripts/integration_tables.py pins`` on
+``views/millau_t1.lef``).
 
-======================================================= ====== =====
-pins                                                    side   count
-======================================================= ====== =====
-clk, rst_n, ring_clk, ring_rst_n                        west   4
-in_valid, in_ready, in_data, in_first, in_last, in_band west   70
-ring_in_data, ring_in_frame                             west   9
-scan_en, scan_in, scan_out                              west   17
-out_valid, out_ready, out_data, out_keep, out_tag,      east   66
-out_first, out_last, out_pass_valid, out_pass_length
-ring_out_data, ring_out_frame                           east   9
-======================================================= ====== =====
+West edge, 100 pins:
 
-The chip's north-south routes may cross the tile on the reserved met4 tracks at
-x = 0.46 + 4.6 k um from the tile's west die edge, which the tile keeps empty
-outside its SRAM outlines. The tile must therefore be placed at an x that puts
-these tracks on the chip's reserved grid. A track is open over the whole
-height of the tile only where no macro stands in either row, which is in the west
-and east regions and in the 40 um channels between macros. The abstract does not
-show them as open yet (see Views).
+================= ====== ==== ================
+pin               dir    bits y (um)
+================= ====== ==== ================
+scan_in[7:0]      input  8    508.98 to 518.50
+ring_clk          input  1    576.98
+ring_in_data[7:0] input  8    578.34 to 591.94
+ring_in_frame     input  1    600.10
+ring_rst_n        input  1    613.70
+scan_out[7:0]     output 8    666.74 to 858.50
+rst_n             input  1    712.98
+scan_en           input  1    717.06
+in_valid          input  1    718.42
+in_ready          output 1    719.78
+in_last           input  1    721.14
+in_first          input  1    722.50
+in_data[63:0]     input  64   723.86 to 813.62
+in_band[1:0]      input  2    725.22 to 727.94
+clk               input  1    742.90
+================= ====== ==== ================
+
+East edge, 74 pins:
+
+===================== ====== ==== ================
+pin                   dir    bits y (um)
+===================== ====== ==== ================
+ring_out_data[7:0]    output 8    578.34 to 600.10
+ring_out_frame        output 1    604.18
+out_valid             output 1    670.82
+out_tag[7:0]          output 8    672.18 to 757.86
+out_last              output 1    673.54
+out_keep[3:0]         output 4    674.90 to 681.70
+out_ready             input  1    676.26
+out_pass_valid        output 1    677.62
+out_pass_length[15:0] output 16   683.06 to 748.34
+out_first             output 1    687.14
+out_data[31:0]        output 32   688.50 to 740.18
+===================== ====== ==== ================
+
+Seven bits of ``scan_out`` lie between 666.74 and 674.90 um, and ``scan_out[1]``
+stands alone at 858.50 um. Each pin in the abstract carries its antenna figures
+(gate area and partial metal areas) for the antenna check of the chip.
+
+No signal of the tile is routed above met4. The abstract obstructs li1 to met3
+over the whole outline and met4 everywhere except on the reserved tracks. On met5
+it has the supply straps as pins and three short VSS pieces as obstructions, at
+y = 13.70 to 16.90 um below the south macro row. The rest of met5 is free.
+
+Placement and reserved tracks
+=============================
+
+The chip's north-south routes cross the tile on reserved met4 tracks, 0.3 um wide,
+at x = 0.46 + 4.6 k um from the tile's west die edge (k = 0 to 959). The tile keeps
+them empty outside its nine SRAM outlines. The rule script finds no met4 shape on
+any of the 960 tracks outside the macros (``make check-rules``, reserved tracks
+PASS on the final database).
+
+The abstract leaves each track open as a band of 0.9 um, the track with 0.3 um of
+spacing on each side, cut out of its met4 obstruction. It closes the bands only
+over the SRAM outlines. ``make check-abstract`` confirms that all 960 tracks are
+open everywhere outside the SRAMs and that the 219 met4 shapes of the layout inside
+the bands all lie under an SRAM obstruction.
+
+Where no macro stands in either row, a track is open over the whole height of the
+tile. That holds for 204 tracks, in the west and east regions and in the six 40 um
+channels between macro columns. Over a data SRAM column a track is open below the
+south row, in the central band and above the north row. Over a state SRAM column,
+which has no macro in the south row, it is open from the south edge up to the state
+SRAM and again above it.
+
+================== ====== ====================================================
+x (um)             tracks open in y (um)
+================== ====== ====================================================
+0.46 to 363.86     80     whole height
+368.46 to 1044.66  148    0.00 to 51.68, 468.22 to 1016.90, 1433.44 to 1486.08
+1049.26 to 1090.66 10     whole height
+1095.26 to 1569.06 104    0.00 to 1035.94, 1433.44 to 1486.08
+1573.66 to 1610.46 9      whole height
+1615.06 to 2291.26 148    0.00 to 51.68, 468.22 to 1016.90, 1433.44 to 1486.08
+2295.86 to 2337.26 10     whole height
+2341.86 to 2815.66 104    0.00 to 1035.94, 1433.44 to 1486.08
+2820.26 to 2857.06 9      whole height
+2861.66 to 3537.86 148    0.00 to 51.68, 468.22 to 1016.90, 1433.44 to 1486.08
+3542.46 to 3583.86 10     whole height
+3588.46 to 4062.26 104    0.00 to 1035.94, 1433.44 to 1486.08
+4066.86 to 4411.86 76     whole height
+================== ====== ====================================================
+
+The table comes from ``scripts/integration_tables.py tracks`` on the abstract.
+
+The chip's reserved grid must have the same 4.6 um pitch, and the tile must be
+placed with its west die edge 0.46 um west of a grid track, so that every tile
+track lies on a chip track. The tile must not be mirrored left-right (MY or R180).
+Mirrored, its tracks would lie at x = 4.36 + 4.6 k um from the new west edge, off
+the grid, and the west and east pins would change edges. A north-south flip (MX)
+keeps the tracks but moves every pin and strap to 1,486.08 - y, and only R0 has been
+built and checked.
+
+Supply
+======
+
+The tile has one supply pair, ``VDD`` and ``VSS``. The SRAMs' ``vccd1`` and
+``vssd1`` are joined to them inside the tile. The grid has met1 rails, met4
+stripes (1.6 um wide at a 92 um pitch, each midway between two reserved tracks)
+and met5 straps. Only the met5 straps are pins.
+
+The straps are 3.2 um wide and run east-west over the whole width, x = 0 to
+4,416.22 um, across the macros. ``VDD`` and ``VSS`` straps alternate 30 um apart,
+and each net has a 60 um pitch.
+
+====== ====== ============================== =========
+net    straps strap centres, y (um)          width (um)
+====== ====== ============================== =========
+VDD    25     25.88 + 60 k, k = 0 to 24      3.2
+VSS    24     55.88 + 60 k, k = 0 to 23      3.2
+====== ====== ============================== =========
+
+These are the abstract's ``VDD`` and ``VSS`` pins (``make check-abstract``, supply
+pins PASS with 25 and 24 straps).
+
+The chip must connect its grid to every strap at both its west and its east end.
+The IR analysis takes ideal supplies at 98 feed points, one on each strap's centre
+line 1.6 um inside each end (x = 1.60 um and x = 4,414.62 um), 50 on ``VDD`` and 48
+on ``VSS``. ``scripts/power_sources.py`` writes these points from the final layout
+into ``signoff/power_sources.toml``, which the sign-off configuration reads.
+
+With that feed the static drop inside the tile is:
+
+====== =============== ================================================= =====
+rail   worst drop      worst point, x and y (um)                         limit
+====== =============== ================================================= =====
+VDD    0.87% (15.6 mV) 2,578.7 and 1,234.7, engine 1 state SRAM          3%
+VSS    0.97% (17.5 mV) 1,954.0 and 1,225.2, engine 1 north data SRAM     3%
+====== =============== ================================================= =====
+
+The figures are sign-off ir at the workload's tt power of 140.5 mW, with 6 mW in
+each SRAM (see SRAM views and power). The drop in the chip grid up to the strap
+ends comes on top of them and must be budgeted by the chip.
+
+Clocks
+======
+
+``clk`` is the 75 MHz core clock and enters at y = 742.90 um on the west edge.
+``ring_clk`` is the 20 MHz ring clock, asynchronous to ``clk``, with a small tree
+in the west region. In shift mode both pins take the tester's 25 MHz clock.
+
+The clock tree of the chip sees each clock pin as a sink with the insertion delay below,
+measured from the pin to every register of the tile with the routed parasitics of
+each corner. SRAMs and clock gates are not counted as sinks. The last column gives
+the largest distance of a register on a port path from the mean.
+
+======== ====== ====== ======== ========= ======== ========= ===============
+clock    corner sinks  min (ns) mean (ns) max (ns) skew (ns) port regs (ns)
+======== ====== ====== ======== ========= ======== ========= ===============
+clk      ss     10,083 2.930    3.203     3.357    0.427     0.239
+clk      tt     10,083 1.648    1.796     1.868    0.220     0.119
+clk      ff     10,083 1.115    1.216     1.274    0.159     0.078
+ring_clk ss     185    1.346    1.384     1.392    0.046     0.038
+ring_clk tt     185    0.750    0.787     0.793    0.043     0.037
+ring_clk ff     185    0.506    0.536     0.541    0.035     0.030
+======== ====== ====== ======== ========= ======== ========= ===============
+
+The table is the output of ``make clocks``. The specification limits the insertion
+delay to 4.0 ns and the skew to 0.7 ns at ss, and both are met, as are our own
+targets of 3.5 ns and 0.5 ns. We suggest that the chip balance the tile's
+``clk`` pin as a sink whose own latency is the mean insertion delay. The tile's
+port registers then see the clock together with the chip's registers, which is
+where the port budgets of the Millau-T1 specification (Timing budget) are counted
+from.
+
+The timing models carry the tree as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on each clock pin, with a minimum period. A clock tree
+tool that reads the models uses these figures, read here at a 0.1 ns edge at the
+pin (``scripts/integration_tables.py timing``):
+
+======== ====== ================== ================== ===================
+clock    corner tree path min (ns) tree path max (ns) minimum period (ns)
+======== ====== ================== ================== ===================
+clk      ss     2.511              3.273              12.617
+clk      ff     0.960              1.296              4.230
+ring_clk ss     1.173              1.297              8.024
+ring_clk ff     0.458              0.523              2.685
+======== ====== ================== ================== ===================
 
 Port timing
 ===========
 
-The budgets are counted from the mean clock arrival at the tile's registers, and
-every register on a port path is clocked within 500 ps of that mean.
+The timing models ``views/millau_t1_ss.lib`` (ss_100C_1v60) and
+``views/millau_t1_ff.lib`` (ff_n40C_1v95) give the port timing against the clock
+edge at the tile's own clock pin. The tables give the worst figure of each port
+group over its pins and over rise and fall. They are read from the models at a
+0.1 ns clock edge and a 0.1 ns data edge, with the output loads of the functional
+constraints (``scripts/integration_tables.py timing``). Other edges and loads are
+in the models' tables.
 
-======================= =================== ========
-ports                   external delay      load
-======================= =================== ========
-in_valid, in_data,      5.3 ns input
-in_first, in_last,
-in_band
-in_ready                6.0 ns output       10 fF
-out_ready               6.0 ns input
-out_* outputs           6.0 ns output       20 fF
-ring_in_*               25 ns input
-ring_out_*              25 ns output        10 fF
-scan_* (shift mode)     10 ns each way      10 fF
-======================= =================== ========
+Inputs, with the largest pin capacitance of the group:
 
-The constraints drive each input from a ``sky130_fd_sc_hd__buf_2``.
+=========== ======== =========== =========== ============= ============= ============ ============
+ports       clock    cap ss (fF) cap ff (fF) setup ss (ns) setup ff (ns) hold ss (ns) hold ff (ns)
+=========== ======== =========== =========== ============= ============= ============ ============
+in_* inputs clk      57.2        49.1        1.983         0.513         2.021        0.847
+out_ready   clk      3.8         3.6         1.988         0.554         1.326        0.580
+ring_in_*   ring_clk 3.7         3.6         1.592         0.401         -0.150       0.004
+=========== ======== =========== =========== ============= ============= ============ ============
 
-The tile's constraints are delivered for both modes (``func`` and ``shift``).
-Every path between ``clk`` and ``ring_clk`` inside the tile ends on a
-synchronizer or on held data and is bounded at 13.3 ns.
+Outputs, clock to output:
 
-Clocks and resets
+============= ======== ========= =========== =========== =========== ===========
+ports         clock    load (fF) max ss (ns) max ff (ns) min ss (ns) min ff (ns)
+============= ======== ========= =========== =========== =========== ===========
+in_ready      clk      10        4.997       1.772       4.923       1.755
+out_* outputs clk      20        5.523       1.976       4.552       1.687
+ring_out_*    ring_clk 10        5.014       1.727       3.897       1.372
+scan_out      clk      10        4.692       1.666       4.158       1.532
+============= ======== ========= =========== =========== =========== ===========
+
+The ``in_*`` row covers ``in_valid``, ``in_data``, ``in_first``, ``in_last`` and
+``in_band``, and the ``out_*`` row every output whose name starts with ``out_``.
+The hold figures of the ``clk`` inputs are large because the tile's tree delays
+the capture by its insertion delay. A chip tree that balances the ``clk`` pin as
+suggested above launches the data that much later and takes the hold back. Of the
+inputs, 22 ``in_data`` pins present more than 20 fF, up to 57.2 fF on
+``in_data[42]`` at ss. The tile met its budgets with each input driven by a
+``sky130_fd_sc_hd__buf_2``.
+
+``make check-model`` times the routed tile flat and through each model under the
+functional constraints and compares every port. The largest difference is 0.0069 ns
+at ss (``scan_out[5]``) and 0.0511 ns at ff (``in_data[46]``, on the pessimistic
+side), within the limits of 0.020 ns of optimism and 0.100 ns of pessimism
+(``model_vs_flat.txt``, MODEL PASS).
+
+The models describe the functional mode only. They are written with ``scan_en``
+and every ``scan_in`` held low, so those pins carry no arcs. The shift mode must be timed on the
+netlist with its parasitics under ``views/millau_t1_shift.sdc``.
+
+The reset pins need no timing at chip level, because each enters through its own
+synchronizer. The tile bounds the path from each reset pin to its synchronizer at
+13.3 ns. The models turn that bound into a setup check at the clock pin, which
+counts the insertion delay of the clock. They therefore promise up to 2.9 ns more
+than the tile has, and a chip that times the reset pins must use the flat figures:
+
+========== ====== =================== ==================== ==============
+pin        corner latest, flat (ns)   latest, model (ns)   model optimism
+========== ====== =================== ==================== ==============
+rst_n      ss     11.815              14.676               2.861 ns
+rst_n      ff     12.830              13.904               1.074 ns
+ring_rst_n ss     12.631              13.794               1.163 ns
+ring_rst_n ff     13.106              13.536               0.430 ns
+========== ====== =================== ==================== ==============
+
+"Latest" is the latest arrival of a reset edge at the pin after the clock edge at
+the tile's clock pin, under the functional constraints (``make check-model``,
+``model_vs_flat.txt``).
+
+Resets
+======
+
+``rst_n`` resets the core on ``clk`` and ``ring_rst_n`` the ring node on
+``ring_clk``. Both are active low and can be asserted and released at any time,
+asynchronously to their clocks. Each pin passes through a two-flop synchronizer and
+a third flop. The domain's logic is reset at the fourth clock edge, counting the
+first edge that samples the pin low as the first (Millau-T1 interface, Resets).
+
+========== ================ ===========================================
+pin        domain           shortest low time
+========== ================ ===========================================
+rst_n      core, clk        8 cycles of clk, 106.7 ns at 75 MHz
+ring_rst_n ring, ring_clk   8 cycles of ring_clk, 400 ns at 20 MHz
+========== ================ ===========================================
+
+The eight cycles also let every gated register group see reset edges through its
+clock gate (Millau-T1 specification, Clock gating).
+
+At power-on both pins must be low, and ``rst_n`` must be released no earlier than
+``ring_rst_n``. Until the ring's reset has acted, its handshake registers hold
+random values, which the core would take as a control transfer. After power-on
+each reset can be used alone at any time.
+
+A core reset alone does the following:
+
+- ``in_ready`` falls one cycle before the core's logic is reset, and
+  ``out_valid`` falls with the reset. Blocks whose trailer has not been taken are
+  lost.
+- The tags restart from 0. The ring domain keeps running, ``CONTROL`` and
+  ``ERRORS`` keep their values, and the counters read 0 once the next snapshot
+  arrives.
+- After the release ``in_ready`` stays low until the engine mask has come again
+  from the ring domain, which takes about 0.5 us (Millau-T1 interface, Control and
+  status crossings).
+
+A ring reset alone does the following:
+
+- ``ring_out_frame`` falls, and bytes that arrive during the reset are neither
+  forwarded nor executed. A frame in transit is cut.
+- ``CONTROL`` returns to 0x00000007 and ``ERRORS`` to 0, and after the release the
+  reset value of ``CONTROL`` is sent to the core. The core keeps coding.
+- The ring master must start no frame within four ``ring_clk`` cycles (200 ns) of
+  the release, because the node drops the bytes sampled while its synchronizer
+  releases.
+
+Codeword receiver
 =================
 
-=========== ======================= =======================================================
-pin         frequency               notes
-=========== ======================= =======================================================
-clk         75 MHz                  enters at the middle of the west edge. Insertion delay
-                                    at most 4.0 ns, skew at most 0.7 ns, at the slow corner
-ring_clk    20 MHz                  asynchronous to clk, small tree in the west region
-both        25 MHz                  in shift mode both pins take the tester's clock
-=========== ======================= =======================================================
-
-``rst_n`` resets the core and ``ring_rst_n`` the ring node. Both are active low,
-can be asserted and released asynchronously, and must be held low for at least
-eight cycles of their clock (107 ns for ``rst_n`` and 400 ns for
-``ring_rst_n``). At power-on ``rst_n`` must not be released before
-``ring_rst_n``. After that each reset can be used alone in mid-traffic, in any
-order (Millau-T1 interface, Resets). After a core reset the tile
-takes no input until its engine mask has arrived from the ring domain, which
-takes about 0.5 us. After a ring reset the ring master must wait four
-``ring_clk`` cycles before it starts a frame, because the tile drops the bytes
-that arrive while its reset synchronizer releases.
-
-Register ring
-=============
-
-The ring enters on the west edge and leaves on the east edge. The tile forwards
-every byte with a latency of two ``ring_clk`` cycles. A packet reaches this tile
-when it leaves the ring master with hops equal to the number of ring nodes that
-come before the tile. Each node ahead of it decrements hops, and the tile
-executes the packet when hops is 0 (Millau-T1 interface, Register ring). The
-``ID`` register (0x4D543103) identifies the tile and its engine count.
+Beats of different blocks interleave on the output, and the receiver collects them
+by ``out_tag``. When a beat with ``out_first`` arrives under a tag, the receiver
+must drop any unfinished codeword and pass records that it holds under that tag.
+This matters after a core reset alone, because the tags restart from 0 while the
+receiver may still hold the start of blocks that never finished (Millau-T1
+interface, Output beats).
 
 Scan
 ====
 
-The tile has full scan on eight chains of near-equal length, from ``scan_in[i]``
-to ``scan_out[i]``, with ``scan_en`` as the scan enable and the test enable of
-each clock gate. Shift runs at 25 MHz with both clock pins on the tester's clock,
-and all clock gates are open while ``scan_en`` is high. At the latest placement
-the chains hold 1,283 or 1,284 flops each. A full load takes 1,284 shift
-cycles (51.4 us at 25 MHz). Chain 0 also holds the ring domain's flops, with a
-lockup latch where it passes into the core domain. ``scan_en`` is buffered inside the
-tile, and the chip drives it like any other input.
+The tile has full scan on eight chains, from ``scan_in[i]`` to ``scan_out[i]``.
+``scan_en`` is the scan enable and the test enable of every clock gate. It is
+buffered inside the tile, and the chip drives it like any other input.
 
-Power
-=====
+====== ========== =============================================================
+chain  flops      notes
+====== ========== =============================================================
+0      1,284      holds the 185 ring_clk flops, with a lockup latch
+                  (sky130_fd_sc_hd__dlxtn_1) where it passes into the clk flops
+1 to 3 1,284 each
+4 to 7 1,283 each
+====== ========== =============================================================
 
-The supplies are ``VDD`` and ``VSS``, and the SRAMs' ``vccd1`` and ``vssd1`` are
-joined to them inside the tile. The tile's grid has met1 rails, met4 stripes
-(1.6 um wide, 92 um pitch) between the reserved tracks, and met5 straps (3.2 um
-wide, 60 um pitch) that run east-west across the whole tile and over the macros.
-The met5 straps are the supply pins of the abstract. The chip connects its grid
-to the met5 straps at both the west and the east ends. The tile's static IR drop
-is held to 3% per rail with that feed and 6 mW in each SRAM macro. The drop of the
-chip's grid up to the strap ends adds to it, and the chip's share must be
-budgeted on top.
+The lengths are those of the flow's chain list (``scan_chains.txt``) on the final
+netlist. The shift simulation of that netlist shifts a pattern through all eight
+chains with no mismatch (``make check-scan``, SCAN PASS).
+
+The shift protocol is:
+
+- ``scan_en`` is held high for the whole load and unload. Both clock pins take the
+  same 25 MHz tester clock, and every clock gate is open.
+- A full load takes 1,284 shift cycles, 51.36 us at 25 MHz.
+- The shift constraints give ``scan_en``, ``scan_in`` and ``scan_out`` 10 ns each
+  way of the 40 ns period, from the mean clock arrival. Sign-off passes in shift
+  mode with a setup slack of +10.719 ns at ss and a hold slack of +0.066 ns at ff.
+- In functional mode ``scan_en`` must be low.
+
+SRAM views and power
+====================
+
+The kit's SRAM macros have a typical timing view only (TT_1p8V_25C), which every
+corner uses. The constraints give the macros twice the cell derate of the logic
+(10%), and sign-off marks every path through a macro as an estimate.
+
+The kit has no characterized SRAM power either, so the sign-off limits count 6 mW
+in each of the nine macros for power and IR. On the workload run the tile takes
+140.5 mW at tt, of which 87.7 mW is counted in the macros (sign-off power). The IR
+figures of the Supply section rest on the same assumption.
 
 Views
 =====
 
-The hand-off views are built by the project's make targets from the final routed
-database:
+=============== ============================================= =========== ===========================================
+view            file                                          built by    content
+=============== ============================================= =========== ===========================================
+GDS             final/millau_t1.gds                           make finish full layout, the kit's SRAM layouts merged
+netlist         final/millau_t1.v                             make finish scan-stitched, without fill and tap cells
+powered netlist final/millau_t1_power.v                       make finish with VDD and VSS, tap cells included
+SPEF            final/millau_t1_ss.spef, millau_t1_ff.spef    make finish maximum RC for ss, minimum RC for ff
+abstract LEF    views/millau_t1.lef                           make views  pins, straps and open reserved tracks
+Liberty         views/millau_t1_ss.lib, millau_t1_ff.lib      make views  functional mode at ss and ff
+SDC             views/millau_t1_func.sdc, millau_t1_shift.sdc make views  both modes, written from the final database
+=============== ============================================= =========== ===========================================
 
-============== ========================================================================
-view           content
-============== ========================================================================
-GDS            the full layout, SRAM macros merged
-LEF            the abstract, with the signal pins on met3 and the met5 straps as the
-               ``VDD`` and ``VSS`` pins
-Liberty        timing models at the slow (ss_100C_1v60) and fast (ff_n40C_1v95) corners
-netlist        the scan-stitched Verilog netlist, without and with supply pins
-SPEF           parasitics of the routed design with maximum, nominal and minimum RC,
-               for the slow, typical and fast corners
-SDC            the functional constraints as written from the final database (the
-               shift-mode constraints stay with the project's constraint set)
-============== ========================================================================
+The ``final/`` files stand under ``build/flow``. ``make finish`` also writes a
+typical SPEF (nominal RC). ``make views`` writes the small views under
+``build/flow/views``, together with the SHA-256 sums of the GDS, both netlists and
+both SPEF files (``SHA256SUMS``). ``make copy-views`` copies the small views to
+``views/``, where they are kept under version control, and the sign-off
+configuration compares them with fresh builds. ``make check-abstract`` and
+``make check-model`` check the abstract and the models against the layout.
 
-The abstract is written with every occupied layer bloated to the whole outline,
-so it obstructs met1 to met5 over the entire tile. The reserved met4 tracks are
-therefore not yet open in it, and the chip's north-south routes cannot use them
-until the abstract cuts them out of the met4 obstruction.
+Waivers and open items
+======================
 
-The SRAM macros have a typical timing view only. The SRAM paths carry an
-extra 10% derate, and all timing figures through a macro are estimates.
+The tile is signed off at release 1.0: the whole sign-off run ends with SIGNOFF
+PASS, with 31 checks passed. Its setup slack is +0.911 ns (func, ss) and its hold
+slack +0.066 ns (shift, ff), DRC has 0 markers and LVS is clean. The items below
+stay open or are waived, each with its figure.
 
-Sign-off status
-===============
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
 
-The sign-off command passes on the routed tile (run record "Sign-off pass"), in
-both modes at the slow, typical and fast corners, with DRC and LVS clean. The tile
-is not yet signed off, because the project's own rule script still finds met4
-shapes on reserved tracks next to the SRAM outlines. Where those tracks end at an
-SRAM anyway, they carry no chip route, but the rule as written is not met. The
-open items are listed in the README and in the pending list of the sign-off
-configuration.
+   * - item
+     - figure
+     - source
+   * - SRAM address slew at ss, waived (``[[timing.macro_pin]]``)
+     - The 156 address pins (``addr0``, ``addr1``) see 28.8 to 32.1 ps at tt,
+       where the macro views are characterized, within their 40 ps limit, and
+       43.2 to 48.4 ps at ss, which no kit cell betters. Sign-off holds them to
+       the design-wide limit of 1.5 ns in place of the view's 40 ps. The mask
+       pins are tied.
+     - ``make sram-slew`` (tt and ss), sign-off electrical
+   * - FIFO stalls at Laplacian mean 1000
+     - The coder stalls on a full FIFO for 728 of 69,632 cycles (1.05%) at the
+       unit bench's seed, and for 0.97% to 1.39% over seeds 1 to 8 (mean 1.17%),
+       against an aim of under 1%. The aim is missed and the RTL is frozen. The
+       workload at mean 400 gives 26.42 Msample/s against the goal of 26.0.
+     - sign-off pending list, ``make -C tests/unit/coder stalls``, sign-off
+       goals
+   * - ``CONTROL`` write after a core reset
+     - After a core reset the core counts its mask as delivered only when no newer
+       ``CONTROL`` value waits on the ring side. A write that completes within the
+       core's synchronizer delay of that capture can miss the check. The core then
+       raises ``in_ready`` with the previous mask, and the written mask follows one
+       transfer later, about 0.5 us. A ring master that needs a new mask for the
+       first block after a core reset should write ``CONTROL`` while ``rst_n`` is
+       still low. ``STATUS[9]`` reads 0 once the core holds the latest value.
+     - Millau-T1 design review, C5, and the core side of the crossings
+       (``t1_ring_core``)
+   * - Typical-only SRAM views
+     - Every path through a macro is an estimate with a 10% derate.
+     - sign-off slack
+   * - SRAM power
+     - 6 mW in each macro, 87.7 mW of the 140.5 mW counted in the macros. Power
+       and IR are estimates.
+     - sign-off limits (power), sign-off power
+   * - Reset pins in the models
+     - The models are optimistic by 0.4 to 2.9 ns on ``rst_n`` and
+       ``ring_rst_n``. Use the flat figures of Port timing.
+     - ``make check-model``
+   * - Shift mode not modelled
+     - The models are written under the functional constraints only.
+     - ``make views``
+   * - Capture across the clock domains
+     - With both clock pins on the tester's clock, the paths between ``clk`` and
+       ``ring_clk`` become synchronous. The functional constraints give them no
+       hold check, and in shift mode the flops take scan data, so a capture
+       cycle across the two domains is not timed for hold.
+     - functional and shift constraints
+   * - Checks not made
+     - DRC did not check density. DRC and LVS treat the SRAMs as black boxes,
+       and the merged GDS holds the kit's own SRAM layout.
+     - sign-off drc and lvs notes

@@ -14,4 +14,5 @@ record                           commit  stage reached           WNS      TNS   
 03_first_signoff.rst             e7aa436 whole sign-off          0.000    0.000  +0.074   0        0 (0)     cells 0.598 mm2, 45.9%
 04_scan_enable_and_density.rst   1a695f1 whole sign-off, timing  0.000    0.000  .        1 at 62% .         placed at 55% density next
 05_signoff_pass.rst              cae8aa6 whole sign-off, PASS    0.000    0.000  +0.107   0        0 (0)     cells 0.598 mm2, 61,588 placed
+06_release_1_0.rst               1898f81 clean release, PASS     0.000    0.000  +0.066   0        0 (0)     cells 0.598 mm2, 62,076 placed
 ================================ ======= ======================= ======== ====== ======== ======== ========= ===================================

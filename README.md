@@ -4,55 +4,61 @@ Millau-T1 is the JPEG 2000 tier-1 block-coder tile of a digital radiography enco
 32x32 code-blocks of 16-bit sign-magnitude wavelet coefficients on its west edge, codes them with
 three column-parallel bit-plane coders and two-symbol MQ coders, and sends the codewords, tagged by
 block and with their pass lengths, to rate control on its east edge. It is one flat level,
-`millau_t1`, in sky130hd at 75 MHz, with nine OpenRAM SRAMs and about 61,000 placed cells.
+`millau_t1`, in sky130hd at 75 MHz, with nine OpenRAM SRAMs and about 62,000 placed cells.
 
 ![The routed tile: logic cells in the central band between the two macro rows](doc/millau_t1_layout.png)
 
 ## Targets and results
 
-The figures come from the whole sign-off run of commit cae8aa6 (run record
-`runs/05_signoff_pass.rst`), in both modes at ss, tt and ff, and from the project's own scripts on the
-same final database. The level is flat, so the sign-off command's timing is the flat timing of the tile.
+Release 1.0. The figures come from the whole sign-off run of commit 1898f81 (layout of commit ce3f934),
+run from a clean checkout with an empty build folder by `make signoff SIGNOFF_FLAGS=--record` (run record
+`runs/06_release_1_0.rst`), in both modes at ss, tt and ff, and from the project's own checks that the
+same command runs on the same final database. The level is flat, so the sign-off command's timing is the
+flat timing of the tile.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| Core clock, setup | 75 MHz (13.333 ns) at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | slack +1.198 ns (func), +11.79 ns (shift) | sign-off slack |
-| Hold | 50 ps uncertainty, every mode and corner | slack +0.107 ns at ff in both modes, +0.471 ns at ss | sign-off slack |
+| Core clock, setup | 75 MHz (13.333 ns) at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | slack +0.911 ns (func), +10.719 ns (shift) | sign-off slack |
+| Hold | 50 ps uncertainty, every mode and corner | slack +0.066 ns (shift, ff), +0.129 ns (func, ff) | sign-off slack |
 | Ring clock and crossings | 20 MHz, asynchronous; crossings bounded by one core period | every crossing listed by scheme and bounded at 13.3 ns | sign-off crossings, constrained |
 | Scan shift | 25 MHz on eight chains, full scan | eight chains of 1,283 to 1,284 flops; a pattern shifts through every chain of the final netlist | `make check-scan` |
-| Port budgets | in 5.3 ns, out 6.0 ns, ring 25 ns each way | met in both modes at ss, tt and ff; port registers within 0.112 ns of the mean (limit 0.5) | sign-off sdc, slack, clocks |
-| Clock skew | at most 0.7 ns | 0.319 ns at ss | sign-off clocks; `make clocks` gives 0.386 ns from earliest to latest |
-| Insertion delay | at most 4.0 ns | 3.700 ns mean at ss; 3.88 ns to the latest register (our own target of 3.5 ns is missed) | sign-off clocks, `make clocks` |
-| Static IR drop | at most 3% per rail | 0.98% (17.6 mV), fed at the west and east ends of the met5 straps, 6 mW in each SRAM | sign-off ir |
-| Starting utilization | 44% | 44.09%, core 4395.76 x 1463.36 um | `make utilization` |
-| Padding rule | every cell with five or more signal pins padded one site each side | 26,356 cells checked, 0 violations | `make check-rules` |
-| Clock layers | no clock net above the leaf buffers off met3 and met4 | 0 violations; 888 jogs of at most 2 um inside pin via stacks | `make check-rules` |
-| Reserved met4 tracks | no shape on one met4 track in five outside the SRAMs | **192 shapes** within 5 um of the SRAM outlines (open) | `make check-rules` |
+| Port budgets | in 5.3 ns, out 6.0 ns, ring 25 ns each way | met in both modes at ss, tt and ff; port registers within 0.242 ns of the mean (limit 0.5) | sign-off sdc, slack, clocks |
+| Clock skew | at most 0.7 ns | 0.450 ns at ss (our own target 0.5 ns) | sign-off clocks; `make clocks` gives 0.427 ns from earliest to latest |
+| Insertion delay | at most 4.0 ns | 3.222 ns mean at ss; 3.357 ns to the latest register (our own target 3.5 ns) | sign-off clocks, `make clocks`, `make clock-segments` |
+| Static IR drop | at most 3% per rail | 0.97% (17.5 mV), fed at the west and east ends of the met5 straps, 6 mW in each SRAM | sign-off ir |
+| Starting utilization | 44% | 44.09%, core 4395.76 x 1463.36 um; die 6,562,856 um2 (goal at most 6,563,000) | `make utilization`, sign-off goals |
+| Padding rule | every cell with five or more signal pins padded one site each side | 26,256 cells checked, 0 violations | `make check-rules` |
+| Clock layers | no clock net above the leaf buffers off met3 and met4 | 0 violations; 1,057 jogs of at most 2 um inside pin via stacks, the longest 1.53 um | `make check-rules` |
+| Reserved met4 tracks | no shape on one met4 track in five outside the SRAMs | 0 shapes on 960 tracks; all 159 SRAM pins on or beside a track reached by a via3 on the pin | `make check-rules`, `make escapes` |
 | Throughput | at least 26.0 Msample/s, sustained | 26.42 Msample/s over 15 blocks of 12 planes | bench run workload |
-| Size | about 37,000 cells, ceiling 74,000 | 54,728 synthesized, 61,588 placed, three engines | sign-off size, placement |
+| Size | about 37,000 cells, ceiling 74,000 | 54,728 synthesized, 62,076 placed, three engines | sign-off size, placement |
 | DRC, LVS, routing, antennas | clean | 0 DRC markers, LVS clean, 0 router violations, no antenna violation | sign-off drc, lvs, routing, antenna |
-| Function | bench, gate simulation, coverage, mutants, equivalence | all runs pass on RTL and netlists; 30 of 30 and 20 of 20 mutants caught | sign-off function and logic checks |
-| Power | workload activity | 140.9 mW, 87.6 mW of it in the SRAMs (estimate: typical-only SRAM views) | sign-off power |
+| Function | bench, gate simulation, coverage, mutants, equivalence | all runs pass on RTL and netlists; coverage 100% lines, 99.8% branches; 100% of mutants caught | sign-off function and logic checks |
+| Power | workload activity | 140.5 mW, 87.7 mW of it in the SRAMs (estimate: typical-only SRAM views) | sign-off power |
 
 ## Status
 
-The sign-off command gives SIGNOFF PASS on the routed tile (29 checks passed; frozen, rebuilt,
-levels and faults have nothing to judge). The tile is **not signed off** yet, because the project's
-own rule script fails, and one aim is only just met:
+**Signed off.** The whole sign-off run gives SIGNOFF PASS (31 checks passed; frozen, levels and record
+have nothing to judge), and the project's own checks pass on the same database: the three layout rules,
+the scan shift and four-state reset runs, the clock limits at ss, tt and ff, the abstract against the
+layout and the timing models against flat timing. The six planted faults of the own checks are each
+caught in the sign-off run, and the committed views equal those of the clean build. The release run
+(`signoff run --release`) is recorded in `runs/06_release_1_0.rst` and the release notes
+(`doc/release_notes.rst`).
 
-- Reserved met4 tracks: 192 met4 shapes lie on reserved tracks within 5 um of the SRAM outlines. The
-  macros' met4 edge pins sit on those tracks, the planned via3 escape on the pin is blocked by the
-  macro's met3 obstruction, and the route stage opens the blockage 1.2 um in front of those pins.
-- The FIFO's stall share at Laplacian mean 1000 is about 1.0%, at its aim of under 1% (unit bench);
-  the workload at mean 400 loses almost nothing and gives 26.42 Msample/s.
+Open items, with their figures:
 
-Both stand in `signoff/pending`. Also open, and not judged by any check yet:
-
-- The abstract LEF obstructs all of met4, so it does not yet show the reserved tracks as open to the
-  chip's routes.
-- The clock's insertion delay (3.88 ns to the latest register at ss) meets the specification's
-  4.0 ns but not our own target of 3.5 ns.
-- The logic sits in the central band only; the pockets beside the south SRAMs stay empty.
+- FIFO stalls at Laplacian mean 1000 miss the aim of under 1%: 728 of 69,632 coding cycles (1.05%) at the
+  unit bench's seed, 0.97% to 1.39% over seeds 1 to 8 (`make -C tests/unit/coder stalls`). The workload at
+  mean 400 meets its throughput target. It stands in `signoff/pending`, and the RTL is frozen.
+- The SRAM address pins are listed under `[[timing.macro_pin]]`: the macro views limit their slew to 40 ps and
+  are characterized at tt only. They see 28.8 to 32.1 ps at tt, within that limit, and 43.2 to 48.4 ps at ss,
+  which no kit cell betters (`make sram-slew`).
+- A `CONTROL` write landing within about two core cycles of the post-reset mask capture can let `in_ready`
+  rise with the previous mask; the new mask applies from the next block.
+- SRAM timing, power and IR drop are estimates, because the macro views are typical-only and carry no power.
+- The timing models are for functional mode, and are optimistic on the reset pins, which must be budgeted from
+  the flat figures (doc/integration.rst).
 
 **RTL freeze.** The RTL is frozen at commit 3c4f6f2, the last RTL change (the reset synchronizer's
 third flop, called for by the crossings check). At 44% starting utilization its netlist gives a die of
@@ -71,12 +77,14 @@ targets.
 | target | what it does |
 |---|---|
 | `make test` | the CI checks above |
-| `make signoff` | the whole flow to GDS and views, then the whole sign-off run and the project's own checks |
-| `make finish views` | the flow to the final DEF, GDS, netlist, SPEF, LEF, Liberty at ss and ff, and SDC |
+| `make signoff` | the whole flow to GDS and views, then the whole sign-off run and the project's own checks (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make finish views` | the flow to the final DEF, GDS, netlists, SPEF, abstract LEF, Liberty at ss and ff, SDC and SHA-256 sums |
+| `make copy-views` | copies the small views to `views/`, which sign-off compares with fresh builds |
 | `make checks` | the four-state reset simulation, the scan shift simulation and the three layout rules |
-| `make clocks`, `make utilization` | insertion delay and skew at ss, tt and ff, and the starting utilization |
+| `make clocks`, `make clock-segments`, `make utilization` | insertion delay and skew at ss, tt and ff, the latency by segment, and the starting utilization |
+| `make escapes`, `make sram-slew`, `make check-abstract`, `make check-model` | SRAM pin escapes, SRAM pin slew at tt and ss, the abstract against the layout, the timing models against flat timing |
 | `make unit` | the unit benches of the MQ coder, the bit-plane coder and the top-level units |
-| `make picture` | the layout picture above |
+| `make picture`, `make edge-picture` | the layout picture above, and one SRAM edge with its pin escapes and the reserved tracks |
 
 The project needs the sign-off command `signoff`, OpenROAD, KLayout, Verilator, Python 3 with NumPy
 and pytest, the OpenJPEG tools (`opj_decompress`, Debian's libopenjp2-tools) and the sky130A PDK
@@ -96,6 +104,7 @@ runs. `build/` holds every generated file and is never committed.
 | `flow/` | one Tcl script for each layout stage, with the flow's settings |
 | `scripts/` | the project's own checks and small utilities |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
-| `doc/` | specification, interface, integration notes and the design review |
+| `doc/` | specification, interface, integration notes, design review and release notes |
+| `views/` | the committed small views: abstract LEF, Liberty at ss and ff, SDC of each mode |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | the tool layer |
