@@ -27,8 +27,8 @@ set_load 0.010 [get_ports {scan_out[*]}]
 
 # SLEW
 # The SRAM views limit their address pins to 40 ps, which no kit cell meets at ss. The inv_16 drivers at the pins,
-# each behind a bufbuf_16, reach 44 to 48 ps, and the timer takes no limit on a pin, so those pins are held to the
-# design-wide limit. The layout flow reads copies of the views without the 40 ps entry.
+# each behind a bufbuf_16, reach 43 to 49 ps at ss (29 to 33 ps at tt, where the views are characterized), and the
+# timer takes no limit on a pin, so those pins are held to the design-wide limit. The layout flow reads copies of the views without the 40 ps entry.
 set_max_transition 1.5 [current_design]
 
 # SCAN INTERFACE

@@ -30,8 +30,8 @@ requirement was eased.
        under 1% stalls is still missed: 728 stall cycles in 69,632 coding
        cycles (1.05%) at the unit bench's seed, 0.97% to 1.39% over seeds 1
        to 8. This stays open, and the RTL is frozen.
-     - bench run workload (26.42 Msample/s at mean 400, at least 26.0), and
-       ``make -C tests/unit/coder stalls`` (run record 06)
+     - bench run workload (26.42 Msample/s at mean 400, at least 26.0),
+       ``make -C tests/unit/coder stalls``, and the sign-off pending list
    * - R2
      - A column whose row 0 became significant in an earlier plane, with rows 1
        to 3 and the other neighbours of row 1 insignificant. The paper's printed
@@ -111,11 +111,12 @@ requirement was eased.
        the pins see 28.8 to 32.1 ps, within the limit. At ss they see 43.2 to
        48.4 ps, which no kit cell betters, so the ss figure stands as a written
        exception of the macro view.
-     - ``make sram-slew`` on the final database at tt and ss (run record 06),
-       and sign-off's electrical check
+     - ``make sram-slew`` on the final database at tt and ss (run record
+       "Reserved tracks closed, shorter clock trunk, release 1.0"), and
+       sign-off's electrical check
    * - R10
-     - At the best x offset, 15 of the 75 used met4 pins of the data SRAM (17 of
-       76 of the state SRAM) lie within 0.3 um of a reserved track, so their
+     - At the best x offset, 17 used met4 pins of each data SRAM and 18 of each
+       state SRAM lie within 0.3 um of a reserved track's centre line, so their
        straight met4 exits cross it.
      - medium
      - The kit's SRAM abstract obstructs met3 from 0.62 um inside the north and
@@ -128,7 +129,8 @@ requirement was eased.
        reserved tracks.
      - ``make check-rules`` and ``make escapes`` on the final database, the
        picture of one SRAM edge, and sign-off's routing, DRC and LVS checks
-       (run record 06)
+       (run record "Reserved tracks closed, shorter clock trunk, release
+       1.0")
    * - R11
      - in_ready, an output, had the 5.3 ns input budget, while outputs have
        6.0 ns.
@@ -154,13 +156,14 @@ requirement was eased.
      - bench run framing
    * - C3
      - The rule of setting ENGINES to the value nearest 37,000 cells can select
-       two engines, which give 17.6 Msample/s against 26.0. The latest synthesis
-       gives 53,798 cells with three engines and 36,157 with two, and the
+       two engines, which give 17.6 Msample/s against 26.0. The first synthesis
+       gave 53,798 cells with three engines and 36,157 with two, and the
        rule would indeed pick two.
      - high
      - ENGINES stays 3 in the delivered tile, within the cell ceiling of
        74,000. Trial synthesis sets the outline.
-     - the first synthesis cell counts in runs/, and bench run workload
+     - the cell counts of run record "First synthesis and the engine count",
+       and bench run workload
    * - C4
      - A reset asserted asynchronously at the flops could clear some output
        flops a cycle before others, showing a wrong tag with out_valid high, and

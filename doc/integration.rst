@@ -91,7 +91,7 @@ PASS on the final database).
 The abstract leaves each track open as a band of 0.9 um, the track with 0.3 um of
 spacing on each side, cut out of its met4 obstruction. It closes the bands only
 over the SRAM outlines. ``make check-abstract`` confirms that all 960 tracks are
-open everywhere outside the SRAMs and that the 219 met4 shapes of the layout inside
+open everywhere outside the SRAMs and that the 224 met4 shapes of the layout inside
 the bands all lie under an SRAM obstruction.
 
 Where no macro stands in either row, a track is open over the whole height of the
@@ -162,7 +162,7 @@ With that feed the static drop inside the tile is:
 ====== =============== ================================================= =====
 rail   worst drop      worst point, x and y (um)                         limit
 ====== =============== ================================================= =====
-VDD    0.87% (15.6 mV) 2,578.7 and 1,234.7, engine 1 state SRAM          3%
+VDD    0.86% (15.6 mV) 2,578.7 and 1,234.7, engine 1 state SRAM          3%
 VSS    0.97% (17.5 mV) 1,954.0 and 1,225.2, engine 1 north data SRAM     3%
 ====== =============== ================================================= =====
 
@@ -193,7 +193,9 @@ ring_clk tt     185    0.750    0.787     0.793    0.043     0.037
 ring_clk ff     185    0.506    0.536     0.541    0.035     0.030
 ======== ====== ====== ======== ========= ======== ========= ===============
 
-The table is the output of ``make clocks``. The specification limits the insertion
+The table is the output of ``make clocks``. The sign-off clocks check, which
+reads 10,287 clock pins, gives a mean arrival of 3.222 ns, a skew of 0.450 ns and
+a port register spread of 0.242 ns at ss. The specification limits the insertion
 delay to 4.0 ns and the skew to 0.7 ns at ss, and both are met, as are our own
 targets of 3.5 ns and 0.5 ns. We suggest that the chip balance the tile's
 ``clk`` pin as a sink whose own latency is the mean insertion delay. The tile's
@@ -260,7 +262,7 @@ inputs, 22 ``in_data`` pins present more than 20 fF, up to 57.2 fF on
 functional constraints and compares every port. The largest difference is 0.0069 ns
 at ss (``scan_out[5]``) and 0.0511 ns at ff (``in_data[46]``, on the pessimistic
 side), within the limits of 0.020 ns of optimism and 0.100 ns of pessimism
-(``model_vs_flat.txt``, MODEL PASS).
+(``build/flow/views/model_vs_flat.txt``, MODEL PASS).
 
 The models describe the functional mode only. They are written with ``scan_en``
 and every ``scan_in`` held low, so those pins carry no arcs. The shift mode must be timed on the
@@ -283,7 +285,7 @@ ring_rst_n ff     13.106              13.536               0.430 ns
 
 "Latest" is the latest arrival of a reset edge at the pin after the clock edge at
 the tile's clock pin, under the functional constraints (``make check-model``,
-``model_vs_flat.txt``).
+``build/flow/views/model_vs_flat.txt``).
 
 Resets
 ======
@@ -357,9 +359,9 @@ chain  flops      notes
 4 to 7 1,283 each
 ====== ========== =============================================================
 
-The lengths are those of the flow's chain list (``scan_chains.txt``) on the final
-netlist. The shift simulation of that netlist shifts a pattern through all eight
-chains with no mismatch (``make check-scan``, SCAN PASS).
+The lengths are those of the flow's chain list (``build/flow/scan_chains.txt``)
+on the final netlist. The shift simulation of that netlist shifts a pattern
+through all eight chains with no mismatch (``make check-scan``, SCAN PASS).
 
 The shift protocol is:
 

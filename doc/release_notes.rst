@@ -15,11 +15,11 @@ The run was made from a clean checkout of commit 1898f81 with an empty build
 folder. ``make signoff SIGNOFF_FLAGS=--record`` took 3,051 s (51 minutes) for
 the whole flow from synthesis to GDS and views, the whole sign-off run and the
 project's own checks, and ended with SIGNOFF PASS (31 checks passed; frozen,
-levels and record had nothing to judge). It reproduced the figures of the
-README's table below, and its main figures are recorded in
+levels and record had nothing to judge). It gave the figures of the Results
+table below, and its main figures are recorded in
 ``runs/signoff.csv``. ``signoff run signoff/millau_t1.toml --release`` was run
 after it in the same checkout: RELEASE_VERDICT. The run record is
-``runs/06_release_1_0.rst``.
+"Reserved tracks closed, shorter clock trunk, release 1.0".
 
 Results
 =======
@@ -51,8 +51,8 @@ Views
 
 The small views are committed under ``views/`` and compared by the sign-off run
 with those of the clean build (``rebuilt``, 5 of 5 equal). The large views are
-rebuilt by ``make finish`` and ``make views``, which also writes their sums to
-``build/flow/views/SHA256SUMS``.
+rebuilt by ``make finish`` and ``make views``, which also writes the sums of the
+GDS, both netlists and both SPEF files to ``build/flow/views/SHA256SUMS``.
 
 =============================== =========================================================================
 file                            SHA-256

@@ -87,17 +87,17 @@ the macro samples it at the next edge, and the read data is registered again, so
 presented in cycle k+1 or later. No unit reads the word that it writes in the same
 cycle.
 
-The macros' address pins allow 40 ps of slew at the slow corner (a limit of the
-typical-only view). Into 7 to 10 fF a scan flop gives 74 to 86 ps and a 16x
-buffer 43 to 50 ps. The wrapper's flops therefore hold the complement of each
-address bit and drive the pin through a ``sky130_fd_sc_hd__inv_16``, which the
-floorplan script fixes in the row next to the pin. An ``inv_16`` needs an input
-edge of about 0.1 ns to meet the limit, which no flop gives into its 34 fF, so the
-script also puts a ``sky130_fd_sc_hd__bufbuf_16`` in front of it and fixes it
-beside it. After placement the address pins still see 44 to 48 ps at the slow
-corner. No kit cell does better, so these pins stand as a written exception of
-the macro view, held to the design-wide slew limit, and the layout flow reads
-copies of the SRAM views without the 40 ps entry.
+The macros' address pins allow 40 ps of slew in their typical-only view. At ss,
+into 7 to 10 fF, a scan flop gives 74 to 86 ps and a 16x buffer 43 to 50 ps. The
+wrapper's flops therefore hold the complement of each address bit and drive the
+pin through a ``sky130_fd_sc_hd__inv_16``, which the floorplan script fixes in the
+row next to the pin. An ``inv_16`` needs an input edge of about 0.1 ns to meet the
+limit, which no flop gives into its 34 fF, so the script also puts a
+``sky130_fd_sc_hd__bufbuf_16`` in front of it and fixes it beside it. In the
+routed tile the address pins see 28.8 to 32.1 ps at tt, where the views are
+characterized, and 43.2 to 48.4 ps at ss. No kit cell does better at ss, so these
+pins stand as a written exception of the macro view, held to the design-wide slew
+limit, and the layout flow reads copies of the SRAM views without the 40 ps entry.
 
 Because the macros give read data after the falling edge, each read lands in a
 flop with no logic in front of it.
@@ -363,8 +363,11 @@ has at the top plane of a 12-plane block. The stalls there come from the base
 staying where it was when the spill last emptied, not from the size of the dead
 region. The RTL also lowers the base when the write side wraps, which lies
 between the two policies of the table. The queue model does not cover that
-policy yet, and the figure of the design as built at mean 1000 is not known. The
-goal is met at the workload's statistics with either policy.
+policy. The coder's unit bench measures the design as built at mean 1000, over
+8 blocks of 12 planes (69,632 coding cycles) with the engine's own MQ coder. It
+stalls for 728 cycles (1.05%) at the bench's seed and for 0.97% to 1.39% over
+seeds 1 to 8, so the aim of under 1% is missed. The goal is met at the
+workload's statistics.
 
 MQ coder
 --------
@@ -503,7 +506,7 @@ Scan
 
 The tile has full scan on eight chains of near-equal length. The flops are
 swapped for scan flops after the floorplan and stitched by location after the
-first global placement. At the latest placement the 10,268 flops form chains of
+first global placement. In the final netlist the 10,268 flops form chains of
 1,283 or 1,284 flops. Chain 0 holds the 185 flops of the ring domain, and a
 lockup latch (``sky130_fd_sc_hd__dlxtn_1``) where it passes into the core domain.
 No chain ends on the first stage of a synchronizer.
@@ -602,10 +605,12 @@ The rules are applied by script from the installed kit at build time.
 Many SRAM signal pins are met4 pins on the macros' north and south edges, at
 pitches unrelated to the reserved tracks. Each macro's x position within its
 slice is the offset, swept over one track period, that puts the fewest used met4
-pins within 0.3 um of a reserved track. At the chosen offsets 17 pins of each data
-SRAM and 18 of each state SRAM remain that close. A trial route of the floorplan
-with the blockages in place must show access to all pins, and pins that need it
-escape by a via3 to met3.
+pins within 0.3 um of a reserved track's centre line. At the chosen offsets 17
+pins of each data SRAM and 18 of each state SRAM remain that close, 156 in all.
+Counted from the track's edge, as the pin escape check counts them, 159 pins stand
+on a track or within 0.3 um of it. A trial route of the floorplan with the
+blockages in place must show access to all pins, and pins that need it escape by
+a via3 to met3.
 
 Power grid
 ----------

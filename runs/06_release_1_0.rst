@@ -123,18 +123,19 @@ abstract; both checks treat the SRAM cells as black boxes. The verdict table:
 ::
 
    PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
    PASS  rebuilt      5 of 5 items passed, 0 s
    PASS  design       14 of 14 items passed, 3 s
    PASS  size         2 of 2 items passed, 17 s
    PASS  structure    7 of 7 items passed, 48 s
    PASS  equiv        6 of 6 items passed, 124 s
    PASS  crossings    7 of 7 items passed, 260 s
-   PASS  bench        15 of 15 items passed, 438 s
-   PASS  coverage     3 of 3 items passed, 526 s
-   PASS  antenna      1 of 1 items passed, 527 s
-   PASS  placement    4 of 4 items passed, 578 s
-   PASS  grid         7 of 7 items passed, 590 s
-   PASS  parasitics   3 of 3 items passed, 664 s
+   PASS  bench        15 of 15 items passed, 368 s
+   PASS  antenna      1 of 1 items passed, 529 s
+   PASS  placement    4 of 4 items passed, 570 s
+   PASS  grid         7 of 7 items passed, 582 s
+   PASS  coverage     3 of 3 items passed, 596 s
+   PASS  parasitics   3 of 3 items passed, 666 s
    PASS  electrical   19 of 19 items passed, 667 s
    PASS  corners      12 of 12 items passed, 668 s
    PASS  slack        36 of 36 items passed, 668 s

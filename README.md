@@ -12,8 +12,8 @@ block and with their pass lengths, to rate control on its east edge. It is one f
 
 Release 1.0. The figures come from the whole sign-off run of commit 1898f81 (layout of commit ce3f934),
 run from a clean checkout with an empty build folder by `make signoff SIGNOFF_FLAGS=--record` (run record
-`runs/06_release_1_0.rst`), in both modes at ss, tt and ff, and from the project's own checks that the
-same command runs on the same final database. The level is flat, so the sign-off command's timing is the
+"Reserved tracks closed, shorter clock trunk, release 1.0"), in both modes at ss, tt and ff, and from the
+project's own checks that the same command runs on the same final database. The level is flat, so the sign-off command's timing is the
 flat timing of the tile.
 
 | target | specification | measured | from |
@@ -43,8 +43,7 @@ have nothing to judge), and the project's own checks pass on the same database: 
 the scan shift and four-state reset runs, the clock limits at ss, tt and ff, the abstract against the
 layout and the timing models against flat timing. The six planted faults of the own checks are each
 caught in the sign-off run, and the committed views equal those of the clean build. The release run
-(`signoff run --release`) is recorded in `runs/06_release_1_0.rst` and the release notes
-(`doc/release_notes.rst`).
+(`signoff run --release`) is recorded in the same run record and in the Millau-T1 release notes.
 
 Open items, with their figures:
 
@@ -58,7 +57,10 @@ Open items, with their figures:
   rise with the previous mask; the new mask applies from the next block.
 - SRAM timing, power and IR drop are estimates, because the macro views are typical-only and carry no power.
 - The timing models are for functional mode, and are optimistic on the reset pins, which must be budgeted from
-  the flat figures (doc/integration.rst).
+  the flat figures (Millau-T1 integration notes, Port timing).
+- A capture cycle across the `clk` and `ring_clk` domains with both clock pins on the tester's clock is not
+  timed for hold.
+- DRC did not check density, and DRC and LVS treat the SRAMs as black boxes.
 
 **RTL freeze.** The RTL is frozen at commit 3c4f6f2, the last RTL change (the reset synchronizer's
 third flop, called for by the crossings check). At 44% starting utilization its netlist gives a die of
@@ -87,10 +89,12 @@ targets.
 | `make picture`, `make edge-picture` | the layout picture above, and one SRAM edge with its pin escapes and the reserved tracks |
 
 The project needs the sign-off command `signoff`, OpenROAD, KLayout, Verilator, Python 3 with NumPy
-and pytest, the OpenJPEG tools (`opj_decompress`, Debian's libopenjp2-tools) and the sky130A PDK
-with its SRAM macros under `$PDK_ROOT`. The tools that synthesize, place and route, simulate and
-prove equivalence are named in `tools/`, whose README gives their versions and the step each one
-runs. `build/` holds every generated file and is never committed.
+and pytest, the OpenJPEG tools (`opj_decompress`, Debian's libopenjp2-tools), the sky130A PDK with its
+SRAM macros under `$PDK_ROOT`, and the sky130hd platform of the OpenROAD flow scripts under
+`$FLOW_HOME/platforms/sky130hd`. The constraints take `at_mean_arrival` from the sign-off command's
+`/opt/signoff/sdc.tcl`. The tools that synthesize, place and route, simulate and prove equivalence
+are named in `tools/`, whose README gives their versions and the step each one runs. `build/` holds
+every generated file and is never committed.
 
 ## Contents
 
