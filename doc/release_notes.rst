@@ -18,8 +18,14 @@ project's own checks, and ended with SIGNOFF PASS (31 checks passed; frozen,
 levels and record had nothing to judge). It gave the figures of the Results
 table below, and its main figures are recorded in
 ``runs/signoff.csv``. ``signoff run signoff/millau_t1.toml --release`` was run
-after it in the same checkout: RELEASE_VERDICT. The run record is
+after it in the same checkout: with the release bars applied it
+ended with SIGNOFF PASS (32 checks passed, the record check comparing its figures
+with those of the first run) in 44 minutes. The run record is
 "Reserved tracks closed, shorter clock trunk, release 1.0".
+
+The commits after 1898f81 change documents, the records of this run, the GDS
+writer's time stamp, the default netlist of the netlist reset run and comments in
+the constraints. None of them changes the layout.
 
 Results
 =======

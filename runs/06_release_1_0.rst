@@ -213,4 +213,20 @@ all passed; the whole command took 3,051 s (51 minutes) from the empty build fol
 Release
 -------
 
-RELEASE
+``signoff run signoff/millau_t1.toml --release`` ran after ``make signoff`` in the same checkout, with the
+release bars applied, and took 2,626 s (44 minutes). It ended with SIGNOFF PASS (32 checks passed; frozen
+and levels had nothing to judge), exit status 0. Its record check compared the run's 17 main figures with
+``runs/signoff.csv`` as the first run had written it, and all lay within 2%. The pending list holds only
+the project's own FIFO row, which the command does not judge. Its last lines:
+
+::
+
+   PASS  drc          3 of 3 items passed, 2544 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       6 of 6 items passed, 69 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS millau_t1: 32 passed; not applicable: frozen, levels
+
+Not run or not checked: DRC density; the SRAM cells inside (DRC and LVS take them as black boxes); the
+reset run of the final netlist is not part of ``make signoff`` and was run after it by hand.
