@@ -51,7 +51,7 @@ signoff: finish views
 	$(MAKE) signoff-checks
 
 signoff-checks: utilization clocks clock-segments sram-slew check-reset check-scan check-rules escapes check-abstract \
-  check-model
+  check-model shift-timing
 
 clean:
 	rm -rf build/*

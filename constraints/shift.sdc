@@ -1,13 +1,11 @@
 # CLOCKS
-# Both clock pins take the tester's 25 MHz clock while the chains shift, so the two clocks are synchronous here.
+# The scan test runs both clock pins from the same edge of the tester's 25 MHz clock, through the load, the
+# capture cycle and the unload, so the two clocks are synchronous here and every path between them is timed at
+# setup and hold.
 create_clock -name clk -period 40.0 [get_ports clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.4 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
-
-# MODE
-# Shift mode holds the scan enable high, which also opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
@@ -32,6 +30,9 @@ set_load 0.010 [get_ports {scan_out[*]}]
 set_max_transition 1.5 [current_design]
 
 # SCAN INTERFACE
+# scan_en is a timed input: it falls before the capture edge and rises after it, settled within 10 ns of the
+# mean clock arrival. It reaches the SE pin of every scan flop and the test enable of every clock gate, so the
+# shift paths, the capture paths through D and the gating checks are all timed in this mode.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set_input_delay {*}$core -max 10.0 [get_ports {scan_en scan_in[*]}]

@@ -20,7 +20,7 @@ GDS_LEFS := $(call comma_list,$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFOR
 GDS_LAYOUTS := $(call comma_list,$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach master,$(SRAM_MASTERS),$(SRAM_KIT)/gds/$(master).gds))
 
 .PHONY: cts route eco finish views copy-views check-abstract check-model clocks clock-segments sram-slew escapes edge-picture \
-  signoff-run
+  signoff-run shift-timing
 
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
@@ -115,6 +115,18 @@ sram-slew: $(FINAL_DEF)
 	  DEF=$(FINAL_DEF) SPEF=$(FINAL_DIR)/millau_t1_$$corner.spef CORNER=$$corner REPORT=$(FINAL_DIR)/reports/sram_slew_$$corner.txt \
 	    $(PLACE) scripts/sram_slew.tcl > $(FINAL_DIR)/sram_slew_$$corner.log 2>&1; \
 	  status=$$?; sed -n '/^SRAM pin slew/,/^$$/p;/^class/,/^$$/p;/^FAIL/p;/^Error/p' $(FINAL_DIR)/sram_slew_$$corner.log; \
+	  [ $$status -eq 0 ] || exit $$status; \
+	done
+
+# Shift-mode timing of the scan test at ss and ff: the capture paths between the clock domains, the scan_en
+# network and the clock gates' test enables (scripts/shift_timing.tcl).
+SHIFT_CORNERS ?= ss ff
+shift-timing:
+	test -s $(FINAL_DEF)
+	for corner in $(SHIFT_CORNERS); do \
+	  DEF=$(FINAL_DEF) SPEF=$(FINAL_DIR)/millau_t1_$$corner.spef CORNER=$$corner REPORT=$(FINAL_DIR)/reports/shift_timing_$$corner.txt \
+	    $(PLACE) scripts/shift_timing.tcl > $(FINAL_DIR)/shift_timing_$$corner.log 2>&1; \
+	  status=$$?; sed -n '/^shift-mode timing/,$$p' $(FINAL_DIR)/shift_timing_$$corner.log | grep -v '^\['; \
 	  [ $$status -eq 0 ] || exit $$status; \
 	done
 

@@ -22,8 +22,9 @@ repair_design
 repair_timing -setup
 
 # SCAN ENABLE TREE
-# The later stages time both modes with scan_en held constant, in which repair sees no slew on the tree and
-# shrinks its buffers to the smallest size. The tree is kept as repaired here.
+# The later stages time the functional mode with scan_en held low, in which repair sees no slew on the tree and
+# would shrink its buffers to the smallest size. The tree is kept as repaired here; the shift mode times it as a
+# path from the port to every SE and SCE pin.
 set block [ord::get_db_block]
 set pending [list [[$block findBTerm scan_en] getNet]]
 set kept 0

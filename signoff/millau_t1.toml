@@ -162,6 +162,13 @@ says = "chains do not shift as described"
 needs = ["build/flow/final/millau_t1.v"]
 
 [[fault]]
+name = "scan_en_constant"
+patch = "tests/faults/scan_en_constant.patch"
+command = "make shift-timing"
+says = "FAIL scan_en, all endpoints: no timed path"
+needs = ["build/flow/final/millau_t1.def", "build/flow/final/millau_t1_ss.spef", "build/flow/final/millau_t1_ff.spef"]
+
+[[fault]]
 name = "control_valid_no_reset"
 patch = "tests/faults/control_valid_no_reset.patch"
 command = "make check-reset-rtl"
