@@ -95,15 +95,15 @@ reason = "the 40 ps limit of the macro view is below any kit cell at ss: an inv_
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset.stage1"]
-modes = ["func"]
-reason = "the core reset pin is asynchronous and enters through its own two-flop synchronizer"
+modes = ["func", "shift"]
+reason = "the core reset pin is asynchronous and enters through its own two-flop synchronizer, in the scan test as in functional mode"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_ring_reset.stage1"]
-modes = ["func"]
-reason = "the ring reset pin is asynchronous and enters through its own two-flop synchronizer"
+modes = ["func", "shift"]
+reason = "the ring reset pin is asynchronous and enters through its own two-flop synchronizer, in the scan test as in functional mode"
 
 [[crossing]]
 scheme = "synchroniser"
