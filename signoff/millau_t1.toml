@@ -88,7 +88,7 @@ driver = "sky130_fd_sc_hd__buf_2"
 # SRAM ADDRESS PINS
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/addr1*"]
-reason = "the 40 ps limit of the macro view is below any kit cell at ss: an inv_16 at each pin behind a bufbuf_16 gives 43.2 to 48.4 ps at ss and 28.8 to 32.1 ps at tt, the views' own corner, on the routed tile (make sram-slew); the timer takes no limit on a pin, so the constraints hold these pins to the design-wide limit"
+reason = "the 40 ps limit of the macro view is below any kit cell at ss: an inv_16 at each pin behind a bufbuf_16 gives 43.2 to 47.5 ps at ss and 28.8 to 31.5 ps at tt, the views' own corner, on the routed tile (make sram-slew); the timer takes no limit on a pin, so the constraints hold these pins to the design-wide limit"
 
 # CROSSINGS
 [[crossing]]
