@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """The worst paths of timing reports in report_checks' full format, as a table."""
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -32,11 +33,16 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reports", nargs="+")
     parser.add_argument("--count", type=int, default=5)
+    parser.add_argument("--skip", action="append", default=[],
+                        help="leave out paths whose end point matches this pattern (for example 'scan_out*')")
     args = parser.parse_args()
     try:
         for report in args.reports:
-            rows = sorted(paths(report))[:args.count]
-            print(report)
+            rows = [row for row in sorted(paths(report))
+                    if not any(fnmatch.fnmatchcase(row[3], pattern) for pattern in args.skip)][:args.count]
+            if not rows:
+                raise ValueError(f"{report}: no path left after leaving out {', '.join(args.skip)}")
+            print(report + (f" (end points {', '.join(args.skip)} left out)" if args.skip else ""))
             for slack, group, start, end in rows:
                 print(f"  {slack:9.4f}  {group:12s} {start} -> {end}")
     except (OSError, ValueError) as error:
