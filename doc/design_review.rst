@@ -108,12 +108,13 @@ requirement was eased.
      - The wrappers drive the address pins from inv_16 cells placed at the
        pins, each behind a bufbuf_16, with the flops holding the complement.
        The mask is tied. The macro views are characterized at tt only, where
-       the pins see 28.8 to 32.1 ps, within the limit. At ss they see 43.2 to
-       48.4 ps, which no kit cell betters, so the ss figure stands as a written
+       the pins see 28.8 to 31.5 ps, within the limit. At ss they see 43.2 to
+       47.5 ps, which no kit cell betters, so the ss figure stands as a written
        exception of the macro view.
-     - ``make sram-slew`` on the final database at tt and ss (run record
-       "Reserved tracks closed, shorter clock trunk, release 1.0"), and
-       sign-off's electrical check
+     - ``make sram-slew`` on the final database at tt and ss (run records
+       "Reserved tracks closed, shorter clock trunk, release 1.0", 28.8 to 32.1
+       and 43.2 to 48.4 ps, and "Scan enable and capture timed in shift mode,
+       release 1.1"), and sign-off's electrical check
    * - R10
      - At the best x offset, 17 used met4 pins of each data SRAM and 18 of each
        state SRAM lie within 0.3 um of a reserved track's centre line, so their

@@ -11,9 +11,10 @@ registers are specified in the Millau-T1 interface. These notes give what the ch
 needs to place, power, clock, time and test the tile.
 
 Every figure below names the command, view or run that gives it. Figures marked
-"sign-off" come from the whole sign-off run of release 1.0 (both modes at ss, tt
+"sign-off" come from the whole sign-off run of release 1.1 (both modes at ss, tt
 and ff, Millau-T1 release notes), and the views are those under ``views/``, which
-``make views`` builds from the same final database.
+``make views`` builds from the same final database. The other figures come from
+the commands named beside them on that database.
 
 Outline and pins
 ================
@@ -162,11 +163,11 @@ With that feed the static drop inside the tile is:
 ====== =============== ================================================= =====
 rail   worst drop      worst point, x and y (um)                         limit
 ====== =============== ================================================= =====
-VDD    0.86% (15.6 mV) 2,578.7 and 1,234.7, engine 1 state SRAM          3%
-VSS    0.97% (17.5 mV) 1,954.0 and 1,225.2, engine 1 north data SRAM     3%
+VDD    0.87% (15.6 mV) 2,578.7 and 1,234.7, engine 1 state SRAM          3%
+VSS    0.98% (17.6 mV) 1,954.0 and 1,225.2, engine 1 north data SRAM     3%
 ====== =============== ================================================= =====
 
-The figures are sign-off ir at the workload's tt power of 140.5 mW, with 6 mW in
+The figures are sign-off ir at the workload's tt power of 141.0 mW, with 6 mW in
 each SRAM (see SRAM views and power). The drop in the chip grid up to the strap
 ends comes on top of them and must be budgeted by the chip.
 
@@ -185,20 +186,22 @@ the largest distance of a register on a port path from the mean.
 ======== ====== ====== ======== ========= ======== ========= ===============
 clock    corner sinks  min (ns) mean (ns) max (ns) skew (ns) port regs (ns)
 ======== ====== ====== ======== ========= ======== ========= ===============
-clk      ss     10,083 2.930    3.203     3.357    0.427     0.239
-clk      tt     10,083 1.648    1.796     1.868    0.220     0.119
-clk      ff     10,083 1.115    1.216     1.274    0.159     0.078
-ring_clk ss     185    1.346    1.384     1.392    0.046     0.038
-ring_clk tt     185    0.750    0.787     0.793    0.043     0.037
-ring_clk ff     185    0.506    0.536     0.541    0.035     0.030
+clk      ss     10,083 2.916    3.097     3.246    0.329     0.134
+clk      tt     10,083 1.649    1.736     1.811    0.163     0.073
+clk      ff     10,083 1.111    1.175     1.223    0.112     0.047
+ring_clk ss     185    1.433    1.484     1.495    0.062     0.051
+ring_clk tt     185    0.814    0.851     0.857    0.043     0.037
+ring_clk ff     185    0.555    0.585     0.591    0.037     0.031
 ======== ====== ====== ======== ========= ======== ========= ===============
 
 The table is the output of ``make clocks``. The sign-off clocks check, which
-reads 10,287 clock pins, gives a mean arrival of 3.222 ns, a skew of 0.450 ns and
-a port register spread of 0.242 ns at ss. The specification limits the insertion
-delay to 4.0 ns and the skew to 0.7 ns at ss, and both are met, as are our own
-targets of 3.5 ns and 0.5 ns. We suggest that the chip balance the tile's
-``clk`` pin as a sink whose own latency is the mean insertion delay. The tile's
+reads 10,287 clock pins, gives a mean arrival of 3.108 ns and a skew of 0.351 ns
+at ss. The registers on the functional ports lie within 0.140 ns of the mean at
+ss; in shift mode, where ``scan_en`` reaches every register, all lie within
+0.202 ns. The specification limits the insertion delay to 4.0 ns and the skew
+to 0.7 ns at ss, and both are met, as are the project's own targets of 3.5 ns and
+0.5 ns. The chip should balance the tile's ``clk`` pin as a sink whose own
+latency is the mean insertion delay. The tile's
 port registers then see the clock together with the chip's registers, which is
 where the port budgets of the Millau-T1 specification (Timing budget) are counted
 from.
@@ -211,10 +214,10 @@ pin (``scripts/integration_tables.py timing``):
 ======== ====== ================== ================== ===================
 clock    corner tree path min (ns) tree path max (ns) minimum period (ns)
 ======== ====== ================== ================== ===================
-clk      ss     2.511              3.273              12.617
-clk      ff     0.960              1.296              4.230
-ring_clk ss     1.173              1.297              8.024
-ring_clk ff     0.458              0.523              2.685
+clk      ss     2.526              3.264              12.561
+clk      ff     0.968              1.303              4.279
+ring_clk ss     1.113              1.286              7.968
+ring_clk ff     0.455              0.526              2.678
 ======== ====== ================== ================== ===================
 
 Port timing
@@ -233,9 +236,9 @@ Inputs, with the largest pin capacitance of the group:
 =========== ======== =========== =========== ============= ============= ============ ============
 ports       clock    cap ss (fF) cap ff (fF) setup ss (ns) setup ff (ns) hold ss (ns) hold ff (ns)
 =========== ======== =========== =========== ============= ============= ============ ============
-in_* inputs clk      57.2        49.1        1.983         0.513         2.021        0.847
-out_ready   clk      3.8         3.6         1.988         0.554         1.326        0.580
-ring_in_*   ring_clk 3.7         3.6         1.592         0.401         -0.150       0.004
+in_* inputs clk      55.4        47.9        2.148         0.556         1.894        0.803
+out_ready   clk      3.8         3.6         2.097         0.585         1.215        0.540
+ring_in_*   ring_clk 3.7         3.6         1.632         0.435         -0.192       0.002
 =========== ======== =========== =========== ============= ============= ============ ============
 
 Outputs, clock to output:
@@ -243,10 +246,10 @@ Outputs, clock to output:
 ============= ======== ========= =========== =========== =========== ===========
 ports         clock    load (fF) max ss (ns) max ff (ns) min ss (ns) min ff (ns)
 ============= ======== ========= =========== =========== =========== ===========
-in_ready      clk      10        4.997       1.772       4.923       1.755
-out_* outputs clk      20        5.523       1.976       4.552       1.687
-ring_out_*    ring_clk 10        5.014       1.727       3.897       1.372
-scan_out      clk      10        4.692       1.666       4.158       1.532
+in_ready      clk      10        4.864       1.722       4.766       1.698
+out_* outputs clk      20        5.606       1.998       4.555       1.666
+ring_out_*    ring_clk 10        4.877       1.681       3.927       1.396
+scan_out      clk      10        4.563       1.606       4.040       1.499
 ============= ======== ========= =========== =========== =========== ===========
 
 The ``in_*`` row covers ``in_valid``, ``in_data``, ``in_first``, ``in_last`` and
@@ -254,14 +257,14 @@ The ``in_*`` row covers ``in_valid``, ``in_data``, ``in_first``, ``in_last`` and
 The hold figures of the ``clk`` inputs are large because the tile's tree delays
 the capture by its insertion delay. A chip tree that balances the ``clk`` pin as
 suggested above launches the data that much later and takes the hold back. Of the
-inputs, 22 ``in_data`` pins present more than 20 fF, up to 57.2 fF on
-``in_data[42]`` at ss. The tile met its budgets with each input driven by a
+inputs, 22 ``in_data`` pins present more than 20 fF, up to 55.4 fF on
+``in_data[17]`` at ss. The tile met its budgets with each input driven by a
 ``sky130_fd_sc_hd__buf_2``.
 
 ``make check-model`` times the routed tile flat and through each model under the
-functional constraints and compares every port. The largest difference is 0.0069 ns
-at ss (``scan_out[5]``) and 0.0511 ns at ff (``in_data[46]``, on the pessimistic
-side), within the limits of 0.020 ns of optimism and 0.100 ns of pessimism
+functional constraints and compares every port. The largest difference is 0.0067 ns
+at ss (``scan_out[5]``) and 0.0025 ns at ff (``in_data[34]`` and ``scan_out[7]``),
+within the limits of 0.020 ns of optimism and 0.100 ns of pessimism
 (``build/flow/views/model_vs_flat.txt``, MODEL PASS).
 
 The models describe the functional mode only. They are written with ``scan_en``
@@ -271,16 +274,16 @@ netlist with its parasitics under ``views/millau_t1_shift.sdc``.
 The reset pins need no timing at chip level, because each enters through its own
 synchronizer. The tile bounds the path from each reset pin to its synchronizer at
 13.3 ns. The models turn that bound into a setup check at the clock pin, which
-counts the insertion delay of the clock. They therefore promise up to 2.9 ns more
+counts the insertion delay of the clock. They therefore promise up to 2.8 ns more
 than the tile has, and a chip that times the reset pins must use the flat figures:
 
 ========== ====== =================== ==================== ==============
 pin        corner latest, flat (ns)   latest, model (ns)   model optimism
 ========== ====== =================== ==================== ==============
-rst_n      ss     11.815              14.676               2.861 ns
-rst_n      ff     12.830              13.904               1.074 ns
+rst_n      ss     11.804              14.624               2.820 ns
+rst_n      ff     12.828              13.875               1.047 ns
 ring_rst_n ss     12.631              13.794               1.163 ns
-ring_rst_n ff     13.106              13.536               0.430 ns
+ring_rst_n ff     13.106              13.543               0.437 ns
 ========== ====== =================== ==================== ==============
 
 "Latest" is the latest arrival of a reset edge at the pin after the clock edge at
@@ -363,15 +366,54 @@ The lengths are those of the flow's chain list (``build/flow/scan_chains.txt``)
 on the final netlist. The shift simulation of that netlist shifts a pattern
 through all eight chains with no mismatch (``make check-scan``, SCAN PASS).
 
-The shift protocol is:
+The scan test runs at the tester's 25 MHz (40 ns), and the shift constraints
+(``constraints/shift.sdc``, ``views/millau_t1_shift.sdc``) time all of it: the
+load, the capture cycle and the unload. The protocol is:
 
-- ``scan_en`` is held high for the whole load and unload. Both clock pins take the
-  same 25 MHz tester clock, and every clock gate is open.
-- A full load takes 1,284 shift cycles, 51.36 us at 25 MHz.
-- The shift constraints give ``scan_en``, ``scan_in`` and ``scan_out`` 10 ns each
-  way of the 40 ns period, from the mean clock arrival. Sign-off passes in shift
-  mode with a setup slack of +10.719 ns at ss and a hold slack of +0.066 ns at ff.
+- Both clock pins take the same edge of the tester's clock throughout, through
+  the load, the capture cycle and the unload. The two clocks are then synchronous,
+  and every path between them is timed at setup and hold.
+- ``scan_en`` is high while the chains load and unload; every clock gate is then
+  open. A full load takes 1,284 shift cycles, 51.36 us at 25 MHz.
+- For the capture edge ``scan_en`` is low. It must settle within 10 ns of the
+  clock edge before the capture edge, counted from the mean clock arrival, and
+  may change no earlier than that edge: the constraints give it 10 ns at the
+  latest and 0 ns at the earliest. ``scan_in`` and ``scan_out`` have the same
+  10 ns each way.
 - In functional mode ``scan_en`` must be low.
+
+Inside the tile ``scan_en`` reaches 10,268 SE pins and the test enables of the 12
+clock gates through 707 buffers and inverters. ``make shift-timing`` times the
+scan test on the final netlist with its parasitics:
+
+=================================== ====== ===================== =====================
+class                               paths  setup ss / ff (ns)    hold ss / ff (ns)
+=================================== ====== ===================== =====================
+capture, ``ring_clk`` to ``clk``    7      +18.837 / +19.477     +1.450 / +0.498
+capture, ``clk`` to ``ring_clk``    292    +21.279 / +26.693     +1.991 / +0.670
+``scan_en`` to SE and test enables  10,280 +20.710 / +26.489     +1.073 / +0.324
+clock gate enables (GATE and SCE)   24     +20.963 / +26.523     +2.157 / +0.686
+=================================== ====== ===================== =====================
+
+Sign-off's own extraction gives a little less hold on two rows: +1.416 and
++0.441 ns on the capture paths from ``ring_clk`` into ``clk`` at ss and ff, +2.013
+and +0.723 ns the other way, and +1.023 and +0.311 ns on the ``scan_en`` paths
+(sign-off slack, shift mode).
+
+From the port, ``scan_en`` reaches its pins 0.360 to 7.949 ns later at ss
+(0.123 to 2.834 ns at ff), with a slew of at most 1.028 ns at ss (0.492 ns at ff)
+against the design limit of 1.5 ns. Of the 40 ns period, the 10 ns budget and the
+latest pin leave more than 20 ns before the capture edge at ss.
+
+The ring tree reaches its registers 1.6 ns before the core tree at ss, so in the
+capture cycle the six paths from the ring node into the core see the capture edge
+after their launch. The layout's hold repair puts three to five delay cells on each
+(2.2 to 2.6 ns at ss); their hold slack is given above, and their functional bound
+of 13.3 ns keeps at least 8.96 ns of slack at ss (Millau-T1 specification, Capture
+across the clock domains). The figures assume that the tester's edge reaches both
+clock pins at the same time. In the chip it may reach ``ring_clk`` at most
+0.441 ns before ``clk`` and at most 0.723 ns after it at ff (1.416 and 2.013 ns at
+ss), the sign-off hold slacks of the two capture directions.
 
 SRAM views and power
 ====================
@@ -382,7 +424,7 @@ corner uses. The constraints give the macros twice the cell derate of the logic
 
 The kit has no characterized SRAM power either, so the sign-off limits count 6 mW
 in each of the nine macros for power and IR. On the workload run the tile takes
-140.5 mW at tt, of which 87.7 mW is counted in the macros (sign-off power). The IR
+141.0 mW at tt, of which 87.7 mW is counted in the macros (sign-off power). The IR
 figures of the Supply section rest on the same assumption.
 
 Views
@@ -411,9 +453,10 @@ configuration compares them with fresh builds. ``make check-abstract`` and
 Waivers and open items
 ======================
 
-The tile is signed off at release 1.0: the whole sign-off run ends with SIGNOFF
-PASS, with 31 checks passed. Its setup slack is +0.911 ns (func, ss) and its hold
-slack +0.066 ns (shift, ff), DRC has 0 markers and LVS is clean. The items below
+The tile is signed off at release 1.1: the whole sign-off run ends with SIGNOFF
+PASS, with 31 checks passed. Its setup slack is +0.935 ns (func, ss, at
+``scan_out[5]``; +1.099 ns on the worst functional path) and its hold slack
++0.125 ns (func and shift, ff), DRC has 0 markers and LVS is clean. The items below
 stay open or are waived, each with its figure.
 
 .. list-table::
@@ -424,9 +467,9 @@ stay open or are waived, each with its figure.
      - figure
      - source
    * - SRAM address slew at ss, waived (``[[timing.macro_pin]]``)
-     - The 156 address pins (``addr0``, ``addr1``) see 28.8 to 32.1 ps at tt,
+     - The 156 address pins (``addr0``, ``addr1``) see 28.8 to 31.5 ps at tt,
        where the macro views are characterized, within their 40 ps limit, and
-       43.2 to 48.4 ps at ss, which no kit cell betters. Sign-off holds them to
+       43.2 to 47.5 ps at ss, which no kit cell betters. Sign-off holds them to
        the design-wide limit of 1.5 ns in place of the view's 40 ps. The mask
        pins are tied.
      - ``make sram-slew`` (tt and ss), sign-off electrical
@@ -451,22 +494,16 @@ stay open or are waived, each with its figure.
      - Every path through a macro is an estimate with a 10% derate.
      - sign-off slack
    * - SRAM power
-     - 6 mW in each macro, 87.7 mW of the 140.5 mW counted in the macros. Power
+     - 6 mW in each macro, 87.7 mW of the 141.0 mW counted in the macros. Power
        and IR are estimates.
      - sign-off limits (power), sign-off power
    * - Reset pins in the models
-     - The models are optimistic by 0.4 to 2.9 ns on ``rst_n`` and
+     - The models are optimistic by 0.4 to 2.8 ns on ``rst_n`` and
        ``ring_rst_n``. Use the flat figures of Port timing.
      - ``make check-model``
    * - Shift mode not modelled
      - The models are written under the functional constraints only.
      - ``make views``
-   * - Capture across the clock domains
-     - With both clock pins on the tester's clock, the paths between ``clk`` and
-       ``ring_clk`` become synchronous. The functional constraints give them no
-       hold check, and in shift mode the flops take scan data, so a capture
-       cycle across the two domains is not timed for hold.
-     - functional and shift constraints
    * - Checks not made
      - DRC did not check density. DRC and LVS treat the SRAMs as black boxes,
        and the merged GDS holds the kit's own SRAM layout.

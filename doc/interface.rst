@@ -403,6 +403,7 @@ core and ring reset at the same time                   each domain behaves as fo
 Scan
 ====
 
-In shift mode ``scan_en`` is high, both clock pins take the tester's 25 MHz
-clock, and all clock gates are open. Eight chains run from ``scan_in[i]`` to
+In a scan test both clock pins take the same edge of the tester's 25 MHz clock.
+``scan_en`` is high while the chains load and unload, and all clock gates are then
+open; it is low for the capture edge. Eight chains run from ``scan_in[i]`` to
 ``scan_out[i]``. In functional mode ``scan_en`` must be low.

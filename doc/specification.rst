@@ -94,8 +94,8 @@ pin through a ``sky130_fd_sc_hd__inv_16``, which the floorplan script fixes in t
 row next to the pin. An ``inv_16`` needs an input edge of about 0.1 ns to meet the
 limit, which no flop gives into its 34 fF, so the script also puts a
 ``sky130_fd_sc_hd__bufbuf_16`` in front of it and fixes it beside it. In the
-routed tile the address pins see 28.8 to 32.1 ps at tt, where the views are
-characterized, and 43.2 to 48.4 ps at ss. No kit cell does better at ss, so these
+routed tile the address pins see 28.8 to 31.5 ps at tt, where the views are
+characterized, and 43.2 to 47.5 ps at ss. No kit cell does better at ss, so these
 pins stand as a written exception of the macro view, held to the design-wide slew
 limit, and the layout flow reads copies of the SRAM views without the 40 ps entry.
 
@@ -458,11 +458,43 @@ both pins  40 ns      scan shift at 25 MHz from the tester
 ========== ========== ======================================================
 
 The tile has two modes. In the functional mode (``func``) ``scan_en`` is low
-and the two clocks are independent. In the shift mode (``shift``) ``scan_en`` is
-high, both clock pins take the tester's clock and all clock gates are open.
-Every path between the two functional clocks ends on a two-flop synchronizer
-(``t1_sync``) or on a word held stable under a request. Such a path is bounded at
-one core period (13.3 ns) and has no hold check.
+and the two clocks are independent. Every path between the two functional clocks
+ends on a two-flop synchronizer (``t1_sync``) or on a word held stable under a
+request. Such a path is bounded at one core period (13.3 ns) and has no hold
+check in this mode.
+
+The shift mode (``shift``) covers the whole scan test at the tester's 25 MHz: the
+load, the capture cycle and the unload. Both clock pins take the same edge of the
+tester's clock throughout, so the two clocks are synchronous in this mode and
+every path between them has a setup and a hold check. ``scan_en`` is high while
+the chains load and unload and low for the capture edge; it is a timed input of
+this mode, settled within 10 ns of the mean clock arrival, and reaches the SE pin
+of every scan flop and the test enable of every clock gate. With ``scan_en`` high
+all clock gates are open.
+
+Capture across the clock domains
+--------------------------------
+
+In the capture cycle a ``ring_clk`` register launches on the same tester edge on
+which a ``clk`` register captures. The ring tree is short (1.43 to 1.50 ns at ss
+on the release 1.1 layout) and the core tree long (2.92 to 3.25 ns), so the six
+paths from the ring node into the core (the control request, the pending flag and
+the status acknowledge into their synchronizers, and the three bits of the
+control mask into ``engine_mask``) would see the capture edge up to 1.8 ns after
+their launch. They meet hold because the layout flow's hold repair, which times
+the shift mode at ss and ff, puts three to five delay cells on each of them:
+2.2 to 2.6 ns at ss and 0.8 to 1.0 ns at ff. The paths from ``clk`` registers into
+``ring_clk`` registers launch late and capture early and need none.
+
+Matching the ring tree's insertion delay to the core tree's was the other way. It
+would add about 1.6 ns at ss and 0.6 ns at ff to all 185 ring registers and to the
+ring clock's insertion delay that the chip budgets for, bring the 292 paths from
+``clk`` into ``ring_clk`` from a hold margin of about 2 ns at ss to that of paths
+inside one tree, and still leave the six crossings to the 0.33 ns skew of the core
+tree and the derates. The padded paths use at most 4.4 ns of their 13.3 ns
+functional bound at ss, setup time included, and the padding changes neither the
+ring port registers nor the ring clock's insertion delay. The tile therefore keeps
+the padding, and the ring tree stays as built.
 
 Resets
 ------
@@ -695,8 +727,8 @@ insertion delay                  3.3
 ================================ ==========
 
 The limit is 4.0 ns of insertion delay and 0.7 ns of skew, and every register on
-a port path must be clocked within 500 ps of the mean arrival. We build to 3.5 ns
-and 0.5 ns, which keeps 0.5 ns and 0.2 ns of margin.
+a port path must be clocked within 500 ps of the mean arrival. The layout aims at
+3.5 ns and 0.5 ns, which keeps 0.5 ns and 0.2 ns of margin.
 
 Timing budget
 -------------
@@ -740,4 +772,6 @@ in_ready, out_*        6.0 ns           6.93         flop to pin
 ring_in_*, ring_out_*  25 ns            24.6         pin to flop, flop to pin
 ====================== ================ ============ ===========================
 
-In ``shift`` the scan ports have 10 ns each way on the 40 ns period.
+In ``shift`` the scan ports have 10 ns each way on the 40 ns period, ``scan_en``
+included: it must settle within 10 ns of the mean clock arrival, and the tile
+times its path from the port to every SE and test-enable pin at setup and hold.
