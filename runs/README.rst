@@ -1,18 +1,20 @@
 Runs
 ====
 
-One row for each run that decided something, newest last. Slacks are at ss for setup and at the
-worst corner for hold, in ns; overflow is the global router's count of overflowing gcell edges; DRC
-is the count of KLayout markers (router markers in parentheses). Each run's record is the file named
-in the first column.
+One row for each run that decided something, newest last. Setup is the worst setup slack at ss with
+its sign, in ns, and the mode in which it lies (the flow's own timing where the run reached no
+sign-off); TNS is the total negative setup slack; hold is the worst hold slack over every mode and
+corner. Overflow is the global router's count of overflowing gcell edges; DRC is the count of KLayout
+markers (router markers in parentheses). Each run's record is the file named in the first column.
 
-================================ ======= ======================= ======== ====== ======== ======== ========= ===================================
-record                           commit  stage reached           WNS      TNS    hold     overflow DRC       area
-================================ ======= ======================= ======== ====== ======== ======== ========= ===================================
-01_first_synthesis.rst           6135f92 synthesis               .        .      .        .        .         53,798 cells (36,157 at two engines)
-02_trial_placement.rst           e7aa436 detailed placement      0.000    0.000  +0.576   .        .         die 6.55 mm2, start 44.09%
-03_first_signoff.rst             e7aa436 whole sign-off          0.000    0.000  +0.074   0        0 (0)     cells 0.598 mm2, 45.9%
-04_scan_enable_and_density.rst   1a695f1 whole sign-off, timing  0.000    0.000  .        1 at 62% .         placed at 55% density next
-05_signoff_pass.rst              cae8aa6 whole sign-off, PASS    0.000    0.000  +0.107   0        0 (0)     cells 0.598 mm2, 61,588 placed
-06_release_1_0.rst               1898f81 clean release, PASS     0.000    0.000  +0.066   0        0 (0)     cells 0.598 mm2, 62,076 placed
-================================ ======= ======================= ======== ====== ======== ======== ========= ===================================
+============================== ======= ====================== =========== ===== ====== ======== ===== ====================================
+record                         commit  stage reached          setup       TNS   hold   overflow DRC   area
+============================== ======= ====================== =========== ===== ====== ======== ===== ====================================
+01_first_synthesis.rst         6135f92 synthesis              .           .     .      .        .     53,798 cells (36,157 at two engines)
+02_trial_placement.rst         e7aa436 detailed placement     +0.628 func 0.000 +0.576 .        .     die 6.55 mm2, start 44.09%
+03_first_signoff.rst           e7aa436 whole sign-off         +1.062 func 0.000 +0.074 0        0 (0) cells 0.598 mm2, 45.9%
+04_scan_enable_and_density.rst 1a695f1 whole sign-off, timing +0.877 func 0.000 .      1 at 62% .     placed at 55% density next
+05_signoff_pass.rst            cae8aa6 whole sign-off, PASS   +1.198 func 0.000 +0.107 0        0 (0) cells 0.598 mm2, 61,588 placed
+06_release_1_0.rst             1898f81 clean release, PASS    +0.911 func 0.000 +0.066 0        0 (0) cells 0.598 mm2, 62,076 placed
+07_release_1_1.rst             c2eba09 clean release, PASS    +0.935 func 0.000 +0.125 0        0 (0) cells 0.599 mm2, 62,228 placed
+============================== ======= ====================== =========== ===== ====== ======== ===== ====================================
