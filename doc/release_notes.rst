@@ -2,6 +2,135 @@
 Millau-T1 release notes
 ==========================
 
+Release 1.1
+===========
+
+Release 1.1 times the whole scan test. Up to release 1.0 the shift constraints
+held ``scan_en`` high by case analysis, so the scan enable network, the test
+enables of the clock gates and the capture edge, for which ``scan_en`` is low,
+were not timed in shift mode. The shift constraints now give ``scan_en`` 10 ns at
+the mean clock arrival and a minimum of 0 ns, and every path between ``clk`` and
+``ring_clk`` is timed at setup and hold with both clocks on the tester's 25 MHz
+edge. No exception was added. The RTL is unchanged (RTL freeze, commit 3c4f6f2).
+
+What changed and why:
+
+- ``constraints/shift.sdc``: ``scan_en`` is a timed input, not a constant. The
+  shift mode times 52,304 end points where release 1.0 timed 42,016; the new
+  ones are the 10,280 SE and SCE pins that ``scan_en`` reaches.
+- ``make shift-timing`` (``scripts/shift_timing.tcl``) reports the shift mode at
+  ss and ff by class: the capture paths in both directions between the domains
+  with the delay cells on each, the ``scan_en`` paths with the network's latency
+  and slew, and the clock gates' enables. A planted fault
+  (``scan_en_constant``) shows it failing.
+- The capture paths through D were already timed in release 1.0, because the
+  kit's scan flop checks D with no condition on SCE, and the flow's hold repair
+  had padded the six paths from the ring node into the core. Nothing missed
+  with the new constraints on the release 1.0 layout, and nothing misses on the
+  new one. The padding is kept and the ring tree stays as built (Millau-T1
+  specification, Capture across the clock domains): matching the ring tree to
+  the core tree would move the ring clock's insertion delay from about 1.5 to
+  3.1 ns at ss for the chip, and would still leave the six paths to the core
+  tree's skew.
+- The flow's stages time ``scan_en`` in shift mode too, so the layout changed:
+  88 more clock buffers below the taps, 6 more delay cells and 48 more diodes,
+  62,228 placed cells in all.
+- The reset crossings are listed in both modes, since the crossings check
+  follows each reset pin into its synchronizer in shift mode as well.
+
+The layout is that of commit ea4194d. The sign-off run was made at commit
+c2eba09, which changes no layout input after ea4194d, from a clean checkout with
+an empty build folder: ``make signoff SIGNOFF_FLAGS=--record`` took 2,813 s for
+the flow, the whole sign-off run and the project's own checks, and ended with
+SIGNOFF PASS (31 checks passed; frozen, levels and record had nothing to judge).
+``signoff run signoff/millau_t1.toml --release`` in the same checkout ended with
+SIGNOFF PASS with the release bars, 32 checks passed (frozen and levels had
+nothing to judge), exit status 0, in 2,364 s (39 minutes); its record check
+found all 17 main figures within 2% of ``runs/signoff.csv``. The run record is
+"Scan enable and capture timed in shift mode, release 1.1". The commits after
+c2eba09 change documents, the records of this run and a filter option of
+``scripts/worst_paths.py``; none changes the layout or the sign-off
+configuration.
+
+Release 1.0 stays buildable from its commits: ``make finish views`` in a checkout
+of commit 55e94b0, the last commit of release 1.0, gave the GDS, both netlists and
+both SPEF files with the SHA-256 sums listed under release 1.0 below, in a build
+made at the start of this release.
+
+Results of release 1.1
+----------------------
+
+================================ ======================================= ===============================================
+target                           specification                           release 1.1
+================================ ======================================= ===============================================
+core clock, setup                75 MHz at ss, 5% OCV, 0.4 ns            +0.935 ns (func, ``scan_out[5]``), +1.099 ns (MQ coder), +10.841 ns (shift)
+hold                             50 ps uncertainty                       +0.125 ns (func and shift, ff)
+scan test, capture across clocks 25 MHz, both pins on the tester's edge  hold +1.416 ns (ss), +0.441 ns (ff)
+scan enable                      10 ns at the mean arrival               hold +1.023 ns (ss), +0.311 ns (ff); slew 1.028 ns at ss
+ring clock and crossings         20 MHz, asynchronous                    every crossing listed and bounded at 13.3 ns
+scan shift                       25 MHz, eight chains                    1,283 to 1,284 flops a chain, shift PASS
+port budgets                     in 5.3 ns, out 6.0 ns, ring 25 ns       met; port registers within 0.140 ns of the mean (func)
+clock skew                       at most 0.7 ns                          0.351 ns at ss
+insertion delay                  at most 4.0 ns                          3.108 ns mean, 3.246 ns latest, at ss
+static IR drop                   at most 3% per rail                     0.98% (17.6 mV)
+starting utilization             44%                                     44.09%, die 6,562,856 um2
+padding rule                     five-pin cells padded                   26,253 cells, 0 violations
+clock layers                     met3 and met4 above the leaves          0 violations, 1,143 jogs of at most 1.53 um
+reserved met4 tracks             no shape outside the SRAMs              0 shapes on 960 tracks
+throughput                       at least 26.0 Msample/s                 26.42 Msample/s
+size                             about 37,000 cells, ceiling 74,000      54,728 synthesized, 62,228 placed
+DRC, LVS, routing, antennas      clean                                   0, clean, 0, 0
+function                         bench, coverage, mutants, equivalence   all pass; 100% lines, 99.8% branches
+power                            workload activity                       141.0 mW (87.7 mW in the SRAMs, estimated)
+================================ ======================================= ===============================================
+
+Views of release 1.1
+--------------------
+
+The small views under ``views/`` equal those of the clean build (``rebuilt``,
+5 of 5). The large views are rebuilt by ``make finish`` and ``make views``.
+
+=============================== =========================================================================
+file                            SHA-256
+=============================== =========================================================================
+views/millau_t1.lef             af686e654157950ec6d2c74c8317a5cf44548efa5053d2466b0c95c63bf07d4a
+views/millau_t1_ss.lib          f1a73900291eee544c94755cfda9152784349c905a003da976f41935086ae483
+views/millau_t1_ff.lib          027a125683187f93e595d8847069ac2c5f667e427867ea5d48bcad62cb2d7583
+views/millau_t1_func.sdc        03e4bf95e2373ed4ce7056927336a70819bd706b1265f61e414503f04134d11c
+views/millau_t1_shift.sdc       aee1f5b8fd9889fc76170f6d1161270888fea06051a194ea80b4494645acb924
+final/millau_t1.gds             e0ab11b050ffa485d65df59f77e6d7655c163be290da9634c8cf27ede9c0c1ee
+final/millau_t1.v               a9157ae159a8f9e643a8611f50cb2b64ef16bdfb93e10a559e824a7c667b08ed
+final/millau_t1_power.v         9e2221b77e4143b377549863f4018c0b27ef73a64ae954b002010ffbba815d6e
+final/millau_t1_ss.spef         409817b61191d2ea13ebf181849c1221cb919a16801a96d4f4323516137842b5
+final/millau_t1_ff.spef         50df340a38aac5f47a14f3e18d5743528978b60eb9e04fdb4287c83e88b14235
+final/millau_t1.def             78e613ad202215c593c18a2f8b1efbc62e2bcdcaa72744c367fd65a1bc3a101d
+=============================== =========================================================================
+
+The ``final/`` files stand under ``build/flow``; the sums are those of the clean
+build of the sign-off run, and a second build of the same commits gave the same
+DEF, GDS, netlists and SPEF.
+
+Open items of release 1.1
+-------------------------
+
+- FIFO stalls at Laplacian mean 1000 miss the aim of under 1%: 728 of 69,632
+  coding cycles (1.05%) at the unit bench's seed, 0.97% to 1.39% over seeds 1
+  to 8 (``make -C tests/unit/coder stalls``). The workload at mean 400 gives
+  26.42 Msample/s. The RTL is frozen, and the item stands in the pending list.
+- The SRAM address pins are listed under ``[[timing.macro_pin]]``. The pins see
+  28.8 to 31.5 ps at tt, where the views are characterized, and 43.2 to 47.5 ps
+  at ss (``make sram-slew``).
+- A ``CONTROL`` write that lands within about two core cycles of the mask
+  capture after a core reset lets ``in_ready`` rise with the previous mask.
+- SRAM timing, power and IR drop are estimates: the macro views are typical-only
+  and carry no power, and each macro is counted at 6 mW.
+- The timing models describe the functional mode and are 0.4 to 2.8 ns
+  optimistic on the reset pins, which must be budgeted from flat timing.
+- DRC did not check density, and DRC and LVS treat the SRAMs as black boxes.
+
+Closed: the capture cycle across ``clk`` and ``ring_clk``, open at release 1.0,
+is timed at setup and hold, with the figures above.
+
 Release 1.0
 ===========
 
@@ -27,8 +156,8 @@ The commits after 1898f81 change documents, the records of this run, the GDS
 writer's time stamp, the default netlist of the netlist reset run and comments in
 the constraints. None of them changes the layout.
 
-Results
-=======
+Results of release 1.0
+----------------------
 
 ================================ ======================================= ===============================================
 target                           specification                           release 1.0
@@ -52,8 +181,8 @@ function                         bench, coverage, mutants, equivalence   all pas
 power                            workload activity                       140.5 mW (87.7 mW in the SRAMs, estimated)
 ================================ ======================================= ===============================================
 
-Views
-=====
+Views of release 1.0
+--------------------
 
 The small views are committed under ``views/`` and compared by the sign-off run
 with those of the clean build (``rebuilt``, 5 of 5 equal). The large views are
@@ -82,8 +211,8 @@ stamp. The GDS of the sign-off run still carried its write time in the header;
 ``strmcmp`` finds no difference between the two layouts. The netlists, SPEF
 files and DEF of the sign-off run have the sums above.
 
-Open items
-==========
+Open items of release 1.0
+-------------------------
 
 - FIFO stalls at Laplacian mean 1000 miss the aim of under 1%: 728 of 69,632
   coding cycles (1.05%) at the unit bench's seed, 0.97% to 1.39% over seeds 1

@@ -10,40 +10,41 @@ block and with their pass lengths, to rate control on its east edge. It is one f
 
 ## Targets and results
 
-Release 1.0. The figures come from the whole sign-off run of commit 1898f81 (layout of commit ce3f934),
+Release 1.1. The figures come from the whole sign-off run of commit c2eba09 (layout of commit ea4194d),
 run from a clean checkout with an empty build folder by `make signoff SIGNOFF_FLAGS=--record` (run record
-"Reserved tracks closed, shorter clock trunk, release 1.0"), in both modes at ss, tt and ff, and from the
+"Scan enable and capture timed in shift mode, release 1.1"), in both modes at ss, tt and ff, and from the
 project's own checks that the same command runs on the same final database. The level is flat, so the sign-off command's timing is the
 flat timing of the tile.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| Core clock, setup | 75 MHz (13.333 ns) at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | slack +0.911 ns (func), +10.719 ns (shift) | sign-off slack |
-| Hold | 50 ps uncertainty, every mode and corner | slack +0.066 ns (shift, ff), +0.129 ns (func, ff) | sign-off slack |
+| Core clock, setup | 75 MHz (13.333 ns) at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | slack +0.935 ns (func, at `scan_out[5]` on its 10 ns output budget); +1.099 ns on the worst path among the functional ports and registers (the MQ coder's byte-out in engine 2, `ct[1]` to `pending[2]`); +10.841 ns (shift) | sign-off slack, `scripts/worst_paths.py` on its setup reports |
+| Hold | 50 ps uncertainty, every mode and corner | slack +0.125 ns (func and shift, ff) | sign-off slack |
 | Ring clock and crossings | 20 MHz, asynchronous; crossings bounded by one core period | every crossing listed by scheme and bounded at 13.3 ns | sign-off crossings, constrained |
-| Scan shift | 25 MHz on eight chains, full scan | eight chains of 1,283 to 1,284 flops; a pattern shifts through every chain of the final netlist | `make check-scan` |
-| Port budgets | in 5.3 ns, out 6.0 ns, ring 25 ns each way | met in both modes at ss, tt and ff; port registers within 0.242 ns of the mean (limit 0.5) | sign-off sdc, slack, clocks |
-| Clock skew | at most 0.7 ns | 0.450 ns at ss (our own target 0.5 ns) | sign-off clocks; `make clocks` gives 0.427 ns from earliest to latest |
-| Insertion delay | at most 4.0 ns | 3.222 ns mean at ss; 3.357 ns to the latest register (our own target 3.5 ns) | sign-off clocks, `make clocks`, `make clock-segments` |
-| Static IR drop | at most 3% per rail | 0.97% (17.5 mV), fed at the west and east ends of the met5 straps, 6 mW in each SRAM | sign-off ir |
+| Scan test | 25 MHz on eight chains, full scan | eight chains of 1,283 to 1,284 flops; a pattern shifts through every chain of the final netlist; in shift mode `scan_en` (10,280 pins), the clock gates' test enables and the capture paths across `clk` and `ring_clk` are timed; hold +0.311 ns on `scan_en` and +0.441 ns on the capture paths from `ring_clk` into `clk`, at ff | `make check-scan`, sign-off slack, `make shift-timing` |
+| Port budgets | in 5.3 ns, out 6.0 ns, ring 25 ns each way | met in both modes at ss, tt and ff; port registers within 0.140 ns of the mean at ss in func (limit 0.5), and all registers within 0.202 ns in shift, where `scan_en` reaches every one (limit 1.2) | sign-off sdc, slack, clocks |
+| Clock skew | at most 0.7 ns | 0.351 ns at ss (the project's own target 0.5 ns) | sign-off clocks; `make clocks` gives 0.329 ns from earliest to latest |
+| Insertion delay | at most 4.0 ns | 3.108 ns mean at ss; 3.246 ns to the latest register (the project's own target 3.5 ns) | sign-off clocks, `make clocks`, `make clock-segments` |
+| Static IR drop | at most 3% per rail | 0.98% (17.6 mV), fed at the west and east ends of the met5 straps, 6 mW in each SRAM | sign-off ir |
 | Starting utilization | 44% | 44.09%, core 4395.76 x 1463.36 um; die 6,562,856 um2 (goal at most 6,563,000) | `make utilization`, sign-off goals |
-| Padding rule | every cell with five or more signal pins padded one site each side | 26,256 cells checked, 0 violations | `make check-rules` |
-| Clock layers | no clock net above the leaf buffers off met3 and met4 | 0 violations; 1,057 jogs of at most 2 um inside pin via stacks, the longest 1.53 um | `make check-rules` |
+| Padding rule | every cell with five or more signal pins padded one site each side | 26,253 cells checked, 0 violations | `make check-rules` |
+| Clock layers | no clock net above the leaf buffers off met3 and met4 | 0 violations; 1,143 jogs of at most 2 um inside pin via stacks, the longest 1.53 um | `make check-rules` |
 | Reserved met4 tracks | no shape on one met4 track in five outside the SRAMs | 0 shapes on 960 tracks; all 159 SRAM pins on or beside a track reached by a via3 on the pin | `make check-rules`, `make escapes` |
 | Throughput | at least 26.0 Msample/s, sustained | 26.42 Msample/s over 15 blocks of 12 planes | bench run workload |
-| Size | about 37,000 cells, ceiling 74,000 | 54,728 synthesized, 62,076 placed, three engines | sign-off size, placement |
+| Size | about 37,000 cells, ceiling 74,000 | 54,728 synthesized, 62,228 placed, three engines | sign-off size, placement |
 | DRC, LVS, routing, antennas | clean | 0 DRC markers, LVS clean, 0 router violations, no antenna violation | sign-off drc, lvs, routing, antenna |
 | Function | bench, gate simulation, coverage, mutants, equivalence | all runs pass on RTL and netlists; coverage 100% lines, 99.8% branches; 100% of mutants caught | sign-off function and logic checks |
-| Power | workload activity | 140.5 mW, 87.7 mW of it in the SRAMs (estimate: typical-only SRAM views) | sign-off power |
+| Power | workload activity | 141.0 mW, 87.7 mW of it in the SRAMs (estimate: typical-only SRAM views) | sign-off power |
 
 ## Status
 
-**Signed off.** The whole sign-off run gives SIGNOFF PASS (31 checks passed; frozen, levels and record
-have nothing to judge), and the project's own checks pass on the same database: the three layout rules,
-the scan shift and four-state reset runs, the clock limits at ss, tt and ff, the abstract against the
-layout and the timing models against flat timing. The six planted faults of the own checks are each
-caught in the sign-off run, and the committed views equal those of the clean build. The release run
+**Signed off at release 1.1.** The whole sign-off run gives SIGNOFF PASS (31 checks passed; frozen, levels and record have nothing to judge), and the project's own
+checks pass on the same database: the three layout rules, the scan shift and four-state reset runs, the
+shift-mode timing of the scan test, the clock limits at ss, tt and ff, the abstract against the layout
+and the timing models against flat timing. The seven planted faults of the own checks are each caught
+in the sign-off run, and the committed views equal those of the clean build. The release run
 (`signoff run --release`) is recorded in the same run record and in the Millau-T1 release notes.
+Release 1.0 (commit 1898f81, layout of commit ce3f934) stays buildable from its commit.
 
 Open items, with their figures:
 
@@ -51,16 +52,19 @@ Open items, with their figures:
   unit bench's seed, 0.97% to 1.39% over seeds 1 to 8 (`make -C tests/unit/coder stalls`). The workload at
   mean 400 meets its throughput target. It stands in `signoff/pending`, and the RTL is frozen.
 - The SRAM address pins are listed under `[[timing.macro_pin]]`: the macro views limit their slew to 40 ps and
-  are characterized at tt only. They see 28.8 to 32.1 ps at tt, within that limit, and 43.2 to 48.4 ps at ss,
+  are characterized at tt only. They see 28.8 to 31.5 ps at tt, within that limit, and 43.2 to 47.5 ps at ss,
   which no kit cell betters (`make sram-slew`).
 - A `CONTROL` write landing within about two core cycles of the post-reset mask capture can let `in_ready`
   rise with the previous mask; the new mask applies from the next block.
 - SRAM timing, power and IR drop are estimates, because the macro views are typical-only and carry no power.
 - The timing models are for functional mode, and are optimistic on the reset pins, which must be budgeted from
   the flat figures (Millau-T1 integration notes, Port timing).
-- A capture cycle across the `clk` and `ring_clk` domains with both clock pins on the tester's clock is not
-  timed for hold.
 - DRC did not check density, and DRC and LVS treat the SRAMs as black boxes.
+
+Closed in release 1.1: the capture cycle of a scan test across `clk` and `ring_clk`, with both clock pins on
+the tester's edge, is timed at setup and hold in shift mode. The six paths from the ring node into the core
+meet hold by +1.416 ns at ss and +0.441 ns at ff (sign-off slack), held apart by 23 delay cells from the flow's hold repair;
+the ring tree is unchanged (`make shift-timing`; Millau-T1 specification, Capture across the clock domains).
 
 **RTL freeze.** The RTL is frozen at commit 3c4f6f2, the last RTL change (the reset synchronizer's
 third flop, called for by the crossings check). At 44% starting utilization its netlist gives a die of
@@ -84,7 +88,7 @@ targets.
 | `make copy-views` | copies the small views to `views/`, which sign-off compares with fresh builds |
 | `make checks` | the four-state reset simulation, the scan shift simulation and the three layout rules |
 | `make clocks`, `make clock-segments`, `make utilization` | insertion delay and skew at ss, tt and ff, the latency by segment, and the starting utilization |
-| `make escapes`, `make sram-slew`, `make check-abstract`, `make check-model` | SRAM pin escapes, SRAM pin slew at tt and ss, the abstract against the layout, the timing models against flat timing |
+| `make escapes`, `make sram-slew`, `make check-abstract`, `make check-model`, `make shift-timing` | SRAM pin escapes, SRAM pin slew at tt and ss, the abstract against the layout, the timing models against flat timing, the shift-mode timing of the scan test at ss and ff |
 | `make unit` | the unit benches of the MQ coder, the bit-plane coder and the top-level units |
 | `make picture`, `make edge-picture` | the layout picture above, and one SRAM edge with its pin escapes and the reserved tracks |
 
