@@ -322,9 +322,13 @@ A core reset alone does the following:
 - The tags restart from 0. The ring domain keeps running, ``CONTROL`` and
   ``ERRORS`` keep their values, and the counters read 0 once the next snapshot
   arrives.
-- After the release ``in_ready`` stays low until the engine mask has come again
-  from the ring domain, which takes about 0.5 us (Millau-T1 interface, Control and
-  status crossings).
+- After the release ``in_ready`` stays low until the core holds the mask fixed
+  for its first block, about 0.5 us (Millau-T1 interface, First block after a
+  core reset). A ring master that needs a new mask for that block writes
+  ``CONTROL`` and then reads ``STATUS``. If ``STATUS[8]`` reads 1, the write
+  reaches the first block. If it reads 0, the write applies from the next block
+  start after its transfer. This rule holds where ``ID[11:8]`` reads 2 or more
+  (release 1.2 on).
 
 A ring reset alone does the following:
 
@@ -480,16 +484,6 @@ stay open or are waived, each with its figure.
        workload at mean 400 gives 26.42 Msample/s against the goal of 26.0.
      - sign-off pending list, ``make -C tests/unit/coder stalls``, sign-off
        goals
-   * - ``CONTROL`` write after a core reset
-     - After a core reset the core counts its mask as delivered only when no newer
-       ``CONTROL`` value waits on the ring side. A write that completes within the
-       core's synchronizer delay of that capture can miss the check. The core then
-       raises ``in_ready`` with the previous mask, and the written mask follows one
-       transfer later, about 0.5 us. A ring master that needs a new mask for the
-       first block after a core reset should write ``CONTROL`` while ``rst_n`` is
-       still low. ``STATUS[9]`` reads 0 once the core holds the latest value.
-     - Millau-T1 design review, C5, and the core side of the crossings
-       (``t1_ring_core``)
    * - Typical-only SRAM views
      - Every path through a macro is an estimate with a 10% derate.
      - sign-off slack

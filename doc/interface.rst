@@ -259,10 +259,11 @@ addresses read 0 and ignore writes.
 ======= ============ ====== ============ ==============================================================
 address name         access reset        meaning
 ======= ============ ====== ============ ==============================================================
-0x00    ID           RO     0x4D543103   identification, low byte = ENGINES
+0x00    ID           RO     0x4D543203   [31:12] 0x4D543 identification, [11:8] revision,
+                                         [7:0] ENGINES
 0x04    CONTROL      RW     0x00000007   [2:0] engine enable mask
-0x08    STATUS       RO     0x00000200   [2:0] engine busy, [8] core in reset or engine mask not yet
-                                         delivered, [9] control transfer pending
+0x08    STATUS       RO     0x00000200   [2:0] engine busy, [8] mask of the first block after a core
+                                         reset not yet fixed, [9] control transfer pending
 0x0C    BLOCKS_IN    RO     0            blocks started since the core reset
 0x10    BLOCKS_OUT   RO     0            trailers sent since the core reset
 0x14    BYTES_OUT    RO     0            codeword bytes sent since the core reset
@@ -275,24 +276,33 @@ sent. ``BLOCKS_IN`` counts blocks at their first beat, ``BLOCKS_OUT`` counts
 trailer beats taken, and ``BYTES_OUT`` counts codeword bytes taken (the ones in
 ``out_keep``). The counters wrap at 2^32. Writing 1 to a bit of ``ERRORS``
 clears it. ``STATUS[9]`` is set after a ring reset, because the reset value of
-``CONTROL`` is then sent to the core, and ``STATUS[8]`` is also set while the
-core has no engine mask.
+``CONTROL`` is then sent to the core. ``STATUS[8]`` follows the rule of First
+block after a core reset. The reset value of ``STATUS`` is the one read after a
+ring reset alone, with the core holding its mask.
+
+``ID[11:8]`` gives the revision of the register ring. Revision 1 (releases 1.0
+and 1.1, ID 0x4D543103) has no fixing edge, and its ``STATUS[8]`` only tells that
+the core has no mask yet. Revision 2 (release 1.2 on) keeps the rule of First
+block after a core reset. Software should rely on that rule only where
+``ID[11:8]`` reads 2 or more.
 
 Control and status crossings
 ----------------------------
 
 ``CONTROL`` is held in the ring domain and copied into the core by a four-phase
 request and acknowledge, with the value held while the request is up. A transfer
-takes about 0.5 us. A transfer starts:
+takes about 0.5 us. A transfer starts, once no other is in flight:
 
 - after a write to ``CONTROL``
-- after the ring reset is released
-- whenever the core shows that it has had no engine mask since its reset
+- at the fixing edge after a core reset or a ring reset (First block after a core
+  reset)
 
-A write to ``CONTROL`` during a transfer marks it pending, and the latest value is
-sent after the acknowledge. ``STATUS[9]`` is high from the write until the
-request of the transfer that carries it is acknowledged. The core uses a new mask
-from the next block start after the transfer.
+A transfer carries the value that ``CONTROL`` holds after the edge at which it
+starts, so a write that completes at that edge travels with it. A write to
+``CONTROL`` during a transfer marks it pending, and the latest value is sent
+after the acknowledge. ``STATUS[9]`` is high from the write until the request of
+the transfer that carries it is acknowledged. The core uses a new mask from the
+next block start after the transfer.
 
 Status comes back the other way. The core side takes a snapshot of the busy bits,
 the counters and the error events since the last snapshot, and transfers it with
@@ -333,15 +343,54 @@ Core reset alone
   receiver has partly taken never finishes.
 - The tags restart from 0 and the engine pointer from the lowest-numbered
   enabled engine. The counters read 0 once the next snapshot arrives.
-- After the release ``in_ready`` stays low until the engine mask has arrived
-  again from the ring domain. ``STATUS[8]`` reads 1 from about two ``ring_clk``
-  cycles after E4 until then. A beat offered in the first cycle after the
-  release waits until ``in_ready`` rises.
+- After the release ``in_ready`` stays low until the core holds the mask of the
+  first block, fixed as described below. ``STATUS[8]`` reads 1 from at most
+  three ``ring_clk`` cycles after E4 until the fixing edge. A beat offered in the
+  first cycle after the release waits until ``in_ready`` rises.
 - The ring domain keeps running. ``CONTROL`` and ``ERRORS`` keep their values,
   and the core takes the current ``CONTROL`` value again.
 - The sender may go on with the beats of the cut block. Without ``in_first``
   they are dropped as stray, and the first whole block after the reset is coded
   normally.
+
+First block after a core reset
+------------------------------
+
+A write to ``CONTROL`` completes at the ``ring_clk`` edge at which ``CONTROL``
+takes its value, the edge after the last byte of its frame. The core leaves reset
+ready for a mask in its first cycle after the release in which it sees no control
+request. A request still up from before the reset is acknowledged first, and the
+mask that it carries is taken but does not raise ``in_ready``. The core shows
+its readiness to the ring domain as a level through a two-flop synchronizer.
+
+The ring node fixes the mask of the first block at one ``ring_clk`` edge, the
+fixing edge. It is the first edge at which the ring node sees the core ready and
+has no transfer in flight, two to three ``ring_clk`` cycles after the core
+becomes ready, or later while an earlier transfer ends. At that edge the node
+starts a transfer of the value that ``CONTROL`` holds after the edge, marked as
+the first block's mask, and ``STATUS[8]`` falls. The core raises ``in_ready`` only
+after it has taken a marked transfer while ready, and uses that mask for the
+first block.
+
+- A write that completes before the fixing edge, or at it, is carried by the
+  marked transfer and applies from the first block after the reset. One that
+  completes at the fixing edge itself is not marked pending.
+- A write that completes after the fixing edge is sent by a transfer of its own
+  and applies from the next block start after that transfer, as at any other
+  time.
+- ``STATUS[8]`` rises at most three ``ring_clk`` cycles after E4 and stays 1 until
+  the fixing edge, which comes after the release. It falls once, at the fixing
+  edge, and stays 0 until the next core or ring reset.
+- The ring node learns of a core reset through the synchronizer. A fixing edge
+  that it takes in the cycles between E4 and that moment belongs to the previous
+  release. The core ignores the mark of that transfer, because it is still up
+  when the core leaves reset, and ``STATUS[8]`` rises and falls again for the new
+  reset.
+
+A ring master that needs a mask for the first block therefore writes
+``CONTROL`` and then reads ``STATUS``. If ``STATUS[8]`` reads 1, the write reaches
+the first block. If it reads 0, the mask may have been fixed before the write,
+which then applies from the next block start after its transfer.
 
 Ring reset alone
 ----------------
@@ -352,7 +401,12 @@ Ring reset alone
 - ``CONTROL`` returns to 0x00000007 and ``ERRORS`` to 0. The snapshot registers
   read 0 until the first snapshot after the release arrives.
 - After the release the reset value of ``CONTROL`` is sent to the core, which
-  uses it from the next block start.
+  uses it from the next block start. The ring node takes this transfer as a
+  fixing edge. If the core already holds a mask, ``STATUS[8]`` stays 0 and the
+  mark changes nothing. If the core still waits for the mask of its first block,
+  ``STATUS[8]`` reads 1 after the release until that edge, and the first block
+  gets the reset value of ``CONTROL`` or a write that completes while
+  ``STATUS[8]`` reads 1.
 - The core keeps coding. Tags, counters and blocks in flight are not affected.
   Error events that occur during the ring reset are held on the core side and
   reach ``ERRORS`` after the release.
@@ -382,8 +436,17 @@ a pass record due while out_ready is low               the record waits, and the
 a ring read of a counter while it changes              the read returns the last snapshot.
 a core reset during a control transfer                 the transfer completes or is repeated. The core ends with the
                                                        current CONTROL value, and in_ready stays low until it has it.
+a core reset during the transfer that fixes the mask   the core ignores that transfer's mark. STATUS[8] rises, and the
+                                                       mask is fixed again after the release.
+a ring write to CONTROL at the fixing edge             the write is carried by the marked transfer and applies from the
+                                                       first block after the core reset.
+a ring write to CONTROL just after the fixing edge     STATUS[8] reads 0, and the value applies from the next block
+                                                       start after its own transfer.
 a ring reset during a control transfer                 the core keeps its mask until the reset value of CONTROL arrives
                                                        after the release.
+a ring reset during the transfer that fixes the mask   if the core has taken the transfer, its first block uses that
+                                                       mask and STATUS[8] reads 0 after the release. Otherwise STATUS[8]
+                                                       reads 1 after the release and the mask is fixed again.
 in_first and in_last on one beat                       a one-beat block padded with 255 zero beats (padded).
 mask zero                                              no block starts, and in_ready is low once the open block has been
                                                        taken. Blocks already given to engines are coded and sent.
@@ -391,13 +454,14 @@ disabling an engine that holds blocks                  the engine codes and send
 a write of 1 to an ERRORS bit as a new event arrives   the bit stays set.
 a ring read during a core reset                        STATUS[8] reads 1, and the snapshot registers keep their last
                                                        values until the first snapshot after the release.
-a ring write to CONTROL during a core reset            the value is sent when the core has left reset, and in_ready stays
-                                                       low until it has arrived.
+a ring write to CONTROL during a core reset            the value reaches the first block after the reset, and in_ready
+                                                       stays low until it has arrived.
 a new mask arriving in the cycle in which a block      the block is dealt by the old mask, and the next block by the new
 starts                                                 one.
 core and ring reset at the same time                   each domain behaves as for its reset alone, and after power-on the
                                                        order of the releases is free. The core waits, with in_ready low,
-                                                       for the reset value of CONTROL.
+                                                       for the mask fixed after both releases: the reset value of
+                                                       CONTROL or a write that completes while STATUS[8] reads 1.
 ====================================================== ===================================================================
 
 Scan

@@ -439,9 +439,44 @@ holds the registers (Millau-T1 interface, Register ring). The engine mask crosse
 into ``clk`` by a four-phase request and acknowledge with the data held while the
 request is up. A register written again during a transfer is marked pending and
 sent again after the acknowledge. Status crosses back the same way as repeated
-snapshots of the busy bits, the counters and the error events. Whether the core
-has had a mask since its reset is passed to the ring domain as a level
-through a two-flop synchronizer.
+snapshots of the busy bits, the counters and the error events.
+
+After a core reset the ring node fixes the mask of the first block (Millau-T1
+interface, First block after a core reset). The core shows that it is out of
+reset, with no request from before the reset still up, as the level
+``core_ready``. The ring node keeps ``first_mask_open`` from a ring reset, or
+from seeing ``core_ready`` low, until the fixing edge, the first edge at which it
+sees ``core_ready`` high with no transfer in flight. There it starts a transfer
+with the held flag ``control_first`` set. The core sets ``control_valid``, which
+lets ``in_ready`` rise, only when it takes a transfer with ``control_first`` set
+while ``core_ready`` is high. A transfer still up when the core leaves reset is
+taken with ``core_ready`` low, so a fixing edge from before the reset never
+releases ``in_ready``. ``STATUS[8]`` reads ``first_mask_open`` and not
+``control_valid``, so it falls at the fixing edge and not one transfer later.
+A transfer loads ``control_mask`` from the write of its starting edge where
+there is one, so a write at the fixing edge is carried.
+
+The crossings of release 1.2 are these. Release 1.1 also had ``control_pending``
+into a synchronizer of the core, which the fixing edge replaces.
+
+==================== ============== ============== ==================================================
+signal               from           to             scheme
+==================== ============== ============== ==================================================
+``control_req``      ring node      ring core      two-flop synchronizer, four-phase request
+``control_ack``      ring core      ring node      two-flop synchronizer, four-phase acknowledge
+``control_mask``     ring node      ring core      held while ``control_req`` is high, taken after
+                                                   the synchronized request into ``engine_mask``
+``control_first``    ring node      ring core      held like ``control_mask``, taken after the
+                                                   synchronized request into ``control_valid``
+``control_valid``    ring core      ring node      two-flop synchronizer, level
+``core_ready``       ring core      ring node      two-flop synchronizer, level
+``status_req``       ring core      ring node      two-flop synchronizer, four-phase request
+``status_ack``       ring node      ring core      two-flop synchronizer, four-phase acknowledge
+status snapshot      ring core      ring node      held while ``status_req`` is high, taken after the
+                                                   synchronized request
+``rst_n``            pin            core           reset synchronizer
+``ring_rst_n``       pin            ring node      reset synchronizer
+==================== ============== ============== ==================================================
 
 Clocks, resets and test
 =======================
@@ -478,10 +513,13 @@ Capture across the clock domains
 In the capture cycle a ``ring_clk`` register launches on the same tester edge on
 which a ``clk`` register captures. The ring tree is short (1.43 to 1.50 ns at ss
 on the release 1.1 layout) and the core tree long (2.92 to 3.25 ns), so the six
-paths from the ring node into the core (the control request, the pending flag and
-the status acknowledge into their synchronizers, and the three bits of the
-control mask into ``engine_mask``) would see the capture edge up to 1.8 ns after
-their launch. They meet hold because the layout flow's hold repair, which times
+paths from the ring node into the core (in release 1.1 the control request, the
+pending flag and the status acknowledge into their synchronizers, and the three
+bits of the control mask into ``engine_mask``) would see the capture edge up to
+1.8 ns after their launch. Release 1.2 replaces the pending flag's path with the
+one from ``control_first`` into ``control_valid``, which gets the same repair,
+and adds ``core_ready`` from the core into the ring node, which launches late and
+needs none. They meet hold because the layout flow's hold repair, which times
 the shift mode at ss and ff, puts three to five delay cells on each of them:
 2.2 to 2.6 ns at ss and 0.8 to 1.0 ns at ff. The paths from ``clk`` registers into
 ``ring_clk`` registers launch late and capture early and need none.
@@ -513,8 +551,9 @@ some ``out_`` flops could clear a cycle before others and show a wrong tag with
 falls one cycle before the logic's reset takes effect and no beat is accepted
 into logic that is in reset. The synchronizer's first flop feeds nothing but the
 second, as the crossing rules require, which is why ``rst`` takes a third flop. After a core reset ``in_ready`` stays low until the
-engine mask has arrived again from the ring domain. The first block after the
-reset therefore never goes to an engine that was disabled before it.
+core holds the mask fixed for the first block. The first block after the reset
+therefore never goes to an engine that was disabled before it, nor to one that a
+write seen with ``STATUS[8]`` high has disabled.
 
 Clock gating
 ------------
