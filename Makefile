@@ -10,6 +10,7 @@ SIGNOFF_FLAGS ?=
 include tools/tools.mk
 include flow/flow.mk
 include flow/backend.mk
+include flow/eco1.mk
 include tools/checks.mk
 
 .PHONY: all test ci model-test cases cases-check unit bench mutants signoff signoff-checks clean
