@@ -181,23 +181,23 @@ command = "make check-reset-rtl"
 says = "RESET FAIL: in_ready never rose after reset"
 
 # HAND-OFF VIEWS
-# The committed views equal those that 'make views' builds from the final database.
+# Release 1.1's committed views, under views/release_1_1, equal those that 'make views' builds from its final database.
 [[rebuilt]]
-committed = "views/millau_t1.lef"
+committed = "views/release_1_1/millau_t1.lef"
 built = "$flow/views/millau_t1.lef"
 
 [[rebuilt]]
-committed = "views/millau_t1_ss.lib"
+committed = "views/release_1_1/millau_t1_ss.lib"
 built = "$flow/views/millau_t1_ss.lib"
 
 [[rebuilt]]
-committed = "views/millau_t1_ff.lib"
+committed = "views/release_1_1/millau_t1_ff.lib"
 built = "$flow/views/millau_t1_ff.lib"
 
 [[rebuilt]]
-committed = "views/millau_t1_func.sdc"
+committed = "views/release_1_1/millau_t1_func.sdc"
 built = "$flow/views/millau_t1_func.sdc"
 
 [[rebuilt]]
-committed = "views/millau_t1_shift.sdc"
+committed = "views/release_1_1/millau_t1_shift.sdc"
 built = "$flow/views/millau_t1_shift.sdc"
