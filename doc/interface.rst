@@ -345,7 +345,7 @@ Core reset alone
   enabled engine. The counters read 0 once the next snapshot arrives.
 - After the release ``in_ready`` stays low until the core holds the mask of the
   first block, fixed as described below. ``STATUS[8]`` reads 1 from at most
-  three ``ring_clk`` cycles after E4 until the fixing edge. A beat offered in the
+  250 ns after E4 until the fixing edge. A beat offered in the
   first cycle after the release waits until ``in_ready`` rises.
 - The ring domain keeps running. ``CONTROL`` and ``ERRORS`` keep their values,
   and the core takes the current ``CONTROL`` value again.
@@ -357,20 +357,25 @@ First block after a core reset
 ------------------------------
 
 A write to ``CONTROL`` completes at the ``ring_clk`` edge at which ``CONTROL``
-takes its value, the edge after the last byte of its frame. The core leaves reset
-ready for a mask in its first cycle after the release in which it sees no control
-request. A request still up from before the reset is acknowledged first, and the
-mask that it carries is taken but does not raise ``in_ready``. The core shows
-its readiness to the ring domain as a level through a two-flop synchronizer.
+takes its value, the edge after the last byte of its frame. The core shows to the
+ring domain, as a level through a two-flop synchronizer, whether it is ready for
+the mask of its first block. It is not ready from E4 of a core reset. After the
+release it waits 16 ``clk`` cycles (213 ns) and then becomes ready in the first
+cycle in which it sees no control request. A request still up from before the
+reset is acknowledged first, and the mask that it carries is taken but does not
+raise ``in_ready``.
 
 The ring node fixes the mask of the first block at one ``ring_clk`` edge, the
-fixing edge. It is the first edge at which the ring node sees the core ready and
-has no transfer in flight, two to three ``ring_clk`` cycles after the core
-becomes ready, or later while an earlier transfer ends. At that edge the node
-starts a transfer of the value that ``CONTROL`` holds after the edge, marked as
-the first block's mask, and ``STATUS[8]`` falls. The core raises ``in_ready`` only
-after it has taken a marked transfer while ready, and uses that mask for the
-first block.
+fixing edge. It is the first edge at which the ring node sees the core ready
+while it has no transfer in flight (its request low and the acknowledge seen
+low). That is two or three ``ring_clk`` cycles after the core becomes ready, or
+later while an earlier transfer ends. At that edge the node starts a transfer of
+the value that ``CONTROL`` holds after the edge, marked as the first block's
+mask, and ``STATUS[8]`` falls. The marked transfer also carries a pending value
+and clears the pending mark. The core raises ``in_ready`` only after it has
+taken a marked transfer while ready, and uses that mask for the first block.
+From the release to ``in_ready`` takes about 0.5 us, and about 0.5 us more when a
+transfer is in flight at the release.
 
 - A write that completes before the fixing edge, or at it, is carried by the
   marked transfer and applies from the first block after the reset. One that
@@ -378,14 +383,21 @@ first block.
 - A write that completes after the fixing edge is sent by a transfer of its own
   and applies from the next block start after that transfer, as at any other
   time.
-- ``STATUS[8]`` rises at most three ``ring_clk`` cycles after E4 and stays 1 until
-  the fixing edge, which comes after the release. It falls once, at the fixing
-  edge, and stays 0 until the next core or ring reset.
+- ``STATUS[8]`` rises once the ring node has seen the core reset, at most 250 ns
+  after E4, and reads 1 until the fixing edge, which comes after the release. It
+  falls once, at the fixing edge, and stays 0 until the next core or ring reset.
 - The ring node learns of a core reset through the synchronizer. A fixing edge
-  that it takes in the cycles between E4 and that moment belongs to the previous
-  release. The core ignores the mark of that transfer, because it is still up
-  when the core leaves reset, and ``STATUS[8]`` rises and falls again for the new
-  reset.
+  that it takes in the first 250 ns after E4, before it has seen the reset,
+  belongs to the previous release. ``STATUS[8]`` then falls and rises again for
+  the new reset within three ``ring_clk`` cycles, and a read in that window
+  returns 0, which promises nothing. The request of that transfer reaches the core within the
+  16-cycle wait, so the core takes it unready and ignores its mark, and the mask
+  is fixed again after the release. The wait covers a ``ring_clk`` of 10 MHz or
+  faster.
+- The synchronizers, ``control_mask`` and the mark are not reset, so a reset of
+  either domain never changes the held word under the other's capture.
+- ``STATUS[8]`` reads 0 whenever the core holds a mask, as the ring node sees it.
+  This matters only after a ring reset alone.
 
 A ring master that needs a mask for the first block therefore writes
 ``CONTROL`` and then reads ``STATUS``. If ``STATUS[8]`` reads 1, the write reaches
@@ -404,9 +416,8 @@ Ring reset alone
   uses it from the next block start. The ring node takes this transfer as a
   fixing edge. If the core already holds a mask, ``STATUS[8]`` stays 0 and the
   mark changes nothing. If the core still waits for the mask of its first block,
-  ``STATUS[8]`` reads 1 after the release until that edge, and the first block
-  gets the reset value of ``CONTROL`` or a write that completes while
-  ``STATUS[8]`` reads 1.
+  it gets the reset value of ``CONTROL``, fixed at R4 if the core is ready then,
+  or else a write that completes while ``STATUS[8]`` reads 1.
 - The core keeps coding. Tags, counters and blocks in flight are not affected.
   Error events that occur during the ring reset are held on the core side and
   reach ``ERRORS`` after the release.
@@ -444,16 +455,18 @@ a ring write to CONTROL just after the fixing edge     STATUS[8] reads 0, and th
                                                        start after its own transfer.
 a ring reset during a control transfer                 the core keeps its mask until the reset value of CONTROL arrives
                                                        after the release.
-a ring reset during the transfer that fixes the mask   if the core has taken the transfer, its first block uses that
-                                                       mask and STATUS[8] reads 0 after the release. Otherwise STATUS[8]
-                                                       reads 1 after the release and the mask is fixed again.
+a ring reset during the transfer that fixes the mask   if the core has taken the transfer, it holds that mask and
+                                                       STATUS[8] reads 0 after the release. The reset value of CONTROL
+                                                       follows and applies from the next block start. Otherwise the
+                                                       mask is fixed again after the release.
 in_first and in_last on one beat                       a one-beat block padded with 255 zero beats (padded).
 mask zero                                              no block starts, and in_ready is low once the open block has been
                                                        taken. Blocks already given to engines are coded and sent.
 disabling an engine that holds blocks                  the engine codes and sends the blocks that it holds.
 a write of 1 to an ERRORS bit as a new event arrives   the bit stays set.
-a ring read during a core reset                        STATUS[8] reads 1, and the snapshot registers keep their last
-                                                       values until the first snapshot after the release.
+a ring read during a core reset                        STATUS[8] reads 1 from at most 250 ns after E4, and the snapshot
+                                                       registers keep their last values until the first snapshot after
+                                                       the release.
 a ring write to CONTROL during a core reset            the value reaches the first block after the reset, and in_ready
                                                        stays low until it has arrived.
 a new mask arriving in the cycle in which a block      the block is dealt by the old mask, and the next block by the new

@@ -442,16 +442,19 @@ sent again after the acknowledge. Status crosses back the same way as repeated
 snapshots of the busy bits, the counters and the error events.
 
 After a core reset the ring node fixes the mask of the first block (Millau-T1
-interface, First block after a core reset). The core shows that it is out of
-reset, with no request from before the reset still up, as the level
-``core_ready``. The ring node keeps ``first_mask_open`` from a ring reset, or
+interface, First block after a core reset). The core shows that it is ready for
+that mask as the level ``core_ready``. It rises 16 cycles after the release, or
+later once the core sees no request, because the ring node can start a transfer
+from its view before the reset until about 170 ns after the reset acts, and
+that request reaches the core's synchronizer output up to about 80 ns after the
+release at 20 MHz. The ring node keeps ``first_mask_open`` from a ring reset, or
 from seeing ``core_ready`` low, until the fixing edge, the first edge at which it
 sees ``core_ready`` high with no transfer in flight. There it starts a transfer
 with the held flag ``control_first`` set. The core sets ``control_valid``, which
 lets ``in_ready`` rise, only when it takes a transfer with ``control_first`` set
-while ``core_ready`` is high. A transfer still up when the core leaves reset is
-taken with ``core_ready`` low, so a fixing edge from before the reset never
-releases ``in_ready``. ``STATUS[8]`` reads ``first_mask_open`` and not
+while ``core_ready`` is high. A transfer whose request reaches the core before
+it is ready is taken with ``core_ready`` low, so a fixing edge from before the
+reset never releases ``in_ready``. ``STATUS[8]`` reads ``first_mask_open`` and not
 ``control_valid``, so it falls at the fixing edge and not one transfer later.
 A transfer loads ``control_mask`` from the write of its starting edge where
 there is one, so a write at the fixing edge is carried.

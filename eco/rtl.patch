@@ -74,7 +74,7 @@ diff --git a/rtl/t1_ring_core.sv b/rtl/t1_ring_core.sv
    t1_sync u_status_ack_sync (
      .clk(clk),
      .d(status_ack),
-@@ -54,10 +48,9 @@ module t1_ring_core #(
+@@ -54,11 +48,13 @@ module t1_ring_core #(
    );
  
    // CONTROL CAPTURE
@@ -82,22 +82,32 @@ diff --git a/rtl/t1_ring_core.sv b/rtl/t1_ring_core.sv
 -  // waits on the ring side, so that a write made during the reset is the one
 -  // that releases in_ready. A capture that misses the pending level only
 -  // costs one more transfer, which the ring starts while control_valid is low.
-+  // A request still up when the core leaves reset was started before the ring
-+  // node saw the reset, so its first-mask flag is ignored: core_ready rises
-+  // only once the request has been seen low.
-   logic control_capture;
+-  logic control_capture;
++  // The ring node can still start a marked transfer from its view before the
++  // reset until about 170 ns after the reset acts, and its request reaches the
++  // synchronizer output up to about 80 ns after the release. The core therefore
++  // waits 16 cycles after the release, and then for the request to be low,
++  // before it counts itself ready, so such a transfer is taken unready.
++  logic       control_capture;
++  logic [3:0] ready_wait;      // cycles since the release, saturating
  
    assign control_capture = control_req_sync && !control_ack;
-@@ -66,15 +59,20 @@ module t1_ring_core #(
+ 
+@@ -66,15 +62,25 @@ module t1_ring_core #(
      if (rst) begin
        control_ack <= 1'b0;
        control_valid <= 1'b0;
 +      core_ready <= 1'b0;
++      ready_wait <= '0;
        engine_mask <= '1;
      end else begin
        control_ack <= control_req_sync;
  
-+      if (!control_req_sync) begin
++      if (ready_wait != 4'hF) begin
++        ready_wait <= ready_wait + 4'd1;
++      end
++
++      if (ready_wait == 4'hF && !control_req_sync) begin
 +        core_ready <= 1'b1;
 +      end
 +
