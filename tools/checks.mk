@@ -66,3 +66,19 @@ check-rules:
 	mkdir -p $(CHECK_DIR)
 	test -s "$(RULES_DEF)"
 	$(PYTHON) scripts/check_rules.py --def $(RULES_DEF) --report $(CHECK_DIR)/rules.txt
+
+# ECO EQUIVALENCE
+# The final ECO netlist against the patched RTL's synthesized netlist, as the second proof of make equiv: scan_en
+# held low and the scan outputs taken off both.
+ECO1_EQUIV_DIR := $(ECO1_DIR)/equiv
+ECO1_EQUIV_JOB ?= tools/equiv_layout.yaml.in
+ECO1_EQUIV_GOLDEN ?= $(ECO1_NETLIST)
+
+.PHONY: eco1-equiv
+eco1-equiv: $(ECO1_FINAL_DEF)
+	rm -rf $(ECO1_EQUIV_DIR) && mkdir -p $(ECO1_EQUIV_DIR)/in
+	$(DROP_SCAN_OUT) $(ECO1_EQUIV_GOLDEN) > $(ECO1_EQUIV_DIR)/in/synth_scan.v
+	$(DROP_SCAN_OUT) $(ECO1_FINAL)/millau_t1.v > $(ECO1_EQUIV_DIR)/in/layout.v
+	sed -e "s|@LIBERTY@|$(LIBERTY_LIST)|" $(ECO1_EQUIV_JOB) > $(ECO1_EQUIV_DIR)/layout.yaml
+	cd $$(realpath $(ECO1_EQUIV_DIR)) && { $(EQUIV) --config layout.yaml > layout.out 2>&1; status=$$?; \
+	  grep Verdict layout.out; exit $$status; }
