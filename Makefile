@@ -41,15 +41,52 @@ bench:
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/mutants
 
+# RELEASE 1.2 (FUNCTIONAL ECO 1)
+# The ECO's checks and views run the frozen flow's rules on the ECO's final database. Its final files come from
+# the ECO stage, so the sub-make takes them as they are, and the views are rebuilt whenever the ECO's GDS is newer.
+ECO1_CONFIG := signoff/millau_t1_eco1.toml
+ECO1_FLOW := build/eco1/flow
+ECO1_FINAL := $(ECO1_FLOW)/final
+ECO1_KIT_VIEWS := $(foreach master,$(SRAM_MASTERS),$(ECO1_FLOW)/lef/$(master).lef $(ECO1_FLOW)/lib/$(master).lib)
+ECO1_MAKE = $(MAKE) FLOW_DIR=$(ECO1_FLOW) CHECK_DIR=build/eco1/checks \
+  RESET_RTL="$(ECO1_RTL)" RESET_BENCH=$(ECO1_SRC)/tests/reset/millau_t1_reset_tb.sv \
+  SCAN_BENCH=$(ECO1_SRC)/tests/scan/millau_t1_scan_tb.sv \
+  -o $(ECO1_FINAL)/millau_t1.def -o $(ECO1_FINAL)/millau_t1.gds
+
+.PHONY: eco1-bench eco1-reset-rtl eco1-views eco1-copy-views eco1-signoff-checks
+
+eco1-bench: eco1-src
+	$(SIGNOFF) run $(ECO1_CONFIG) --only lock,design,bench --out build/signoff/eco1_bench
+
+eco1-reset-rtl: eco1-src
+	$(ECO1_MAKE) check-reset-rtl
+
+eco1-views: $(ECO1_FLOW)/views/SHA256SUMS
+
+$(ECO1_FLOW)/views/SHA256SUMS: $(ECO1_FINAL)/millau_t1.gds
+	rm -rf $(ECO1_FLOW)/views
+	$(ECO1_MAKE) $(ECO1_KIT_VIEWS) views
+
+# The committed views of the latest release are those of the ECO.
+eco1-copy-views: eco1-views
+	cp $(addprefix $(ECO1_FLOW)/views/,millau_t1.lef millau_t1_ss.lib millau_t1_ff.lib millau_t1_func.sdc millau_t1_shift.sdc) views/
+
+eco1-signoff-checks: eco1-views eco1-equiv eco1-reset-rtl
+	$(ECO1_MAKE) clocks clock-segments sram-slew check-reset check-scan check-rules escapes check-abstract check-model \
+	  shift-timing
+
 # CONTINUOUS INTEGRATION
 test: ci
 
-ci: model-test cases-check unit check-reset-rtl mutants ci-flow equiv early check-floorplan
+ci: model-test cases-check unit check-reset-rtl mutants ci-flow equiv early check-floorplan eco1-bench eco1-reset-rtl
 
 # SIGN-OFF
-signoff: finish views
+# Release 1.1's database and the ECO of release 1.2 on it, each with its own sign-off configuration.
+signoff: finish views eco1-views
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) signoff-checks
+	$(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(MAKE) eco1-signoff-checks
 
 signoff-checks: utilization clocks clock-segments sram-slew check-reset check-scan check-rules escapes check-abstract \
   check-model shift-timing
