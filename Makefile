@@ -61,11 +61,12 @@ eco1-bench: eco1-src
 eco1-reset-rtl: eco1-src
 	$(ECO1_MAKE) check-reset-rtl
 
-eco1-views: $(ECO1_FLOW)/views/SHA256SUMS
+eco1-views: $(ECO1_DIR)/views.done
 
-$(ECO1_FLOW)/views/SHA256SUMS: $(ECO1_FINAL)/millau_t1.gds
-	rm -rf $(ECO1_FLOW)/views
+$(ECO1_DIR)/views.done: $(ECO1_FINAL)/millau_t1.gds
+	rm -rf $(ECO1_FLOW)/views $@
 	$(ECO1_MAKE) $(ECO1_KIT_VIEWS) views
+	touch $@
 
 # The committed views of the latest release are those of the ECO.
 eco1-copy-views: eco1-views
