@@ -184,3 +184,96 @@ requirement was eased.
      - After a core reset in_ready stays low until the control register has
        arrived again from the ring domain.
      - bench run core_reset with engine 0 disabled before the reset
+
+First block after a core reset
+==============================
+
+The crossing of release 1.2 (Millau-T1 interface, First block after a core
+reset) was reviewed before its RTL patch by working cases through the
+requirements and the new crossing section: each reset alone, both at once,
+power-on, a write at each phase around the fixing edge, a write in the first
+ring cycle after each reset ends, a ring reset and a core reset during the
+transfer that fixes the mask, the shortest core reset, a second core reset
+before the ring node has seen the first release, and every synchronizer
+resolving either way. Clocks were taken at 13.333 ns and 50 ns with any phase.
+The rows are the faults shown and the statements that the specification needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A core reset of the shortest length (eight cycles) begins while the core
+       waits for the mask after an earlier reset and the ring node has already
+       seen it ready. The node fixes the mask at an edge just after E4, before
+       its synchronizer shows the reset, and that request reaches the core's
+       synchronizer output only after the release. A core that counted itself
+       ready when it first saw no request took the marked transfer as its own,
+       raised in_ready with the mask of that edge, and missed a write made
+       later while STATUS[8] read 1.
+     - high
+     - The core waits 16 cycles after the release, and then for the request to
+       be low, before it is ready. A stale fixing edge comes at most about
+       170 ns after E4 and its request reaches the core within about 80 ns of
+       the release, so it is taken unready and its mark ignored. The bound holds
+       for a ring_clk of 10 MHz or faster and is stated.
+     - bench run first_mask (a second core reset swept into the fixing transfer
+       after a first release); planted fault eco1_stale_first_mark
+   * - E2
+     - The sequence of E1 with a long reset. STATUS[8] falls at the stale fixing
+       edge while the core is in reset, rises again when the node sees the
+       reset, and falls at the fixing edge after the release. No design can keep
+       STATUS[8] from falling during a core reset, because the ring node learns
+       of the reset only through its synchronizer.
+     - medium
+     - The specification states the window (a fixing edge in the first 250 ns
+       after E4 belongs to the previous release, and STATUS[8] reads 1 again
+       within three ring_clk cycles) and that a 0 read promises nothing. A write
+       seen with STATUS[8] at 1 still reaches the first block.
+     - bench runs first_mask and core_reset (every STATUS read from 250 ns after
+       E4 to the first block: 1 until it falls, never 1 again after a 0, never 1
+       once in_ready has risen)
+   * - E3
+     - The bounds were one edge short. With the core's flag arriving just after
+       a ring edge and a synchronizer resolving late, STATUS[8] rose four
+       ring_clk edges after E4, not three, so a read during an eight-cycle reset
+       could return 0.
+     - low
+     - STATUS[8] reads 1 from at most 250 ns after E4, and the row on a ring
+       read during a core reset says so. The fixing edge is given as two or
+       three cycles after the node sees the core ready.
+     - bench runs first_mask and core_reset (STATUS read 250 ns after E4)
+   * - E4
+     - If a ring reset cleared the held mask and its flag, it could change them
+       under a core capture that the synchronized request still causes.
+     - low
+     - None needed in the design: the held mask, its flag and every
+       synchronizer are not reset. The specification now says so.
+     - bench run first_mask (ring resets swept around the core's take of the
+       marked transfer); sign-off crossings (held word qualified)
+   * - E5
+     - After a ring reset alone the ring master can start no frame within four
+       cycles, so the window in which STATUS[8] reads 1 before the fixing edge
+       cannot be used, and with reset synchronizers a read could return 0x300
+       with the core holding its mask.
+     - low
+     - The specification states that the fixing edge after a ring reset is R4
+       when the core is ready, that the first block then gets the reset value of
+       CONTROL or the mask already taken, and that STATUS[8] reads 0 while the
+       core holds a mask.
+     - bench run ring_reset (STATUS and CONTROL read in the first cycle allowed
+       after the release) and first_mask (both resets, power-on)
+   * - E6
+     - A write that completes at the fixing edge, or just before it with the
+       STATUS read after it, reaches the first block but reads STATUS[8] = 0.
+     - low
+     - None needed: STATUS[8] = 1 after a write proves that the write reaches
+       the first block, and 0 leaves it open. The specification says so.
+     - bench run first_mask (writes swept across the fixing edge in sub-cycle
+       steps; a 0 read logged with the mask taken); planted fault
+       eco1_fix_drops_write

@@ -472,9 +472,9 @@ foreach entry [lsort -command {apply {{a b} { expr {([lindex $b 1] eq "ring_clk"
     for {set position 1} {$position < [llength $order]} {incr position} {
       set a [lindex $order [expr {$position - 1}]]
       set b [lindex $order $position]
-      if {[domain $a] ne $clock} continue
+      if {[string match *__dlxtn_* [[$a getMaster] getName]]} continue
+      if {[domain $a] ne $clock || [domain $b] ne $clock} continue
       if {$clock eq "ring_clk" && $chain != 0} continue
-      if {$clock ne "ring_clk" && [string match *__dlxtn_* [[$b getMaster] getName]]} continue
       set wire [expr {[distance $a $flop] + [distance $flop $b] - [distance $a $b]}]
       set cost [expr {$wire + $passes}]
       if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $chain $b $wire] }
