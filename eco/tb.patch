@@ -138,7 +138,7 @@ index 20983e8..b0a52a0 100644
      while (completed < transaction) begin
        @(negedge ring_clk);
 diff --git a/tb/millau_t1_tb.sv b/tb/millau_t1_tb.sv
-index cc8d200..66bbec3 100644
+index cc8d200..299d552 100644
 --- a/tb/millau_t1_tb.sv
 +++ b/tb/millau_t1_tb.sv
 @@ -12,6 +12,7 @@ module millau_t1_tb;
@@ -210,7 +210,7 @@ index cc8d200..66bbec3 100644
      if (first_accept_cycle >= 0) begin
        $display("FIGURE cycles %0d", last_done_cycle - first_accept_cycle);
      end
-@@ -211,6 +222,67 @@ module millau_t1_tb;
+@@ -211,6 +222,75 @@ module millau_t1_tb;
      return reset_edges >= 4 && release_edges <= 3;
    endfunction
  
@@ -220,9 +220,12 @@ index cc8d200..66bbec3 100644
 +  // after E4 until 250 ns after the release, because the core waits 213 ns before it
 +  // is ready and the ring node sees that two edges later. It then falls once, before
 +  // in_ready rises. After a ring reset alone it stays 0 where the core holds its mask.
++  // in_ready follows the marked transfer by two clk cycles at least, so it cannot be
++  // seen high before 290 ns after the release.
 +  localparam realtime NEVER = 1.0e18;
 +  localparam real STATUS_RISE_NS = 250.0;
 +  localparam real RELEASE_HIGH_NS = 250.0;
++  localparam real READY_AFTER_NS = 290.0;
 +
 +  logic [2:0] control_value = ALL_ENGINES;
 +  realtime status_episode_start = 0.0;
@@ -230,6 +233,7 @@ index cc8d200..66bbec3 100644
 +  realtime status_high_until = NEVER;
 +  realtime ready_rise_time = -1.0;
 +  realtime ring_release_time = 0.0;
++  realtime core_release_time = 0.0;
 +  bit status_fell = 1'b0;
 +  bit status_held_low = 1'b0;
 +
@@ -239,6 +243,10 @@ index cc8d200..66bbec3 100644
 +    end
 +    if (rst_n && in_ready === 1'b1 && ready_rise_time < 0.0) begin
 +      ready_rise_time = $realtime;
++      if (ready_rise_time < core_release_time + READY_AFTER_NS) begin
++        fail($sformatf("in_ready rose %0.1f ns after the release of the core reset",
++                       ready_rise_time - core_release_time));
++      end
 +    end
 +  end
 +
@@ -278,7 +286,7 @@ index cc8d200..66bbec3 100644
    // CASE FILES
    string cases_dir = "tests/cases";
    logic [71:0] input_memory[SEGMENTS * SEGMENT_BEATS];
-@@ -489,6 +561,7 @@ module millau_t1_tb;
+@@ -489,6 +569,7 @@ module millau_t1_tb;
    int serial_tag[SERIALS];
    int serial_engine[SERIALS];
    int serial_state[SERIALS];
@@ -286,7 +294,7 @@ index cc8d200..66bbec3 100644
    logic [3:0] serial_flags[SERIALS];
    logic [1:0] serial_band[SERIALS];
    int tag_serial[256];
-@@ -757,6 +830,7 @@ module millau_t1_tb;
+@@ -757,6 +838,7 @@ module millau_t1_tb;
        fail($sformatf("case block %0d carries flags %04b, the framing rules give %04b",
                       pool, expected[27:24], serial_flags[serial]));
      end
@@ -294,7 +302,7 @@ index cc8d200..66bbec3 100644
      expected[27:24] = serial_flags[serial];
      expected[23:22] = serial_engine[serial] >= 0 ? 2'(serial_engine[serial]) : out_data[23:22];
      if (out_data !== expected) begin
-@@ -907,7 +981,17 @@ module millau_t1_tb;
+@@ -907,7 +989,17 @@ module millau_t1_tb;
    task automatic assert_core_reset();
      @(posedge clk);
      #1;
@@ -312,7 +320,7 @@ index cc8d200..66bbec3 100644
      for (int s = 0; s < serials; s++) begin
        if (serial_state[s] == STATE_OPEN || serial_state[s] == STATE_ENDED) begin
          serial_state[s] = STATE_LOST;
-@@ -925,12 +1009,45 @@ module millau_t1_tb;
+@@ -925,12 +1017,46 @@ module millau_t1_tb;
        note_counter(counter, 0);
      end
      last_engine = ENGINES - 1;
@@ -320,6 +328,7 @@ index cc8d200..66bbec3 100644
 +  endfunction
 +
 +  function automatic void note_core_release();
++    core_release_time = $realtime;
 +    status_high_until = $realtime + RELEASE_HIGH_NS;
 +  endfunction
  
@@ -359,7 +368,7 @@ index cc8d200..66bbec3 100644
    endtask
  
    task automatic core_reset(input int cycles);
-@@ -942,11 +1059,40 @@ module millau_t1_tb;
+@@ -942,11 +1068,40 @@ module millau_t1_tb;
    endtask
  
    // RING ACCESS
@@ -401,7 +410,7 @@ index cc8d200..66bbec3 100644
      ring.write(address, value);
    endtask
  
-@@ -1082,6 +1228,130 @@ module millau_t1_tb;
+@@ -1082,6 +1237,130 @@ module millau_t1_tb;
      end
    endfunction
  
@@ -532,7 +541,7 @@ index cc8d200..66bbec3 100644
    // TESTS
    task automatic start_run();
      ring.start_reset(12);
-@@ -1091,6 +1361,7 @@ module millau_t1_tb;
+@@ -1091,6 +1370,7 @@ module millau_t1_tb;
      end
      #1;
      rst_n = 1'b1;
@@ -540,7 +549,7 @@ index cc8d200..66bbec3 100644
      ring.wait_reset_released();
      repeat (8) begin
        @(negedge ring_clk);
-@@ -1252,6 +1523,10 @@ module millau_t1_tb;
+@@ -1252,6 +1532,10 @@ module millau_t1_tb;
      load_case("bands", "", 0);
  
      // READ EVERY REGISTER
@@ -551,7 +560,7 @@ index cc8d200..66bbec3 100644
      expect_register(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
      expect_register(REG_CONTROL, {29'd0, ALL_ENGINES}, 32'hFFFF_FFFF);
      poll_register(REG_STATUS, 32'h0, 32'hFFFF_FFFF, 20);
-@@ -1407,6 +1682,9 @@ module millau_t1_tb;
+@@ -1407,6 +1691,9 @@ module millau_t1_tb;
      logic [2:0] mask;
      int transaction;
      int header_slot;
@@ -561,7 +570,7 @@ index cc8d200..66bbec3 100644
  
      set_mask(3'b110);
      load_case("core_reset", "_0", 0);
-@@ -1506,6 +1784,67 @@ module millau_t1_tb;
+@@ -1506,6 +1793,67 @@ module millau_t1_tb;
      end
      expect_register(REG_CONTROL, 32'h0000_0002, 32'hFFFF_FFFF);
      check_counters();
@@ -629,7 +638,7 @@ index cc8d200..66bbec3 100644
    endtask
  
    task automatic test_ring_reset();
-@@ -1513,6 +1852,7 @@ module millau_t1_tb;
+@@ -1513,6 +1861,7 @@ module millau_t1_tb;
      int transaction;
      int watched_pool;
      int first_serial;
@@ -637,7 +646,7 @@ index cc8d200..66bbec3 100644
  
      set_mask(3'b011);
      load_case("ring_reset", "", 0);
-@@ -1600,6 +1940,500 @@ module millau_t1_tb;
+@@ -1600,6 +1949,522 @@ module millau_t1_tb;
      wait_quiet(4000);
      check_all_done();
      check_counters();
@@ -742,6 +751,7 @@ index cc8d200..66bbec3 100644
 +    logic [2:0] new_mask;
 +    logic [31:0] in_reset;
 +    logic [31:0] after_write;
++    logic [31:0] settled;
 +    int first_serial;
 +    int read_in_reset;
 +    int write;
@@ -769,15 +779,32 @@ index cc8d200..66bbec3 100644
 +    phase_bins[int'(($realtime - last_clk_edge) / 1.0) % 14] = 1'b1;
 +    ring.queue_packet(OP_READ, 6'd0, REG_STATUS, 32'h0, 1, read_in_reset);
 +    queue_control_write(new_mask, write);
++
++    // The read after the write comes 100 to 250 ns after its completion, so that some
++    // reads fall between in_ready rising and a late fixing edge.
++    ring.queue_gap(fixing_points % 4);
 +    ring.queue_packet(OP_READ, 6'd0, REG_STATUS, 32'h0, 1, read_after);
 +    write_edge = $realtime + WRITE_EDGE_CYCLES * RING_PERIOD_NS;
 +    release_core_reset_at(write_edge - lead_ns);
 +    finish_read(read_in_reset, REG_STATUS, in_reset, executed);
 +    finish_read(read_after, REG_STATUS, after_write, executed);
-+    if (!in_reset[8]) begin
-+      fail($sformatf("STATUS reads %08h 250 ns after E4 of a core reset", in_reset));
++    // no write is in flight, so no transfer may start before the core is ready
++    if (in_reset[9:8] !== 2'b01) begin
++      fail($sformatf("STATUS reads %08h 250 ns after E4 of a core reset with no write in flight", in_reset));
 +    end
-+    watch_first_block(first_serial, 20);
++    // The core took the marked transfer before in_ready rose, and its acknowledge
++    // reaches the ring node within 170 ns, so STATUS[9] is settled 200 ns later.
++    while (ready_rise_time < 0.0) begin
++      @(posedge clk);
++      if ($realtime > write_edge + 20_000.0) begin
++        fail("in_ready had not risen 20 us after the write");
++        finish_run();
++      end
++    end
++    do begin
++      @(posedge ring_clk);
++    end while ($realtime < ready_rise_time + 100.0);
++    read_register(REG_STATUS, settled);
 +    wait_quiet(100);
 +
 +    // which mask the first block followed
@@ -794,6 +821,10 @@ index cc8d200..66bbec3 100644
 +    end
 +    open = after_write[8];
 +    carried = engine == lowest_engine(new_mask);
++    if (carried && settled[9]) begin
++      fail($sformatf("STATUS reads %08h after the marked transfer that carried the write (lead %0.2f ns)",
++                     settled, lead_ns));
++    end
 +
 +    // a write that missed the first block applies from the next block after its transfer
 +    if (!carried) begin
@@ -1138,7 +1169,7 @@ index cc8d200..66bbec3 100644
    endtask
  
    // The input backs up once no beat is taken for the given number of cycles.
-@@ -1712,7 +2546,9 @@ module millau_t1_tb;
+@@ -1712,7 +2577,9 @@ module millau_t1_tb;
  
      // the ERRORS rounds of the framing run need crossings that repeat exactly
      ring_locked = test_name == "framing";
@@ -1149,7 +1180,7 @@ index cc8d200..66bbec3 100644
      case (test_name)
        "bands": run_case("bands");
        "edge": run_case("edge");
-@@ -1730,6 +2566,7 @@ module millau_t1_tb;
+@@ -1730,6 +2597,7 @@ module millau_t1_tb;
        "ring_reset": test_ring_reset();
        "stall": test_stall();
        "workload": test_workload();

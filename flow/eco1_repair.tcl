@@ -40,8 +40,8 @@ foreach scene {func_ss func_ff shift_ss shift_ff} {
 }
 
 # REPAIR
-# As in the frozen flow's ECO stage: repair adds and resizes cells but moves no others, and only the new and
-# resized cells may move in legalization.
+# As in the frozen flow's route and ECO stages: design-rule repair, then timing repair, which add and resize cells
+# but move no others, and only the new and resized cells may move in legalization.
 set before {}
 set places {}
 foreach inst [$block getInsts] {
@@ -49,6 +49,7 @@ foreach inst [$block getInsts] {
   dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
 }
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin 0.0 -skip_cell_moves -skip_buffer_removal -skip_pin_swap
 repair_timing -hold -hold_margin 0.02 -skip_cell_moves
 
