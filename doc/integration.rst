@@ -186,12 +186,12 @@ the largest distance of a register on a port path from the mean.
 ======== ====== ====== ======== ========= ======== ========= ===============
 clock    corner sinks  min (ns) mean (ns) max (ns) skew (ns) port regs (ns)
 ======== ====== ====== ======== ========= ======== ========= ===============
-clk      ss     10,083 2.916    3.097     3.246    0.329     0.134
-clk      tt     10,083 1.649    1.736     1.811    0.163     0.073
-clk      ff     10,083 1.111    1.175     1.223    0.112     0.047
-ring_clk ss     185    1.433    1.484     1.495    0.062     0.051
-ring_clk tt     185    0.814    0.851     0.857    0.043     0.037
-ring_clk ff     185    0.555    0.585     0.591    0.037     0.031
+clk      ss     10,086 2.916    3.097     3.246    0.330     0.134
+clk      tt     10,086 1.649    1.736     1.811    0.163     0.073
+clk      ff     10,086 1.111    1.175     1.223    0.112     0.047
+ring_clk ss     189    1.434    1.490     1.512    0.077     0.056
+ring_clk tt     189    0.815    0.854     0.866    0.051     0.040
+ring_clk ff     189    0.555    0.588     0.595    0.040     0.033
 ======== ====== ====== ======== ========= ======== ========= ===============
 
 The table is the output of ``make clocks``. The sign-off clocks check, which
@@ -214,10 +214,10 @@ pin (``scripts/integration_tables.py timing``):
 ======== ====== ================== ================== ===================
 clock    corner tree path min (ns) tree path max (ns) minimum period (ns)
 ======== ====== ================== ================== ===================
-clk      ss     2.526              3.264              12.561
-clk      ff     0.968              1.303              4.279
-ring_clk ss     1.113              1.286              7.968
-ring_clk ff     0.455              0.526              2.678
+clk      ss     2.526              3.265              12.561
+clk      ff     0.968              1.304              4.279
+ring_clk ss     1.114              1.295              8.328
+ring_clk ff     0.455              0.534              2.851
 ======== ====== ================== ================== ===================
 
 Port timing
@@ -236,9 +236,9 @@ Inputs, with the largest pin capacitance of the group:
 =========== ======== =========== =========== ============= ============= ============ ============
 ports       clock    cap ss (fF) cap ff (fF) setup ss (ns) setup ff (ns) hold ss (ns) hold ff (ns)
 =========== ======== =========== =========== ============= ============= ============ ============
-in_* inputs clk      55.4        47.9        2.148         0.556         1.894        0.803
-out_ready   clk      3.8         3.6         2.097         0.585         1.215        0.540
-ring_in_*   ring_clk 3.7         3.6         1.632         0.435         -0.192       0.002
+in_* inputs clk      55.3        47.9        2.148         0.556         1.894        0.803
+out_ready   clk      3.8         3.6         2.096         0.585         1.216        0.540
+ring_in_*   ring_clk 3.7         3.6         1.626         0.433         -0.190       0.003
 =========== ======== =========== =========== ============= ============= ============ ============
 
 Outputs, clock to output:
@@ -246,10 +246,10 @@ Outputs, clock to output:
 ============= ======== ========= =========== =========== =========== ===========
 ports         clock    load (fF) max ss (ns) max ff (ns) min ss (ns) min ff (ns)
 ============= ======== ========= =========== =========== =========== ===========
-in_ready      clk      10        4.864       1.722       4.766       1.698
+in_ready      clk      10        4.865       1.723       4.767       1.698
 out_* outputs clk      20        5.606       1.998       4.555       1.666
-ring_out_*    ring_clk 10        4.877       1.681       3.927       1.396
-scan_out      clk      10        4.563       1.606       4.040       1.499
+ring_out_*    ring_clk 10        4.880       1.682       3.931       1.398
+scan_out      clk      10        4.563       1.606       4.069       1.507
 ============= ======== ========= =========== =========== =========== ===========
 
 The ``in_*`` row covers ``in_valid``, ``in_data``, ``in_first``, ``in_last`` and
@@ -257,7 +257,7 @@ The ``in_*`` row covers ``in_valid``, ``in_data``, ``in_first``, ``in_last`` and
 The hold figures of the ``clk`` inputs are large because the tile's tree delays
 the capture by its insertion delay. A chip tree that balances the ``clk`` pin as
 suggested above launches the data that much later and takes the hold back. Of the
-inputs, 22 ``in_data`` pins present more than 20 fF, up to 55.4 fF on
+inputs, 22 ``in_data`` pins present more than 20 fF, up to 55.3 fF on
 ``in_data[17]`` at ss. The tile met its budgets with each input driven by a
 ``sky130_fd_sc_hd__buf_2``.
 
