@@ -14,3 +14,18 @@ millau_t1,setup_slack_ns,0.934776
 millau_t1,synth_cells,54728
 millau_t1,timed_endpoints,52304
 millau_t1,wire_length_um,3.09167e+06
+millau_t1_eco1,bench_cycles,45898
+millau_t1_eco1,bench_msamples_per_s,26.42
+millau_t1_eco1,cell_area_um2,599877
+millau_t1_eco1,core_area_um2,6.43258e+06
+millau_t1_eco1,die_area_um2,6.56286e+06
+millau_t1_eco1,excepted_endpoints,252
+millau_t1_eco1,exceptions,10
+millau_t1_eco1,hold_slack_ns,0.124711
+millau_t1_eco1,max_delays_ns,13.3
+millau_t1_eco1,period_ns,13.333
+millau_t1_eco1,power_mw,140.978
+millau_t1_eco1,setup_slack_ns,0.935416
+millau_t1_eco1,synth_cells,53394
+millau_t1_eco1,timed_endpoints,52339
+millau_t1_eco1,wire_length_um,3.09994e+06
