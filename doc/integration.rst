@@ -11,10 +11,13 @@ registers are specified in the Millau-T1 interface. These notes give what the ch
 needs to place, power, clock, time and test the tile.
 
 Every figure below names the command, view or run that gives it. Figures marked
-"sign-off" come from the whole sign-off run of release 1.1 (both modes at ss, tt
-and ff, Millau-T1 release notes), and the views are those under ``views/``, which
-``make views`` builds from the same final database. The other figures come from
-the commands named beside them on that database.
+"sign-off" come from the sign-off run of release 1.2, the functional ECO on
+release 1.1's layout (both modes at ss, tt and ff, Millau-T1 release notes), and
+the views are those under ``views/``, which ``make eco1-views`` builds from the
+same final database. The other figures come from the commands named beside them
+on that database. The ECO changed cells around the ring node only, so figures of
+the grid, pins and tracks are those of release 1.1's layout, which the ECO's
+frozen check shows unchanged.
 
 Outline and pins
 ================
@@ -360,14 +363,14 @@ buffered inside the tile, and the chip drives it like any other input.
 ====== ========== =============================================================
 chain  flops      notes
 ====== ========== =============================================================
-0      1,284      holds the 185 ring_clk flops, with a lockup latch
+0      1,285      holds the 189 ring_clk flops, with a lockup latch
                   (sky130_fd_sc_hd__dlxtn_1) where it passes into the clk flops
-1 to 3 1,284 each
-4 to 7 1,283 each
+1, 2   1,285 each
+3 to 7 1,284 each
 ====== ========== =============================================================
 
-The lengths are those of the flow's chain list (``build/flow/scan_chains.txt``)
-on the final netlist. The shift simulation of that netlist shifts a pattern
+The lengths are those of the ECO's chain list (``build/eco1/flow/scan_chains.txt``)
+on its final netlist. The shift simulation of that netlist shifts a pattern
 through all eight chains with no mismatch (``make check-scan``, SCAN PASS).
 
 The scan test runs at the tester's 25 MHz (40 ns), and the shift constraints
@@ -378,7 +381,7 @@ load, the capture cycle and the unload. The protocol is:
   the load, the capture cycle and the unload. The two clocks are then synchronous,
   and every path between them is timed at setup and hold.
 - ``scan_en`` is high while the chains load and unload; every clock gate is then
-  open. A full load takes 1,284 shift cycles, 51.36 us at 25 MHz.
+  open. A full load takes 1,285 shift cycles, 51.40 us at 25 MHz.
 - For the capture edge ``scan_en`` is low. It must settle within 10 ns of the
   clock edge before the capture edge, counted from the mean clock arrival, and
   may change no earlier than that edge: the constraints give it 10 ns at the
@@ -386,23 +389,25 @@ load, the capture cycle and the unload. The protocol is:
   10 ns each way.
 - In functional mode ``scan_en`` must be low.
 
-Inside the tile ``scan_en`` reaches 10,268 SE pins and the test enables of the 12
+Inside the tile ``scan_en`` reaches 10,275 SE pins and the test enables of the 12
 clock gates through 707 buffers and inverters. ``make shift-timing`` times the
 scan test on the final netlist with its parasitics:
 
 =================================== ====== ===================== =====================
 class                               paths  setup ss / ff (ns)    hold ss / ff (ns)
 =================================== ====== ===================== =====================
-capture, ``ring_clk`` to ``clk``    7      +18.837 / +19.477     +1.450 / +0.498
-capture, ``clk`` to ``ring_clk``    292    +21.279 / +26.693     +1.991 / +0.670
-``scan_en`` to SE and test enables  10,280 +20.710 / +26.489     +1.073 / +0.324
+capture, ``ring_clk`` to ``clk``    7      +18.834 / +19.476     +1.505 / +0.501
+capture, ``clk`` to ``ring_clk``    297    +21.265 / +26.688     +1.988 / +0.670
+``scan_en`` to SE and test enables  10,287 +20.710 / +26.489     +1.073 / +0.324
 clock gate enables (GATE and SCE)   24     +20.963 / +26.523     +2.157 / +0.686
 =================================== ====== ===================== =====================
 
-Sign-off's own extraction gives a little less hold on two rows: +1.416 and
-+0.441 ns on the capture paths from ``ring_clk`` into ``clk`` at ss and ff, +2.013
-and +0.723 ns the other way, and +1.023 and +0.311 ns on the ``scan_en`` paths
-(sign-off slack, shift mode).
+On release 1.1's layout, sign-off's own extraction gave a little less hold on
+two rows than this script: +1.416 and +0.441 ns on the capture paths from
+``ring_clk`` into ``clk`` at ss and ff, and +1.023 and +0.311 ns on the
+``scan_en`` paths. On release 1.2 the sign-off run gives +0.486 ns (ss) and
++0.125 ns (ff) of hold over the whole shift mode; its figures by class were not
+read out.
 
 From the port, ``scan_en`` reaches its pins 0.360 to 7.949 ns later at ss
 (0.123 to 2.834 ns at ff), with a slew of at most 1.028 ns at ss (0.492 ns at ff)
@@ -413,7 +418,8 @@ The ring tree reaches its registers 1.6 ns before the core tree at ss, so in the
 capture cycle the six paths from the ring node into the core see the capture edge
 after their launch. The layout's hold repair puts three to five delay cells on each
 (2.2 to 2.6 ns at ss); their hold slack is given above, and their functional bound
-of 13.3 ns keeps at least 8.96 ns of slack at ss (Millau-T1 specification, Capture
+of 13.3 ns keeps at least 8.55 ns of slack at ss (``control_first`` into
+``control_valid``) (Millau-T1 specification, Capture
 across the clock domains). The figures assume that the tester's edge reaches both
 clock pins at the same time. In the chip it may reach ``ring_clk`` at most
 0.441 ns before ``clk`` and at most 0.723 ns after it at ff (1.416 and 2.013 ns at
@@ -457,8 +463,8 @@ configuration compares them with fresh builds. ``make check-abstract`` and
 Waivers and open items
 ======================
 
-The tile is signed off at release 1.1: the whole sign-off run ends with SIGNOFF
-PASS, with 31 checks passed. Its setup slack is +0.935 ns (func, ss, at
+The tile is signed off at release 1.2: the ECO's sign-off run ends with SIGNOFF
+PASS, with 32 checks passed. Its setup slack is +0.935 ns (func, ss, at
 ``scan_out[5]``; +1.099 ns on the worst functional path) and its hold slack
 +0.125 ns (func and shift, ff), DRC has 0 markers and LVS is clean. The items below
 stay open or are waived, each with its figure.

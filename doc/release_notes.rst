@@ -2,6 +2,126 @@
 Millau-T1 release notes
 ==========================
 
+Release 1.2
+===========
+
+Release 1.2 is a functional ECO on the signed-off layout of release 1.1. After a
+core reset the ring node now fixes the engine mask of the first block at one
+``ring_clk`` edge, ``STATUS[8]`` falls at that edge, and a ``CONTROL`` write that
+completes while ``STATUS[8]`` reads 1 applies from the first block (Millau-T1
+interface, First block after a core reset). ``ID`` reads 0x4D543203, and
+``ID[11:8]`` = 2 tells software that it may rely on that rule. The open item on a
+``CONTROL`` write close to the mask capture after a core reset is closed.
+
+What changed and why:
+
+- In release 1.1 the core counted its mask as delivered when its synchronized
+  copy of the ring side's pending flag was low. A write that completed within
+  that synchronizer's delay of the capture let ``in_ready`` rise with the
+  previous mask, and no status bit told the ring master whether its write was in
+  time.
+- The RTL and bench changes stand as ``eco/rtl.patch`` and ``eco/tb.patch``,
+  which make applies to a copy. ``rtl/`` and ``tb/`` keep release 1.1's content,
+  and make still rebuilds release 1.1's database, whose DEF and GDS have the
+  sums listed under release 1.1.
+- The ring node gains ``first_mask_open``, the held flag ``control_first`` and a
+  synchronizer for the core's ``core_ready``. A transfer carries a write that
+  completes at its starting edge. The core loses the ``control_pending``
+  synchronizer, waits 16 cycles after a release before it counts itself ready,
+  and sets ``control_valid`` only on a marked transfer taken while ready.
+- The layout change is a scripted stage on release 1.1's final database
+  (``make eco1``): 99 cells added, 28 removed and none
+  moved, 234 nets rerouted (sign-off frozen figures). The new flops are
+  scan flops in the nearest chains, which hold 1,284 or 1,285 flops.
+- The design review gained rows E1 to E6. E1 was a fault: a fixing edge taken
+  before the ring node saw a short core reset could release ``in_ready`` with an
+  old mask. The 16-cycle wait is its fix.
+
+The layout is that of commit 358d601 (the ECO stage's last change is commit
+b88a372). In a clean checkout with an empty build folder, ``make signoff
+SIGNOFF_FLAGS=--record`` at commit ce7309f rebuilt release 1.1 and gave SIGNOFF
+PASS for its configuration (31 checks passed), with every own check passing and
+with the DEF and GDS sums of release 1.1. Two faults of the ECO stage, found by
+sign-off's electrical check in parallel runs, were fixed (run record "First
+block's mask fixed at one edge, functional ECO, release 1.2"), and the ECO half
+of ``make signoff`` was run again in the same checkout at commit 358d601:
+SIGNOFF PASS for ``signoff/millau_t1_eco1.toml``, 32 checks passed (levels had
+nothing to judge, and record wrote its figures), with every own check of the ECO
+passing, in 3,562 s.
+
+Results of release 1.2
+----------------------
+
+================================ ======================================= ===============================================
+target                           specification                           release 1.2
+================================ ======================================= ===============================================
+core clock, setup                75 MHz at ss, 5% OCV, 0.4 ns            +0.935 ns (func, ``scan_out[5]``), +1.099 ns (MQ coder), +10.844 ns (shift)
+hold                             50 ps uncertainty                       +0.125 ns (func and shift, ff)
+new crossing                     bounded at 13.3 ns                      ``control_first`` to ``control_valid`` +8.554 ns (func, ss)
+scan test, capture across clocks 25 MHz, both pins on the tester's edge  hold +1.505 ns (ss), +0.501 ns (ff), own shift-mode timing
+scan shift                       25 MHz, eight chains                    1,284 to 1,285 flops a chain, shift PASS
+port budgets                     in 5.3 ns, out 6.0 ns, ring 25 ns       met; port registers within 0.140 ns of the mean (func)
+clock skew                       at most 0.7 ns                          0.351 ns at ss
+insertion delay                  at most 4.0 ns                          3.108 ns mean, 3.246 ns latest, at ss
+static IR drop                   at most 3% per rail                     0.98% (17.6 mV)
+padding rule                     five-pin cells padded                   26,268 cells, 0 violations
+clock layers                     met3 and met4 above the leaves          0 violations, 1,143 jogs of at most 1.53 um
+reserved met4 tracks             no shape outside the SRAMs              0 shapes on 960 tracks
+throughput                       at least 26.0 Msample/s                 26.42 Msample/s
+size                             about 37,000 cells, ceiling 74,000      53,394 synthesized (patched RTL), 62,299 placed
+ECO                              no start cell moved                     99 added, 28 removed, 0 moved, 234 nets rerouted
+DRC, LVS, routing, antennas      clean                                   0, clean, 0, 0
+function                         bench, coverage, mutants, equivalence   12 runs pass; 100% lines, 99.8% branches; 30 of 30
+power                            workload activity                       141.0 mW (87.7 mW in the SRAMs, estimated)
+================================ ======================================= ===============================================
+
+Views of release 1.2
+--------------------
+
+The small views under ``views/`` are those of the ECO's final database and equal
+those of the clean build (``rebuilt``, 5 of 5). Release 1.1's small views now
+stand under ``views/release_1_1``, where its own configuration still compares
+them with its rebuilt views.
+
+=============================== =========================================================================
+file                            SHA-256
+=============================== =========================================================================
+views/millau_t1.lef             af686e654157950ec6d2c74c8317a5cf44548efa5053d2466b0c95c63bf07d4a
+views/millau_t1_ss.lib          3250c6cfeae6537258ced1f4be623576df73460f9cedc8f9c46b26a834aded25
+views/millau_t1_ff.lib          d32afdeb7ef785738d2b4bbdfac5ebeb7177bfcfbd78360fc0ea2e3506790d44
+views/millau_t1_func.sdc        45ca329fcc62a5262cfe7b278fa78a2e236211fae9a3802c5f0e1db702511924
+views/millau_t1_shift.sdc       c6bdfec7dfeccb6e8e3026a18321f296ccc01add0e92dd6dc81a3c46a7862a34
+final/millau_t1.gds             839dfef79a8712cc3534c46c3aaba2f0be05946362072fe6e3ce18528451d9d4
+final/millau_t1.v               0943cb593b56b909c06d81e4ed4c264232d729110031e9dcb1670a3122b8d5cc
+final/millau_t1_power.v         13c41adf0df93bbbe10d9d101fad00ab03209e7c8b6d4d913f0978d4559901a2
+final/millau_t1_ss.spef         566315644b4767253ec5c8bb55b69fd7d07ece0f3051eb109a62bc68bc5b0b9a
+final/millau_t1_ff.spef         efb04df96a5d5896cfa14b51bc60dc6f4c0105ec91a453b5f6ad5883a36c6624
+final/millau_t1.def             0e2f670a1fc38557daa40196a0e3a25d23955ba04a0762e33645d855ce4909fe
+=============================== =========================================================================
+
+The abstract LEF is the same file as release 1.1's, because the ECO changed no
+pin, outline or layer that it shows.
+
+The ``final/`` files stand under ``build/eco1/flow``. Two builds of the ECO, in
+the working tree and in the clean checkout, gave the same DEF and GDS.
+
+Open items of release 1.2
+-------------------------
+
+- FIFO stalls at Laplacian mean 1000 miss the aim of under 1%: 728 of 69,632
+  coding cycles (1.05%) at the unit bench's seed, 0.97% to 1.39% over seeds 1
+  to 8. The RTL is frozen, and the item stands in the pending list.
+- The SRAM address pins are listed under ``[[timing.macro_pin]]``: 28.8 to
+  31.5 ps at tt and 43.2 to 47.5 ps at ss (``make sram-slew`` on the ECO).
+- Five hand-made mutants of the ECO's logic survive the bench: one equivalent,
+  two that change ``STATUS[8]`` only where no ring read can reach, one that
+  matters only at a slower ring clock, and one that sends one more transfer of
+  the same value. The 10 MHz bound on ``ring_clk`` for the core's wait is
+  derived, not simulated.
+- SRAM timing, power and IR drop are estimates, the timing models are 0.4 to
+  2.8 ns optimistic on the reset pins, DRC did not check density, and DRC and
+  LVS treat the SRAMs as black boxes.
+
 Release 1.1
 ===========
 
@@ -87,8 +207,8 @@ power                            workload activity                       141.0 m
 Views of release 1.1
 --------------------
 
-The small views under ``views/`` equal those of the clean build (``rebuilt``,
-5 of 5). The large views are rebuilt by ``make finish`` and ``make views``.
+The small views, which stand under ``views/release_1_1`` since release 1.2,
+equal those of the clean build (``rebuilt``, 5 of 5). The large views are rebuilt by ``make finish`` and ``make views``.
 
 =============================== =========================================================================
 file                            SHA-256

@@ -10,41 +10,50 @@ block and with their pass lengths, to rate control on its east edge. It is one f
 
 ## Targets and results
 
-Release 1.1. The figures come from the whole sign-off run of commit c2eba09 (layout of commit ea4194d),
-run from a clean checkout with an empty build folder by `make signoff SIGNOFF_FLAGS=--record` (run record
-"Scan enable and capture timed in shift mode, release 1.1"), in both modes at ss, tt and ff, and from the
-project's own checks that the same command runs on the same final database. The level is flat, so the sign-off command's timing is the
-flat timing of the tile.
+Release 1.2, a functional ECO on release 1.1's layout. The figures come from the sign-off run of the ECO's
+configuration (`signoff/millau_t1_eco1.toml`) at commit 358d601, in a clean checkout with an empty build folder
+that first rebuilt and signed off release 1.1 (run record "First block's mask fixed at one edge, functional ECO,
+release 1.2"), in both modes at ss, tt and ff, and from the project's own checks that `make signoff` runs on the
+same final database. The level is flat, so the sign-off command's timing is the flat timing of the tile.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| Core clock, setup | 75 MHz (13.333 ns) at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | slack +0.935 ns (func, at `scan_out[5]` on its 10 ns output budget); +1.099 ns on the worst path among the functional ports and registers (the MQ coder's byte-out in engine 2, `ct[1]` to `pending[2]`); +10.841 ns (shift) | sign-off slack, `scripts/worst_paths.py` on its setup reports |
+| Core clock, setup | 75 MHz (13.333 ns) at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | slack +0.935 ns (func, at `scan_out[5]` on its 10 ns output budget); +1.099 ns on the worst path among the functional ports and registers (the MQ coder's byte-out in engine 2, `ct[1]` to `pending[2]`); +10.844 ns (shift) | sign-off slack, `scripts/worst_paths.py` on its setup reports |
 | Hold | 50 ps uncertainty, every mode and corner | slack +0.125 ns (func and shift, ff) | sign-off slack |
-| Ring clock and crossings | 20 MHz, asynchronous; crossings bounded by one core period | every crossing listed by scheme and bounded at 13.3 ns | sign-off crossings, constrained |
-| Scan test | 25 MHz on eight chains, full scan | eight chains of 1,283 to 1,284 flops; a pattern shifts through every chain of the final netlist; in shift mode `scan_en` (10,280 pins), the clock gates' test enables and the capture paths across `clk` and `ring_clk` are timed; hold +0.311 ns on `scan_en` and +0.441 ns on the capture paths from `ring_clk` into `clk`, at ff | `make check-scan`, sign-off slack, `make shift-timing` |
-| Port budgets | in 5.3 ns, out 6.0 ns, ring 25 ns each way | met in both modes at ss, tt and ff; port registers within 0.140 ns of the mean at ss in func (limit 0.5), and all registers within 0.202 ns in shift, where `scan_en` reaches every one (limit 1.2) | sign-off sdc, slack, clocks |
-| Clock skew | at most 0.7 ns | 0.351 ns at ss (the project's own target 0.5 ns) | sign-off clocks; `make clocks` gives 0.329 ns from earliest to latest |
+| Ring clock and crossings | 20 MHz, asynchronous; crossings bounded by one core period | every crossing listed by scheme (115) and bounded at 13.3 ns; the new `control_first` to `control_valid` path has +8.554 ns at ss | sign-off crossings, constrained, slack |
+| Scan test | 25 MHz on eight chains, full scan | eight chains of 1,284 to 1,285 flops; a pattern shifts through every chain of the final netlist; in shift mode `scan_en` (10,287 pins), the clock gates' test enables and the capture paths across `clk` and `ring_clk` are timed; hold +0.324 ns on `scan_en` and +0.501 ns on the capture paths from `ring_clk` into `clk`, at ff | `make check-scan`, sign-off slack, `make shift-timing` |
+| Port budgets | in 5.3 ns, out 6.0 ns, ring 25 ns each way | met in both modes at ss, tt and ff; port registers within 0.140 ns of the mean at ss in func (limit 0.5), and all registers within 0.203 ns in shift, where `scan_en` reaches every one (limit 1.2) | sign-off sdc, slack, clocks |
+| Clock skew | at most 0.7 ns | 0.351 ns at ss (the project's own target 0.5 ns) | sign-off clocks; `make clocks` gives 0.330 ns from earliest to latest |
 | Insertion delay | at most 4.0 ns | 3.108 ns mean at ss; 3.246 ns to the latest register (the project's own target 3.5 ns) | sign-off clocks, `make clocks`, `make clock-segments` |
 | Static IR drop | at most 3% per rail | 0.98% (17.6 mV), fed at the west and east ends of the met5 straps, 6 mW in each SRAM | sign-off ir |
 | Starting utilization | 44% | 44.09%, core 4395.76 x 1463.36 um; die 6,562,856 um2 (goal at most 6,563,000) | `make utilization`, sign-off goals |
-| Padding rule | every cell with five or more signal pins padded one site each side | 26,253 cells checked, 0 violations | `make check-rules` |
+| Padding rule | every cell with five or more signal pins padded one site each side | 26,268 cells checked, 0 violations | `make check-rules` |
 | Clock layers | no clock net above the leaf buffers off met3 and met4 | 0 violations; 1,143 jogs of at most 2 um inside pin via stacks, the longest 1.53 um | `make check-rules` |
 | Reserved met4 tracks | no shape on one met4 track in five outside the SRAMs | 0 shapes on 960 tracks; all 159 SRAM pins on or beside a track reached by a via3 on the pin | `make check-rules`, `make escapes` |
 | Throughput | at least 26.0 Msample/s, sustained | 26.42 Msample/s over 15 blocks of 12 planes | bench run workload |
-| Size | about 37,000 cells, ceiling 74,000 | 54,728 synthesized, 62,228 placed, three engines | sign-off size, placement |
+| Size | about 37,000 cells, ceiling 74,000 | 53,394 synthesized from the patched RTL (54,728 at release 1.1, whose netlist the layout keeps outside the ECO's cones), 62,299 placed, three engines | sign-off size, placement |
 | DRC, LVS, routing, antennas | clean | 0 DRC markers, LVS clean, 0 router violations, no antenna violation | sign-off drc, lvs, routing, antenna |
-| Function | bench, gate simulation, coverage, mutants, equivalence | all runs pass on RTL and netlists; coverage 100% lines, 99.8% branches; 100% of mutants caught | sign-off function and logic checks |
+| Function | bench, gate simulation, coverage, mutants, equivalence | all 12 runs pass on the patched RTL and on both netlists; coverage 100% lines, 99.8% branches; 100% of mutants caught; the ECO netlist proved equal to the patched RTL's | sign-off function and logic checks, `make eco1-equiv` |
 | Power | workload activity | 141.0 mW, 87.7 mW of it in the SRAMs (estimate: typical-only SRAM views) | sign-off power |
+| ECO | start from release 1.1's final database; no start cell moved | 99 cells added, 28 removed, 0 moved, 0 resized, 234 nets rerouted (targets at most 120, 40, 0 and 300); ports, pins, pin order, outline and placement frozen | sign-off frozen and goals |
 
 ## Status
 
-**Signed off at release 1.1.** The whole sign-off run gives SIGNOFF PASS (31 checks passed; frozen, levels and record have nothing to judge), and the project's own
-checks pass on the same database: the three layout rules, the scan shift and four-state reset runs, the
-shift-mode timing of the scan test, the clock limits at ss, tt and ff, the abstract against the layout
-and the timing models against flat timing. The seven planted faults of the own checks are each caught
-in the sign-off run, and the committed views equal those of the clean build. The release run
-(`signoff run --release`) is recorded in the same run record and in the Millau-T1 release notes.
-Release 1.0 (commit 1898f81, layout of commit ce3f934) stays buildable from its commit.
+**Signed off at release 1.2.** From a clean checkout with an empty build folder, `make signoff` rebuilt
+release 1.1's database, whose DEF and GDS equal the sums of its release notes, and gave SIGNOFF PASS for
+`signoff/millau_t1.toml` (31 checks passed); the ECO of release 1.2 then gave SIGNOFF PASS for
+`signoff/millau_t1_eco1.toml` (32 checks passed, with `frozen` and the ECO's own targets among them), and the
+project's own checks pass on both final databases: the three layout rules, the scan shift and four-state reset
+runs, the shift-mode timing of the scan test, the clock limits at ss, tt and ff, the abstract against the
+layout, the timing models against flat timing, and for the ECO the equivalence of its netlist with the patched
+RTL's. Release 1.1 (commit c2eba09, layout of commit ea4194d) stays buildable and is
+signed off by its own configuration.
+
+Release 1.2 fixes the mask of the first block after a core reset at one `ring_clk` edge, at which `STATUS[8]`
+falls: a `CONTROL` write that completes while `STATUS[8]` reads 1 reaches the first block (Millau-T1
+interface, First block after a core reset), and `ID[11:8]` reads 2. The RTL and bench changes stand as
+patches in `eco/`, applied by make to a copy, so `rtl/` and `tb/` keep release 1.1's content. The ECO is a
+scripted stage on release 1.1's final database (`make eco1`).
 
 Open items, with their figures:
 
@@ -54,17 +63,19 @@ Open items, with their figures:
 - The SRAM address pins are listed under `[[timing.macro_pin]]`: the macro views limit their slew to 40 ps and
   are characterized at tt only. They see 28.8 to 31.5 ps at tt, within that limit, and 43.2 to 47.5 ps at ss,
   which no kit cell betters (`make sram-slew`).
-- A `CONTROL` write landing within about two core cycles of the post-reset mask capture can let `in_ready`
-  rise with the previous mask; the new mask applies from the next block.
+- Five hand-made mutants of the ECO's logic are not caught by the bench: one is equivalent, two change
+  `STATUS[8]` only where no ring read can reach at 20 and 75 MHz, one matters only at a slower ring clock, and
+  one sends one more transfer of the same value. The bound of a `ring_clk` of 10 MHz or faster for the core's
+  16-cycle wait is derived, not simulated.
 - SRAM timing, power and IR drop are estimates, because the macro views are typical-only and carry no power.
 - The timing models are for functional mode, and are optimistic on the reset pins, which must be budgeted from
   the flat figures (Millau-T1 integration notes, Port timing).
 - DRC did not check density, and DRC and LVS treat the SRAMs as black boxes.
 
-Closed in release 1.1: the capture cycle of a scan test across `clk` and `ring_clk`, with both clock pins on
-the tester's edge, is timed at setup and hold in shift mode. The six paths from the ring node into the core
-meet hold by +1.416 ns at ss and +0.441 ns at ff (sign-off slack), held apart by 23 delay cells from the flow's hold repair;
-the ring tree is unchanged (`make shift-timing`; Millau-T1 specification, Capture across the clock domains).
+Closed in release 1.2: a `CONTROL` write close to the mask capture after a core reset could let `in_ready`
+rise with the previous mask. The bench run `first_mask` sweeps the write across the fixing edge at 14
+`ring_clk` phases (90 points) and finds no first block with a mask other than the one that `STATUS[8]`
+promised.
 
 **RTL freeze.** The RTL is frozen at commit 3c4f6f2, the last RTL change (the reset synchronizer's
 third flop, called for by the crossings check). At 44% starting utilization its netlist gives a die of
@@ -78,12 +89,16 @@ the bench cases, runs the unit benches and the four-state reset simulation of th
 testbench with coverage and mutants under the sign-off command, takes the
 layout flow through global placement and scan stitching, proves that netlist equal to the RTL, runs
 the early sign-off on the placed database and checks the placed design against the floorplan and scan
-targets.
+targets. For release 1.2 it also applies the patches in `eco/` to a copy, which fails if a patch does not
+apply, and runs the patched bench under the sign-off command and the four-state reset simulation of the
+patched RTL.
 
 | target | what it does |
 |---|---|
 | `make test` | the CI checks above |
-| `make signoff` | the whole flow to GDS and views, then the whole sign-off run and the project's own checks (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make signoff` | both releases: release 1.1's flow to GDS and views and the ECO of release 1.2 on it, then the sign-off run and the project's own checks of each (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make eco1`, `make eco1-views` | the ECO of release 1.2 on release 1.1's final database, and its views |
+| `make eco1-bench`, `make eco1-equiv` | the patched bench under the sign-off command, and the ECO netlist's equivalence with the patched RTL |
 | `make finish views` | the flow to the final DEF, GDS, netlists, SPEF, abstract LEF, Liberty at ss and ff, SDC and SHA-256 sums |
 | `make copy-views` | copies the small views to `views/`, which sign-off compares with fresh builds |
 | `make checks` | the four-state reset simulation, the scan shift simulation and the three layout rules |
@@ -111,8 +126,9 @@ every generated file and is never committed.
 | `constraints/` | one SDC for each mode, `func` and `shift` |
 | `flow/` | one Tcl script for each layout stage, with the flow's settings |
 | `scripts/` | the project's own checks and small utilities |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of release 1.1 and of the ECO, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review and release notes |
-| `views/` | the committed small views: abstract LEF, Liberty at ss and ff, SDC of each mode |
+| `views/` | the committed small views of release 1.2: abstract LEF, Liberty at ss and ff, SDC of each mode; release 1.1's under `views/release_1_1` |
+| `eco/` | the RTL and bench patches of release 1.2 and the ECO's design file |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | the tool layer |
