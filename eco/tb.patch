@@ -466,7 +466,7 @@ index cc8d200..299d552 100644
 +    end
 +  endtask
 +
-+  // FIRST BLOCK HELPERS
++  // FIRST BLOCK TASKS
 +  // A block of one beat with in_first and in_last is padded and has P = 0, so its
 +  // trailer alone tells which engine took it. One expectation serves every copy.
 +  localparam int MASK_TURNS = 6;
