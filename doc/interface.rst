@@ -301,7 +301,8 @@ A transfer carries the value that ``CONTROL`` holds after the edge at which it
 starts, so a write that completes at that edge travels with it. A write to
 ``CONTROL`` during a transfer marks it pending, and the latest value is sent
 after the acknowledge. ``STATUS[9]`` is high from the write until the request of
-the transfer that carries it is acknowledged. The core uses a new mask from the
+the transfer that carries it is acknowledged, and while the request of any
+transfer is up, the marked one after a reset included. The core uses a new mask from the
 next block start after the transfer.
 
 Status comes back the other way. The core side takes a snapshot of the busy bits,

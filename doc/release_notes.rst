@@ -47,7 +47,11 @@ block's mask fixed at one edge, functional ECO, release 1.2"), and the ECO half
 of ``make signoff`` was run again in the same checkout at commit 358d601:
 SIGNOFF PASS for ``signoff/millau_t1_eco1.toml``, 32 checks passed (levels had
 nothing to judge, and record wrote its figures), with every own check of the ECO
-passing, in 3,562 s.
+passing, in 3,562 s. ``signoff run signoff/millau_t1_eco1.toml --release`` at
+commit 9f1d622 ended with SIGNOFF PASS with the release bars, 33 checks passed
+(levels had nothing to judge), record 17 of 17 within 2%, exit status 0, in
+2,833 s. The commits after 9f1d622 change documents, a comment of the bench
+patch and the records of these runs.
 
 Results of release 1.2
 ----------------------

@@ -7,7 +7,11 @@ ce7309f built release 1.1 from synthesis to views and gave SIGNOFF PASS for ``si
 final database, whose DEF and GDS have the SHA-256 sums of release 1.1's notes. Its ECO step was then
 stopped on a fault found in a parallel run (below), and the same checkout, brought to commit 358d601,
 ran the ECO half of ``make signoff``: ``make eco1-views``, ``signoff run signoff/millau_t1_eco1.toml
---record`` and ``make eco1-signoff-checks``. Verdict: SIGNOFF PASS, 32 checks passed (levels had nothing to judge, and record wrote its 15 figures), and every own check of the ECO passed on its final database: ``make eco1-equiv`` EQUIVALENT, four-state reset on the patched RTL and the ECO netlist, scan shift, the three rules, escapes, clocks at ss, tt and ff, abstract, models and shift-mode timing. The ECO half took 3,562 s with the ECO build and views.
+--record`` and ``make eco1-signoff-checks``. Verdict: SIGNOFF PASS, 32 checks passed (levels had nothing to judge, and record wrote its 15 figures), and every own check of the ECO passed on its final database: ``make eco1-equiv`` EQUIVALENT, four-state reset on the patched RTL and the ECO netlist, scan shift, the three rules, escapes, clocks at ss, tt and ff, abstract, models and shift-mode timing. The ECO half took 3,562 s with the ECO build and views. The release run,
+``signoff run signoff/millau_t1_eco1.toml --release`` in the working tree at commit 9f1d622 (the ECO's
+figures just recorded; later commits change documents and a comment of the bench patch only), gave SIGNOFF
+PASS with the release bars: 33 checks passed (levels had nothing to judge), record 17 of 17 within 2% of
+``runs/signoff.csv``, exit status 0, in 2,833 s.
 
 What changed and why
 --------------------
@@ -158,6 +162,11 @@ Verdict lines
     PASS  faults       6 of 6 items passed, 616 s
     N/A   record       15 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS millau_t1_eco1: 32 passed; not applicable: levels, record
+
+  the release run of the ECO's configuration:
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS millau_t1_eco1: 33 passed; not applicable: levels
 
   and, for release 1.1 in the same checkout:
 

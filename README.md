@@ -46,7 +46,8 @@ release 1.1's database, whose DEF and GDS equal the sums of its release notes, a
 project's own checks pass on both final databases: the three layout rules, the scan shift and four-state reset
 runs, the shift-mode timing of the scan test, the clock limits at ss, tt and ff, the abstract against the
 layout, the timing models against flat timing, and for the ECO the equivalence of its netlist with the patched
-RTL's. Release 1.1 (commit c2eba09, layout of commit ea4194d) stays buildable and is
+RTL's. The release run of the ECO's configuration (`signoff run --release`) gave SIGNOFF PASS with the
+release bars, 33 checks passed and its record within 2%. Release 1.1 (commit c2eba09, layout of commit ea4194d) stays buildable and is
 signed off by its own configuration.
 
 Release 1.2 fixes the mask of the first block after a core reset at one `ring_clk` edge, at which `STATUS[8]`
