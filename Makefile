@@ -53,7 +53,7 @@ ECO1_MAKE = $(MAKE) FLOW_DIR=$(ECO1_FLOW) CHECK_DIR=build/eco1/checks \
   SCAN_BENCH=$(ECO1_SRC)/tests/scan/millau_t1_scan_tb.sv \
   -o $(ECO1_FINAL)/millau_t1.def -o $(ECO1_FINAL)/millau_t1.gds
 
-.PHONY: eco1-bench eco1-reset-rtl eco1-views eco1-copy-views eco1-signoff-checks
+.PHONY: eco1-bench eco1-reset-rtl eco1-views eco1-copy-views eco1-signoff-checks eco1-model-before
 
 eco1-bench: eco1-src
 	$(SIGNOFF) run $(ECO1_CONFIG) --only lock,design,bench --out build/signoff/eco1_bench
@@ -70,9 +70,22 @@ $(ECO1_DIR)/views.done: $(ECO1_FINAL)/millau_t1.gds
 
 # The committed views of the latest release are those of the ECO.
 eco1-copy-views: eco1-views
-	cp $(addprefix $(ECO1_FLOW)/views/,millau_t1.lef millau_t1_ss.lib millau_t1_ff.lib millau_t1_func.sdc millau_t1_shift.sdc) views/
+	cp $(addprefix $(ECO1_FLOW)/views/,$(notdir $(SMALL_VIEWS))) views/
 
-eco1-signoff-checks: eco1-views eco1-equiv eco1-reset-rtl
+# Release 1.2's models, which judged neither the reset pins nor shift mode, must fail the model check.
+ECO1_MODELS_1_2 := $(ECO1_DIR)/models_1_2
+eco1-model-before: eco1-views
+	rm -rf $(ECO1_MODELS_1_2) && mkdir -p $(ECO1_MODELS_1_2)
+	for corner in $(VIEW_CORNERS); do \
+	  cp views/release_1_2/millau_t1_$$corner.lib $(ECO1_MODELS_1_2)/millau_t1_func_$$corner.lib; done
+	if $(ECO1_MAKE) check-model MODEL_DIR=$(ECO1_MODELS_1_2) MODEL_REPORT=$(ECO1_MODELS_1_2)/model_vs_flat.txt \
+	  MODEL_TABLES=$(ECO1_MODELS_1_2)/ports > $(ECO1_MODELS_1_2)/check.log 2>&1; then \
+	  echo "FAIL: release 1.2's models pass the model check"; exit 1; fi
+	grep -E '^(func|shift) (ss|ff): (ring_)?rst_n setup \(bound\) differs by .*optimistic' $(ECO1_MODELS_1_2)/model_vs_flat.txt
+	grep -E '^shift (ss|ff): the comparison could not run' $(ECO1_MODELS_1_2)/model_vs_flat.txt
+	tail -1 $(ECO1_MODELS_1_2)/model_vs_flat.txt
+
+eco1-signoff-checks: eco1-views eco1-equiv eco1-reset-rtl eco1-model-before
 	$(ECO1_MAKE) clocks clock-segments sram-slew check-reset check-scan check-rules escapes check-abstract check-model \
 	  shift-timing
 

@@ -47,22 +47,32 @@ $(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py
 # VIEWS
 VIEW_WORK := $(VIEWS_DIR)/work
 VIEW_LEF := $(VIEWS_DIR)/millau_t1.lef
-VIEW_LIBS := $(VIEWS_DIR)/millau_t1_ss.lib $(VIEWS_DIR)/millau_t1_ff.lib
+VIEW_MODES := func shift
+VIEW_CORNERS := ss ff
+VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/millau_t1_$(mode)_$(corner).lib))
+VIEW_LIBS_1_1 := $(VIEWS_DIR)/millau_t1_ss.lib $(VIEWS_DIR)/millau_t1_ff.lib
 VIEW_SDCS := $(VIEWS_DIR)/millau_t1_func.sdc $(VIEWS_DIR)/millau_t1_shift.sdc
 SMALL_VIEWS := $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_SDCS)
 ABSTRACT_INPUTS := $(VIEW_WORK)/abstract_pins.lef $(VIEW_WORK)/abstract_shapes.lef $(VIEW_WORK)/abstract_plan.txt
 VIEW_SOURCES := $(call digest,flow/views.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS))
 HANDOFF_FILES := millau_t1.gds millau_t1.v millau_t1_power.v millau_t1_ss.spef millau_t1_ff.spef
+view_session = $(VIEWS_DIR)/millau_t1_$(1).lib $(foreach mode,$(VIEW_MODES),$(VIEW_WORK)/model_$(mode)_$(1).lib \
+  $(VIEW_WORK)/bounds_$(mode)_$(1).txt)
 
-views: $(SMALL_VIEWS) $(VIEWS_DIR)/SHA256SUMS
+views: $(SMALL_VIEWS) $(VIEW_LIBS_1_1) $(VIEWS_DIR)/SHA256SUMS
 
-# Each corner's timing model is written in a session of its own. The slow corner's session also writes the
-# constraints and the abstract's inputs.
-$(VIEWS_DIR)/millau_t1_ss.lib $(VIEW_SDCS) $(ABSTRACT_INPUTS) &: $(FINAL_DEF) $(VIEW_SOURCES)
+# Each corner's timing models are written in a session of their own. The slow corner's session also writes the
+# constraints and the abstract's inputs. Release 1.1's functional models (millau_t1_ss.lib, millau_t1_ff.lib) keep
+# their form for its own comparison; the models by mode and corner are the hand-off views.
+$(call view_session,ss) $(VIEW_SDCS) $(ABSTRACT_INPUTS) &: $(FINAL_DEF) $(VIEW_SOURCES)
 	$(call timed,views_ss,CORNER=ss $(PLACE) flow/views.tcl)
 
-$(VIEWS_DIR)/millau_t1_ff.lib: $(FINAL_DEF) $(VIEW_SOURCES)
+$(call view_session,ff) &: $(FINAL_DEF) $(VIEW_SOURCES)
 	$(call timed,views_ff,CORNER=ff $(PLACE) flow/views.tcl)
+
+$(VIEW_LIBS): $(VIEWS_DIR)/millau_t1_%.lib: $(VIEW_WORK)/model_%.lib $(VIEW_WORK)/bounds_%.txt \
+  $(call digest,scripts/model_bounds.py)
+	$(PYTHON) scripts/model_bounds.py --model $(VIEW_WORK)/model_$*.lib --bounds $(VIEW_WORK)/bounds_$*.txt --out $@
 
 $(VIEW_LEF): $(ABSTRACT_INPUTS) $(call digest,scripts/abstract_lef.py)
 	$(PYTHON) scripts/abstract_lef.py --pins $(VIEW_WORK)/abstract_pins.lef --shapes $(VIEW_WORK)/abstract_shapes.lef \
@@ -84,13 +94,20 @@ check-abstract: $(VIEW_LEF) $(FINAL_DEF)
 	$(PYTHON) scripts/check_abstract.py --lef $(VIEW_LEF) --def $(FINAL_DEF) --settings flow/settings.tcl \
 	  --report $(VIEWS_DIR)/abstract_check.txt
 
-# Flat timing of the routed tile against each corner's model, both under the functional constraints.
-check-model: $(VIEW_LIBS) $(FINAL_DEF)
-	for corner in ss ff; do for side in flat model; do \
-	  CORNER=$$corner SIDE=$$side $(PLACE) scripts/port_timing.tcl > $(VIEW_WORK)/ports_$${side}_$$corner.log 2>&1 \
-	    || { tail -20 $(VIEW_WORK)/ports_$${side}_$$corner.log; exit 1; }; \
-	done; done
-	$(PYTHON) scripts/compare_model.py --tables $(VIEW_WORK) --report $(VIEWS_DIR)/model_vs_flat.txt
+# Flat timing of the routed tile against each model, at its corner and under its mode's constraints. MODEL_DIR
+# points the check at other models of the same names.
+MODEL_DIR ?= $(VIEWS_DIR)
+MODEL_REPORT ?= $(VIEWS_DIR)/model_vs_flat.txt
+MODEL_TABLES ?= $(VIEW_WORK)/ports
+check-model: $(if $(filter $(VIEWS_DIR),$(MODEL_DIR)),$(VIEW_LIBS)) $(FINAL_DEF)
+	rm -rf $(MODEL_TABLES) && mkdir -p $(MODEL_TABLES)
+	status=0; for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do for side in flat model; do \
+	  MODE=$$mode CORNER=$$corner SIDE=$$side MODEL=$(MODEL_DIR)/millau_t1_$${mode}_$$corner.lib TABLES=$(MODEL_TABLES) \
+	    $(PLACE) scripts/port_timing.tcl > $(MODEL_TABLES)/$${side}_$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(MODEL_TABLES)/$${side}_$${mode}_$$corner.log; status=1; }; \
+	done; done; done; \
+	$(PYTHON) scripts/compare_model.py --tables $(MODEL_TABLES) --models $(MODEL_DIR) --report $(MODEL_REPORT) \
+	  && exit $$status
 
 clocks: $(FINAL_DEF)
 	for corner in ss tt ff; do \

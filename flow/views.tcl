@@ -19,23 +19,28 @@ read_db $build_dir/final/millau_t1.odb
 set ::clock_tree_built 1
 
 # CONSTRAINTS
-# The model is written under a copy of the functional constraints without set_driving_cell, since the timing
+# Each mode's model is written under a copy of its constraints without set_driving_cell, since the timing
 # model would count the clock port's driver into every arc.
-set source [open $func_sdc]
-set lines [split [read $source] \n]
-close $source
-if {[llength [lsearch -all -regexp $lines {^\s*set_driving_cell.*\\\s*$}]]} {
-  error "$func_sdc continues a set_driving_cell command on the next line, which the model's copy cannot drop"
+proc model_constraints {sdc copy_path} {
+  set source [open $sdc]
+  set lines [split [read $source] \n]
+  close $source
+  if {[llength [lsearch -all -regexp $lines {^\s*set_driving_cell.*\\\s*$}]]} {
+    error "$sdc continues a set_driving_cell command on the next line, which the model's copy cannot drop"
+  }
+  set copy [open $copy_path w]
+  puts $copy [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}] \n]
+  close $copy
 }
 set model_sdc $work_dir/model_$corner.sdc
-set copy [open $model_sdc w]
-puts $copy [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}] \n]
-close $copy
+model_constraints $func_sdc $model_sdc
+set model_shift_sdc $work_dir/model_shift_$corner.sdc
+model_constraints $shift_sdc $model_shift_sdc
 
 # Each mode has its scene before its constraints are read, since the port budgets are placed against the
 # mean clock arrival that the timer finds while the file is read.
 read_spef -name extracted $build_dir/final/millau_t1_$corner.spef
-foreach {mode sdc} [list func $func_sdc shift $shift_sdc model $model_sdc] {
+foreach {mode sdc} [list func $func_sdc shift $shift_sdc model $model_sdc model_shift $model_shift_sdc] {
   set_mode $mode
   define_scene ${mode}_$corner -mode $mode -liberty $liberty -spef extracted
   read_sdc -mode $mode $sdc
@@ -54,13 +59,10 @@ proc copy_without_stamp {from to} {
   file delete $from
 }
 
-# TIMING MODEL
-# The writer gives the model a nominal 1.8 V and 25 C, whatever the corner, so the library takes the
+# TIMING MODELS
+# The writer gives a model a nominal 1.8 V and 25 C, whatever the corner, so the library takes the
 # operating conditions of the cell library it was timed with.
 set condition [string range [file rootname [file tail $cell_lib]] [string length sky130_fd_sc_hd__] end]
-set raw_model $work_dir/model_$corner.lib
-write_timing_model -scene model_$corner -library_name millau_t1__$condition -cell_name millau_t1 $raw_model
-
 set source [open $cell_lib]
 set header {}
 while {[gets $source line] >= 0 && ![regexp {^\s*cell\s*\(} $line]} { append header $line \n }
@@ -78,25 +80,58 @@ foreach key {process temperature voltage tree_type} {
 }
 append conditions "  \}"
 
-set source [open $raw_model]
-set text [read $source]
-close $source
-regsub {^/\*[^\n]*\n} $text {} text
-set note "millau_t1 at $condition: routed layout with its $corner parasitics, cells from [file tail $cell_lib],\
-  SRAMs from their typical views"
-foreach {pattern replacement} [list \
-    {comment : "";} "comment : \"$note\";" \
-    {nom_process : [-0-9.]+;} "nom_process : $nominal(nom_process);" \
-    {nom_temperature : [-0-9.]+;} "nom_temperature : $nominal(nom_temperature);" \
-    {nom_voltage : [-0-9.]+;} "nom_voltage : $nominal(nom_voltage);" \
-    {voltage_map\("VDD", [-0-9.]+\);} "voltage_map(\"VDD\", $nominal(nom_voltage));" \
-    {(voltage_map\("VSS", [-0-9.]+\);)} "\\1\n  $conditions\n  default_operating_conditions : \"$name\";"] {
-  if {![regsub $pattern $text $replacement text]} { error "the timing model has no line like $pattern" }
+proc write_model {scene library note path} {
+  global work_dir nominal conditions name
+  set raw_model $work_dir/raw_[file tail $path]
+  write_timing_model -scene $scene -library_name $library -cell_name millau_t1 $raw_model
+  set source [open $raw_model]
+  set text [read $source]
+  close $source
+  regsub {^/\*[^\n]*\n} $text {} text
+  foreach {pattern replacement} [list \
+      {comment : "";} "comment : \"$note\";" \
+      {nom_process : [-0-9.]+;} "nom_process : $nominal(nom_process);" \
+      {nom_temperature : [-0-9.]+;} "nom_temperature : $nominal(nom_temperature);" \
+      {nom_voltage : [-0-9.]+;} "nom_voltage : $nominal(nom_voltage);" \
+      {voltage_map\("VDD", [-0-9.]+\);} "voltage_map(\"VDD\", $nominal(nom_voltage));" \
+      {(voltage_map\("VSS", [-0-9.]+\);)} "\\1\n  $conditions\n  default_operating_conditions : \"$name\";"] {
+    if {![regsub $pattern $text $replacement text]} { error "the timing model has no line like $pattern" }
+  }
+  set out [open $path w]
+  puts -nonewline $out $text
+  close $out
+  file delete $raw_model
 }
-set out [open $views_dir/millau_t1_$corner.lib w]
-puts -nonewline $out $text
-close $out
-file delete $raw_model
+
+# Release 1.1's model keeps its form, so that its committed view can still be compared.
+set source_note "routed layout with its $corner parasitics, cells from [file tail $cell_lib], SRAMs from their typical views"
+write_model model_$corner millau_t1__$condition "millau_t1 at $condition: $source_note" $views_dir/millau_t1_$corner.lib
+
+# MODELS BY MODE
+# The reset pins are bounded by set_max_delay -ignore_clock_latency, which the writer turns into a setup check
+# against the clock pin that subtracts the clock's insertion delay. Each bounded input's check at zero slews goes
+# to a table, from which scripts/model_bounds.py rewrites those arcs.
+proc bounded_inputs {scene path} {
+  set table [open $path w]
+  puts $table "# port transition constraint_ns clock"
+  foreach port [lsort [lmap input [all_inputs -no_clocks] { get_full_name $input }]] {
+    foreach transition {rise fall} {
+      set ends [find_timing_paths -scenes $scene -${transition}_from [get_ports $port] -path_delay max \
+        -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+      set end [lindex $ends 0]
+      if {$end eq "" || [$end is_unconstrained] || ![$end is_path_delay]} continue
+      set start [lindex [$end points] 0]
+      set constraint [expr {([$end data_arrival_time] - [$start arrival] + [$end margin]) * 1e9}]
+      puts $table "$port $transition [format %.5f $constraint] [get_name [$end target_clk]]"
+    }
+  }
+  close $table
+}
+foreach {mode scene description} [list func model_$corner "functional mode" shift model_shift_$corner "shift mode"] {
+  write_model $scene millau_t1_${mode}__$condition "millau_t1 in $description at $condition: $source_note" \
+    $work_dir/model_${mode}_$corner.lib
+  bounded_inputs $scene $work_dir/bounds_${mode}_$corner.txt
+}
 
 # SLOW CORNER ONLY
 if {$corner eq "ss"} {

@@ -3,6 +3,7 @@ import argparse
 import os
 import sys
 
+MODES = ("func", "shift")
 CORNERS = ("ss", "ff")
 CHECKS = ("setup", "hold", "latest", "earliest")
 MEANING = {
@@ -42,69 +43,75 @@ def read_table(path):
     return rows
 
 
+def compare(flat, model, label, report, failures):
+    for key in sorted(set(flat) - set(model)):
+        failures.append(f"{label}: {key[0]} {key[1]} is timed flat but not by the model")
+    for key in sorted(set(model) - set(flat)):
+        failures.append(f"{label}: {key[0]} {key[1]} is timed by the model but not flat")
+    worst = None
+    bounds = []
+    for check in CHECKS:
+        rows = []
+        for key in sorted(set(flat) & set(model)):
+            if key[1] != check:
+                continue
+            flat_time, _, flat_clock, kind = flat[key]
+            model_time, _, model_clock, _ = model[key]
+            if flat_clock != model_clock:
+                failures.append(f"{label}: {key[0]} {check} is against {flat_clock} flat and {model_clock} in the model")
+            difference = model_time - flat_time
+            optimism = OPTIMISM[check] * difference
+            row = (abs(difference), optimism, key[0], flat_time, model_time)
+            (bounds if kind == "bound" else rows).append(row)
+            if optimism > LIMIT_NS or -optimism > PESSIMISM_LIMIT_NS:
+                failures.append(f"{label}: {key[0]} {check}{' (bound)' if kind == 'bound' else ''} differs by "
+                                f"{difference:+.4f} ns, {'optimistic' if optimism > 0 else 'pessimistic'}")
+        if not rows:
+            failures.append(f"{label}: no port has a {check} check")
+            continue
+        largest = max(rows)
+        kindest = max(rows, key=lambda row: row[1])
+        report.append(f"  {check:8s} {len(rows):3d} ports ({MEANING[check]})")
+        report.append(f"           largest difference {largest[0]:.4f} ns at {largest[2]} "
+                      f"(flat {largest[3]:.4f}, model {largest[4]:.4f})")
+        report.append(f"           most optimistic    {kindest[1]:+.4f} ns at {kindest[2]}")
+        if worst is None or largest[0] > worst[0]:
+            worst = (largest[0], largest[2], check)
+    if worst:
+        report.append(f"  worst clocked port: {worst[1]} ({worst[2]}), {worst[0]:.4f} ns")
+    if bounds:
+        report.append("  ports under set_max_delay -ignore_clock_latency, held to the same limits:")
+        for _, optimism, port, flat_time, model_time in bounds:
+            report.append(f"    {port}: flat {flat_time:.4f}, model {model_time:.4f}, optimism {optimism:+.4f} ns")
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Compares the port tables of flat timing and of the timing model.")
-    parser.add_argument("--tables", required=True, help="folder with ports_flat_CORNER.txt and ports_model_CORNER.txt")
+    parser = argparse.ArgumentParser(description="Compares the port tables of flat timing and of the timing models.")
+    parser.add_argument("--tables", required=True,
+                        help="folder with ports_flat_MODE_CORNER.txt and ports_model_MODE_CORNER.txt")
+    parser.add_argument("--models", required=True, help="folder of the models, for the report")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
-    report = ["Timing model against flat timing of the routed tile, both under constraints/func.sdc.",
-              "Times in ns from the clock's edge at its port. Difference = model - flat, signed so that a positive",
-              f"value is optimism of the model. Limits on every clocked check: {LIMIT_NS:.3f} ns of optimism and",
+    report = [f"Timing models in {args.models} against flat timing of the routed tile, each under its mode's",
+              "constraints. Times in ns from the clock's edge at its port. Difference = model - flat, signed so that",
+              f"a positive value is optimism of the model. Limits on every port: {LIMIT_NS:.3f} ns of optimism and",
               f"{PESSIMISM_LIMIT_NS:.3f} ns of pessimism.", ""]
     failures = []
-    try:
+    for mode in MODES:
         for corner in CORNERS:
-            flat = read_table(os.path.join(args.tables, f"ports_flat_{corner}.txt"))
-            model = read_table(os.path.join(args.tables, f"ports_model_{corner}.txt"))
-            report.append(f"CORNER {corner}")
-            for key in sorted(set(flat) - set(model)):
-                failures.append(f"{corner}: {key[0]} {key[1]} is timed flat but not by the model")
-            for key in sorted(set(model) - set(flat)):
-                failures.append(f"{corner}: {key[0]} {key[1]} is timed by the model but not flat")
-            bounds = []
-            worst_corner = None
-            for check in CHECKS:
-                rows = []
-                for key in sorted(set(flat) & set(model)):
-                    if key[1] != check:
-                        continue
-                    flat_time, _, flat_clock, kind = flat[key]
-                    model_time, _, model_clock, _ = model[key]
-                    if flat_clock != model_clock:
-                        failures.append(f"{corner}: {key[0]} {check} is against {flat_clock} flat and "
-                                        f"{model_clock} in the model")
-                    difference = model_time - flat_time
-                    optimism = OPTIMISM[check] * difference
-                    if kind == "bound":
-                        bounds.append((key[0], check, flat_time, model_time, optimism))
-                        continue
-                    rows.append((abs(difference), optimism, key[0], flat_time, model_time))
-                    if optimism > LIMIT_NS or -optimism > PESSIMISM_LIMIT_NS:
-                        failures.append(f"{corner}: {key[0]} {check} differs by {difference:+.4f} ns")
-                if not rows:
-                    failures.append(f"{corner}: no port has a {check} check")
-                    continue
-                largest = max(rows)
-                kindest = max(rows, key=lambda row: row[1])
-                report.append(f"  {check:8s} {len(rows):3d} ports ({MEANING[check]})")
-                report.append(f"           largest difference {largest[0]:.4f} ns at {largest[2]} "
-                              f"(flat {largest[3]:.4f}, model {largest[4]:.4f})")
-                report.append(f"           most optimistic    {kindest[1]:+.4f} ns at {kindest[2]}")
-                if worst_corner is None or largest[0] > worst_corner[0]:
-                    worst_corner = (largest[0], largest[2], check)
-            if worst_corner:
-                report.append(f"  worst clocked port at {corner}: {worst_corner[1]} ({worst_corner[2]}), "
-                              f"{worst_corner[0]:.4f} ns")
-            if bounds:
-                report.append("  ports under set_max_delay -ignore_clock_latency, not judged: the model turns the")
-                report.append("  bound into a check against the clock pin, which counts the clock's insertion delay")
-                for port, check, flat_time, model_time, optimism in bounds:
-                    report.append(f"    {port} {check}: flat {flat_time:.4f}, model {model_time:.4f}, "
-                                  f"optimism {optimism:+.4f} ns")
+            label = f"{mode} {corner}"
+            report.append(f"MODE {mode} CORNER {corner} (millau_t1_{mode}_{corner}.lib)")
+            try:
+                flat = read_table(os.path.join(args.tables, f"ports_flat_{mode}_{corner}.txt"))
+                model = read_table(os.path.join(args.tables, f"ports_model_{mode}_{corner}.txt"))
+            except (TableError, OSError, ValueError) as error:
+                failures.append(f"{label}: the comparison could not run ({type(error).__name__}: {error})")
+                report.append("  not compared")
+                report.append("")
+                continue
+            compare(flat, model, label, report, failures)
             report.append("")
-    except (TableError, OSError, ValueError) as error:
-        failures.insert(0, f"the comparison could not run ({type(error).__name__}: {error})")
 
     report.extend(failures[:40])
     if len(failures) > 40:

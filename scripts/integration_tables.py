@@ -19,10 +19,13 @@ GROUPS = (
     ("ring_in_*", r"ring_in_(data\[\d+\]|frame)", None),
     ("ring_out_*", r"ring_out_(data\[\d+\]|frame)", 0.010),
     ("scan_out", r"scan_out\[\d+\]", 0.010),
+    ("scan_en", r"scan_en", None),
+    ("scan_in", r"scan_in\[\d+\]", None),
+    ("rst_n", r"rst_n", None),
+    ("ring_rst_n", r"ring_rst_n", None),
 )
-# The model turns the resets' set_max_delay bound into a setup check at the clock pin, which counts the clock's
-# insertion delay, so their figures are taken from flat timing instead.
-FLAT_ONLY = ("rst_n", "ring_rst_n")
+# The resets are bounded without a hold check, so their arcs are setup checks alone.
+SETUP_ONLY = ("rst_n", "ring_rst_n")
 CLOCKS = ("clk", "ring_clk")
 
 
@@ -253,7 +256,7 @@ def port_arcs(library, clock_slew, data_slew):
     for pin in pins:
         name = pin.args[0]
         if pin.attributes.get("direction") == "input":
-            figures[(name, "capacitance")] = (None, float(pin.attributes["capacitance"]))
+            figures[(name, "capacitance", None)] = float(pin.attributes["capacitance"])
         for arc in pin.find("timing"):
             kind = arc.attributes.get("timing_type")
             related = arc.attributes.get("related_pin")
@@ -261,11 +264,11 @@ def port_arcs(library, clock_slew, data_slew):
                 point = {"related_pin_transition": clock_slew, "constrained_pin_transition": data_slew}
                 tables = arc.find("rise_constraint") + arc.find("fall_constraint")
                 value = max(table_value(library, table, point) for table in tables)
-                figures[(name, kind)] = (related, value)
+                figures[(name, kind, related)] = value
             elif kind == "rising_edge":
                 tables = arc.find("cell_rise") + arc.find("cell_fall")
                 early = "sdf_cond" in arc.attributes
-                figures[(name, "early" if early else "late")] = (related, tables)
+                figures[(name, "early" if early else "late", related)] = tables
             elif kind in ("min_clock_tree_path", "max_clock_tree_path", "minimum_period"):
                 point = {"input_net_transition": clock_slew}
                 tables = arc.find("cell_rise") + arc.find("cell_fall") + arc.find("rise_constraint")
@@ -287,50 +290,55 @@ def timing_table(paths, clock_slew, data_slew):
         library = read_liberty(path)
         figures, clocks = port_arcs(library, clock_slew, data_slew)
         corners.append((library.attributes.get("default_operating_conditions", path), library, figures, clocks))
-    ports = sorted({key[0] for _, _, figures, _ in corners for key in figures if key[1] != "capacitance"})
+    arcs = sorted({(key[0], key[2]) for _, _, figures, _ in corners for key in figures if key[1] != "capacitance"})
     grouped = defaultdict(list)
-    for port in ports:
-        if port in FLAT_ONLY:
-            continue
+    for port, clock in arcs:
         matches = [group for group in GROUPS if re.fullmatch(group[1], port)]
         if len(matches) != 1:
             raise CheckError(f"port {port} is in {len(matches)} groups")
-        grouped[matches[0][0]].append(port)
+        grouped[(matches[0][0], clock)].append(port)
     names = [corner.split("_")[0] for corner, _, _, _ in corners]
     inputs = []
     outputs = []
     for label, _, load in GROUPS:
-        members = grouped.get(label)
-        if not members:
-            raise CheckError(f"no timed port in group {label}")
-        clock = set()
-        cells = {}
-        for name, (corner, library, figures, _) in zip(names, corners):
-            clock |= {figures[key][0] for key in figures if key[0] in members and key[1] != "capacitance"}
+        clocks_of_group = sorted(clock for group, clock in grouped if group == label)
+        for clock in clocks_of_group:
+            members = grouped[(label, clock)]
+            cells = {}
+            for name, (corner, library, figures, _) in zip(names, corners):
+                if load is None:
+                    setup = [figures[(port, "setup_rising", clock)] for port in members
+                             if (port, "setup_rising", clock) in figures]
+                    hold = [figures[(port, "hold_rising", clock)] for port in members
+                            if (port, "hold_rising", clock) in figures]
+                    setup_only = all(port in SETUP_ONLY for port in members)
+                    if len(setup) != len(members) or len(hold) != (0 if setup_only else len(members)):
+                        raise CheckError(f"{label} at {corner}: a port lacks its setup or hold arc against {clock}")
+                    cells[name] = (f"{max(figures[(port, 'capacitance', None)] for port in members) * 1000:.1f}",
+                                   f"{max(setup):.3f}", f"{max(hold):.3f}" if hold else "none")
+                else:
+                    late = [output_delay(library, figures[(port, "late", clock)], clock_slew, load, max)
+                            for port in members]
+                    early = [output_delay(library, figures[(port, "early", clock)], clock_slew, load, min)
+                             for port in members]
+                    cells[name] = (f"{max(late):.3f}", f"{min(early):.3f}")
+            row_label = label
+            bits = sorted(int(match.group(1)) for match in (re.fullmatch(r"\w+\[(\d+)\]", port) for port in members)
+                          if match)
+            if len(clocks_of_group) > 1 and len(bits) == len(members):
+                base = members[0].split("[")[0]
+                row_label = f"{base}[{bits[0]}]" if len(bits) == 1 else f"{base}[{bits[-1]}:{bits[0]}]"
+            row = [row_label, clock]
             if load is None:
-                setup = [figures[(port, "setup_rising")][1] for port in members if (port, "setup_rising") in figures]
-                hold = [figures[(port, "hold_rising")][1] for port in members if (port, "hold_rising") in figures]
-                if len(setup) != len(members) or len(hold) != len(members):
-                    raise CheckError(f"{label} at {corner}: a port lacks its setup or hold arc")
-                cells[name] = (f"{max(figures[(port, 'capacitance')][1] for port in members) * 1000:.1f}",
-                               f"{max(setup):.3f}", f"{max(hold):.3f}")
+                for column in range(3):
+                    row += [cells[name][column] for name in names]
+                inputs.append(row)
             else:
-                late = [output_delay(library, figures[(port, "late")][1], clock_slew, load, max) for port in members]
-                early = [output_delay(library, figures[(port, "early")][1], clock_slew, load, min) for port in members]
-                cells[name] = (f"{max(late):.3f}", f"{min(early):.3f}")
-        if len(clock) != 1:
-            raise CheckError(f"{label} is timed against {sorted(clock)}")
-        row = [label, clock.pop()]
-        if load is None:
-            for column in range(3):
-                row += [cells[name][column] for name in names]
-            inputs.append(row)
-        else:
-            row.append(f"{load * 1000:.0f}")
-            for column in range(2):
-                row += [cells[name][column] for name in names]
-            outputs.append(row)
-    print(f"clock transition {clock_slew} ns, data transition {data_slew} ns; left to flat timing: {', '.join(FLAT_ONLY)}")
+                row.append(f"{load * 1000:.0f}")
+                for column in range(2):
+                    row += [cells[name][column] for name in names]
+                outputs.append(row)
+    print(f"{', '.join(paths)}: clock transition {clock_slew} ns, data transition {data_slew} ns")
     header = ["ports", "clock"]
     for title, unit in (("cap", "fF"), ("setup", "ns"), ("hold", "ns")):
         header += [f"{title} {name} ({unit})" for name in names]
@@ -355,6 +363,7 @@ def main():
     parser.add_argument("table", choices=("pins", "tracks", "timing"))
     parser.add_argument("--lef", default="views/millau_t1.lef")
     parser.add_argument("--lib", action="append", help="a timing model, once for each corner")
+    parser.add_argument("--mode", choices=("func", "shift"), default="func", help="the models' mode, without --lib")
     parser.add_argument("--offset", type=float, default=0.46, help="first reserved track from the west edge, um")
     parser.add_argument("--pitch", type=float, default=4.6, help="reserved track pitch, um")
     parser.add_argument("--width", type=float, default=0.3, help="reserved track width, um")
@@ -363,7 +372,7 @@ def main():
     args = parser.parse_args()
     try:
         if args.table == "timing":
-            paths = args.lib or ["views/millau_t1_ss.lib", "views/millau_t1_ff.lib"]
+            paths = args.lib or [f"views/millau_t1_{args.mode}_{corner}.lib" for corner in ("ss", "ff")]
             timing_table(paths, args.clock_slew, args.data_slew)
         else:
             abstract = read_abstract(args.lef, SCALE)

@@ -2,7 +2,12 @@ source flow/settings.tcl
 set_thread_count 4
 set corner $::env(CORNER)
 set side $::env(SIDE)
+set mode $::env(MODE)
+set sdcs [dict create func $func_sdc shift $shift_sdc]
+if {![dict exists $sdcs $mode]} { error "MODE must be func or shift, not $mode" }
 set work_dir $build_dir/views/work
+set tables [expr {[info exists ::env(TABLES)] ? $::env(TABLES) : $work_dir}]
+file mkdir $tables
 set libraries [dict create ss $slow_lib ff $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib]
 foreach lib [list [dict get $libraries $corner] {*}$sram_libs] { read_liberty $lib }
 set ::clock_tree_built 1
@@ -16,7 +21,9 @@ if {$side eq "flat"} {
   read_db $build_dir/final/millau_t1.odb
   read_spef $build_dir/final/millau_t1_$corner.spef
 } elseif {$side eq "model"} {
-  read_liberty [expr {[info exists ::env(MODEL)] ? $::env(MODEL) : "$build_dir/views/millau_t1_$corner.lib"}]
+  set model [expr {[info exists ::env(MODEL)] ? $::env(MODEL) : "$build_dir/views/millau_t1_${mode}_$corner.lib"}]
+  if {![file exists $model]} { error "no model $model" }
+  read_liberty $model
   set source [open $build_dir/final/millau_t1.v]
   set ports {}
   set declarations {}
@@ -28,7 +35,7 @@ if {$side eq "flat"} {
   }
   close $source
   if {![llength $ports]} { error "no port declarations in $build_dir/final/millau_t1.v" }
-  set wrapper $work_dir/model_top.v
+  set wrapper $tables/model_top_${mode}_$corner.v
   set out [open $wrapper w]
   puts $out "module millau_t1_top ([join $ports {, }]);"
   puts $out [join $declarations \n]
@@ -40,7 +47,7 @@ if {$side eq "flat"} {
 } else {
   error "SIDE must be flat or model, not $side"
 }
-read_sdc $func_sdc
+read_sdc [dict get $sdcs $mode]
 
 # PORT TABLE
 # For an input, the latest and the earliest arrival at the port that its worst setup and hold paths allow;
@@ -54,7 +61,7 @@ proc worst_path {args} {
 }
 proc nanoseconds {seconds} { format %.4f [expr {$seconds * 1e9}] }
 
-set table [open $work_dir/ports_${side}_$corner.txt w]
+set table [open $tables/ports_${side}_${mode}_$corner.txt w]
 puts $table "# port check time_ns slack_ns clock kind"
 foreach port [lsort -command {apply {{a b} { string compare [get_full_name $a] [get_full_name $b] }}} [get_ports *]] {
   set name [get_full_name $port]

@@ -175,18 +175,27 @@ build = "make eco1-src"
 fails = "bench:run/test=first_mask"
 
 # HAND-OFF VIEWS
-# The committed views under views/ are those of the ECO's final database.
+# The committed views under views/ are those of the ECO's final database: the abstract, the constraints of both
+# modes and the timing models of both modes at ss and ff.
 [[rebuilt]]
 committed = "views/millau_t1.lef"
 built = "$flow/views/millau_t1.lef"
 
 [[rebuilt]]
-committed = "views/millau_t1_ss.lib"
-built = "$flow/views/millau_t1_ss.lib"
+committed = "views/millau_t1_func_ss.lib"
+built = "$flow/views/millau_t1_func_ss.lib"
 
 [[rebuilt]]
-committed = "views/millau_t1_ff.lib"
-built = "$flow/views/millau_t1_ff.lib"
+committed = "views/millau_t1_func_ff.lib"
+built = "$flow/views/millau_t1_func_ff.lib"
+
+[[rebuilt]]
+committed = "views/millau_t1_shift_ss.lib"
+built = "$flow/views/millau_t1_shift_ss.lib"
+
+[[rebuilt]]
+committed = "views/millau_t1_shift_ff.lib"
+built = "$flow/views/millau_t1_shift_ff.lib"
 
 [[rebuilt]]
 committed = "views/millau_t1_func.sdc"
