@@ -226,15 +226,27 @@ ring_clk ff     0.455              0.534              2.851
 Port timing
 ===========
 
-The timing models ``views/millau_t1_ss.lib`` (ss_100C_1v60) and
-``views/millau_t1_ff.lib`` (ff_n40C_1v95) give the port timing against the clock
-edge at the tile's own clock pin. The tables give the worst figure of each port
-group over its pins and over rise and fall. They are read from the models at a
-0.1 ns clock edge and a 0.1 ns data edge, with the output loads of the functional
-constraints (``scripts/integration_tables.py timing``). Other edges and loads are
-in the models' tables.
+Four timing models give the port timing against the clock edge at the tile's own
+clock pin, one for each mode and corner:
 
-Inputs, with the largest pin capacitance of the group:
+================================ ============ ==================================
+model                            corner       constraints
+================================ ============ ==================================
+``views/millau_t1_func_ss.lib``  ss_100C_1v60 ``views/millau_t1_func.sdc``
+``views/millau_t1_func_ff.lib``  ff_n40C_1v95 ``views/millau_t1_func.sdc``
+``views/millau_t1_shift_ss.lib`` ss_100C_1v60 ``views/millau_t1_shift.sdc``
+``views/millau_t1_shift_ff.lib`` ff_n40C_1v95 ``views/millau_t1_shift.sdc``
+================================ ============ ==================================
+
+A chip times its functional mode with the functional models and its scan test
+with the shift models, each under the constraints of the same mode. The tables
+give the worst figure of each port group over its pins and over rise and fall.
+They are read from the models at a 0.1 ns clock edge and a 0.1 ns data edge, with
+the output loads of the constraints (``scripts/integration_tables.py timing
+--mode func`` and ``--mode shift``). Other edges and loads are in the models'
+tables.
+
+Functional mode, inputs, with the largest pin capacitance of the group:
 
 =========== ======== =========== =========== ============= ============= ============ ============
 ports       clock    cap ss (fF) cap ff (fF) setup ss (ns) setup ff (ns) hold ss (ns) hold ff (ns)
@@ -242,9 +254,11 @@ ports       clock    cap ss (fF) cap ff (fF) setup ss (ns) setup ff (ns) hold ss
 in_* inputs clk      55.3        47.9        2.148         0.556         1.894        0.803
 out_ready   clk      3.8         3.6         2.096         0.585         1.216        0.540
 ring_in_*   ring_clk 3.7         3.6         1.626         0.433         -0.190       0.003
+rst_n       clk      3.0         3.0         1.522         0.494         none         none
+ring_rst_n  ring_clk 3.6         3.6         0.691         0.204         none         none
 =========== ======== =========== =========== ============= ============= ============ ============
 
-Outputs, clock to output:
+Functional mode, outputs, clock to output:
 
 ============= ======== ========= =========== =========== =========== ===========
 ports         clock    load (fF) max ss (ns) max ff (ns) min ss (ns) min ff (ns)
@@ -255,6 +269,25 @@ ring_out_*    ring_clk 10        4.880       1.682       3.931       1.398
 scan_out      clk      10        4.563       1.606       4.069       1.507
 ============= ======== ========= =========== =========== =========== ===========
 
+The shift models add ``scan_en`` and ``scan_in``, which the functional models
+leave without arcs because the functional constraints hold them low. Every other
+figure of the shift models equals the functional one, since the port budgets are
+the same in both modes and only the clock period differs:
+
+============ ======== =========== =========== ============= ============= ============ ============
+ports        clock    cap ss (fF) cap ff (fF) setup ss (ns) setup ff (ns) hold ss (ns) hold ff (ns)
+============ ======== =========== =========== ============= ============= ============ ============
+scan_en      clk      3.4         3.4         5.968         1.994         1.451        0.592
+scan_en      ring_clk 3.4         3.4         5.358         1.773         0.449        0.211
+scan_in[7:1] clk      4.8         4.5         -0.976        -0.452        1.834        0.728
+scan_in[0]   ring_clk 3.5         3.5         -0.201        -0.152        0.603        0.293
+============ ======== =========== =========== ============= ============= ============ ============
+
+``scan_in[0]`` feeds the ring node's chain, which the ``ring_clk`` pin clocks, and
+``scan_en`` reaches registers of both clocks. The negative setup figures of
+``scan_in`` mean that the data may arrive after the clock edge at the tile's pin,
+because the chain's first register sits behind the clock's insertion delay.
+
 The ``in_*`` row covers ``in_valid``, ``in_data``, ``in_first``, ``in_last`` and
 ``in_band``, and the ``out_*`` row every output whose name starts with ``out_``.
 The hold figures of the ``clk`` inputs are large because the tile's tree delays
@@ -264,34 +297,40 @@ inputs, 22 ``in_data`` pins present more than 20 fF, up to 55.3 fF on
 ``in_data[17]`` at ss. The tile met its budgets with each input driven by a
 ``sky130_fd_sc_hd__buf_2``.
 
-``make check-model`` times the routed tile flat and through each model under the
-functional constraints and compares every port. The largest difference is 0.0067 ns
-at ss (``scan_out[5]``) and 0.0025 ns at ff (``in_data[34]`` and ``scan_out[7]``),
-within the limits of 0.020 ns of optimism and 0.100 ns of pessimism
-(``build/flow/views/model_vs_flat.txt``, MODEL PASS).
+The reset pins need no timing against a clock, because each enters through its
+own synchronizer. The constraints of both modes bound the path from each reset
+pin to its synchronizer at 13.3 ns with ``set_max_delay -ignore_clock_latency``,
+and the models' arcs on ``rst_n`` and ``ring_rst_n`` hold exactly that bound. Read
+under the same ``set_max_delay`` command, they give the latest arrival of the
+routed tile within 0.001 ns. The model writer expresses any input check as a
+setup check against a clock pin, and for these pins it subtracted the clock's
+insertion delay from the check, which the bound does not count. The arcs are
+therefore rewritten from the tile's own check (``scripts/model_bounds.py``): each
+row of the table takes the row at zero clock slew, shifted by the insertion delay
+of the synchronizer's first register at zero clock slew. A chip that times a
+reset pin with ``set_input_delay`` against the clock, rather than under the bound,
+reads a check that is pessimistic by that insertion delay:
 
-The models describe the functional mode only. They are written with ``scan_en``
-and every ``scan_in`` held low, so those pins carry no arcs. The shift mode must be timed on the
-netlist with its parasitics under ``views/millau_t1_shift.sdc``.
+========== ====== ==================== ================ ================
+pin        corner insertion delay (ns) check, rise (ns) check, fall (ns)
+========== ====== ==================== ================ ================
+rst_n      ss     2.677                1.473            1.272
+rst_n      ff     1.002                0.466            0.393
+ring_rst_n ss     1.044                0.645            0.459
+ring_rst_n ff     0.410                0.188            0.132
+========== ====== ==================== ================ ================
 
-The reset pins need no timing at chip level, because each enters through its own
-synchronizer. The tile bounds the path from each reset pin to its synchronizer at
-13.3 ns. The models turn that bound into a setup check at the clock pin, which
-counts the insertion delay of the clock. They therefore promise up to 2.8 ns more
-than the tile has, and a chip that times the reset pins must use the flat figures:
+The checks are those of the functional and the shift models alike, at zero clock
+and data slew, from the views run of release 1.2.1 (``make views`` on the ECO's
+database, ``build/eco1/flow/views/work/bounds_*.txt``).
 
-========== ====== =================== ==================== ==============
-pin        corner latest, flat (ns)   latest, model (ns)   model optimism
-========== ====== =================== ==================== ==============
-rst_n      ss     11.804              14.624               2.820 ns
-rst_n      ff     12.828              13.875               1.047 ns
-ring_rst_n ss     12.631              13.794               1.163 ns
-ring_rst_n ff     13.106              13.543               0.437 ns
-========== ====== =================== ==================== ==============
-
-"Latest" is the latest arrival of a reset edge at the pin after the clock edge at
-the tile's clock pin, under the functional constraints (``make check-model``,
-``build/flow/views/model_vs_flat.txt``).
+``make check-model`` times the routed tile flat and through each of the four
+models under the constraints of its mode, at its corner, and compares every port,
+the reset pins included. The limits are 0.020 ns of optimism and 0.100 ns of
+pessimism. The largest difference is 0.0066 ns at ss (``scan_out[5]``) and
+0.0025 ns at ff (``in_data[34]`` and ``scan_out[7]``) in both modes. The reset
+pins differ by 0.0009 ns or less, on the pessimistic side
+(``build/eco1/flow/views/model_vs_flat.txt``, MODEL PASS).
 
 Resets
 ======
@@ -448,7 +487,8 @@ netlist         final/millau_t1.v                             make finish scan-s
 powered netlist final/millau_t1_power.v                       make finish with VDD and VSS, tap cells included
 SPEF            final/millau_t1_ss.spef, millau_t1_ff.spef    make finish maximum RC for ss, minimum RC for ff
 abstract LEF    views/millau_t1.lef                           make views  pins, straps and open reserved tracks
-Liberty         views/millau_t1_ss.lib, millau_t1_ff.lib      make views  functional mode at ss and ff
+Liberty         views/millau_t1_func_ss.lib, _func_ff.lib,    make views  functional and shift mode at ss and ff
+                _shift_ss.lib, _shift_ff.lib
 SDC             views/millau_t1_func.sdc, millau_t1_shift.sdc make views  both modes, written from the final database
 =============== ============================================= =========== ===========================================
 
@@ -497,13 +537,6 @@ stay open or are waived, each with its figure.
      - 6 mW in each macro, 87.7 mW of the 141.0 mW counted in the macros. Power
        and IR are estimates.
      - sign-off limits (power), sign-off power
-   * - Reset pins in the models
-     - The models are optimistic by 0.4 to 2.8 ns on ``rst_n`` and
-       ``ring_rst_n``. Use the flat figures of Port timing.
-     - ``make check-model``
-   * - Shift mode not modelled
-     - The models are written under the functional constraints only.
-     - ``make views``
    * - Checks not made
      - DRC did not check density. DRC and LVS treat the SRAMs as black boxes,
        and the merged GDS holds the kit's own SRAM layout.
