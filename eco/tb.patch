@@ -1,5 +1,4 @@
 diff --git a/tb/millau_t1_ring_master.sv b/tb/millau_t1_ring_master.sv
-index 20983e8..b0a52a0 100644
 --- a/tb/millau_t1_ring_master.sv
 +++ b/tb/millau_t1_ring_master.sv
 @@ -30,12 +30,15 @@ module millau_t1_ring_master (
@@ -138,7 +137,6 @@ index 20983e8..b0a52a0 100644
      while (completed < transaction) begin
        @(negedge ring_clk);
 diff --git a/tb/millau_t1_tb.sv b/tb/millau_t1_tb.sv
-index cc8d200..299d552 100644
 --- a/tb/millau_t1_tb.sv
 +++ b/tb/millau_t1_tb.sv
 @@ -12,6 +12,7 @@ module millau_t1_tb;
@@ -410,7 +408,7 @@ index cc8d200..299d552 100644
      ring.write(address, value);
    endtask
  
-@@ -1082,6 +1237,130 @@ module millau_t1_tb;
+@@ -1082,16 +1237,138 @@ module millau_t1_tb;
      end
    endfunction
  
@@ -539,17 +537,22 @@ index cc8d200..299d552 100644
 +  endtask
 +
    // TESTS
++  // The core is released after the ring, as the interface requires at power-on:
++  // until the ring's reset has acted, its handshake registers hold random values.
    task automatic start_run();
      ring.start_reset(12);
-@@ -1091,6 +1370,7 @@ module millau_t1_tb;
-     end
-     #1;
-     rst_n = 1'b1;
-+    note_core_release();
+     rst_n = 1'b0;
+-    repeat (12) begin
+-      @(posedge clk);
+-    end
+-    #1;
+-    rst_n = 1'b1;
      ring.wait_reset_released();
++    release_core_reset();
      repeat (8) begin
        @(negedge ring_clk);
-@@ -1252,6 +1532,10 @@ module millau_t1_tb;
+     end
+@@ -1252,6 +1529,10 @@ module millau_t1_tb;
      load_case("bands", "", 0);
  
      // READ EVERY REGISTER
@@ -560,7 +563,7 @@ index cc8d200..299d552 100644
      expect_register(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
      expect_register(REG_CONTROL, {29'd0, ALL_ENGINES}, 32'hFFFF_FFFF);
      poll_register(REG_STATUS, 32'h0, 32'hFFFF_FFFF, 20);
-@@ -1407,6 +1691,9 @@ module millau_t1_tb;
+@@ -1407,6 +1688,9 @@ module millau_t1_tb;
      logic [2:0] mask;
      int transaction;
      int header_slot;
@@ -570,7 +573,7 @@ index cc8d200..299d552 100644
  
      set_mask(3'b110);
      load_case("core_reset", "_0", 0);
-@@ -1506,6 +1793,67 @@ module millau_t1_tb;
+@@ -1506,6 +1790,67 @@ module millau_t1_tb;
      end
      expect_register(REG_CONTROL, 32'h0000_0002, 32'hFFFF_FFFF);
      check_counters();
@@ -638,7 +641,7 @@ index cc8d200..299d552 100644
    endtask
  
    task automatic test_ring_reset();
-@@ -1513,6 +1861,7 @@ module millau_t1_tb;
+@@ -1513,6 +1858,7 @@ module millau_t1_tb;
      int transaction;
      int watched_pool;
      int first_serial;
@@ -646,7 +649,7 @@ index cc8d200..299d552 100644
  
      set_mask(3'b011);
      load_case("ring_reset", "", 0);
-@@ -1600,6 +1949,522 @@ module millau_t1_tb;
+@@ -1600,6 +1946,522 @@ module millau_t1_tb;
      wait_quiet(4000);
      check_all_done();
      check_counters();
@@ -1169,7 +1172,7 @@ index cc8d200..299d552 100644
    endtask
  
    // The input backs up once no beat is taken for the given number of cycles.
-@@ -1712,7 +2577,9 @@ module millau_t1_tb;
+@@ -1712,7 +2574,9 @@ module millau_t1_tb;
  
      // the ERRORS rounds of the framing run need crossings that repeat exactly
      ring_locked = test_name == "framing";
@@ -1180,7 +1183,7 @@ index cc8d200..299d552 100644
      case (test_name)
        "bands": run_case("bands");
        "edge": run_case("edge");
-@@ -1730,6 +2597,7 @@ module millau_t1_tb;
+@@ -1730,6 +2594,7 @@ module millau_t1_tb;
        "ring_reset": test_ring_reset();
        "stall": test_stall();
        "workload": test_workload();
