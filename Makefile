@@ -28,11 +28,13 @@ model-test:
 	$(PYTHON) -m pytest -q tests/model
 
 # UNIT BENCHES
-unit:
-	mkdir -p build/unit_mq/obj build/unit_coder build/unit_top
+# The ring node's bench of release 1.1 runs on rtl/, and that of the patched node on the ECO's copy.
+unit: eco1-src
+	mkdir -p build/unit_mq/obj build/unit_coder build/unit_top build/unit_top_eco1
 	$(MAKE) -C tests/unit/mq test BUILD=$(abspath build/unit_mq)
 	$(MAKE) -C tests/unit/coder test BUILD=$(abspath build/unit_coder)
 	UNIT_BUILD=$(abspath build/unit_top) tests/unit/top/run.sh
+	UNIT_SRC=$(abspath $(ECO1_SRC)) UNIT_BUILD=$(abspath build/unit_top_eco1) tests/unit/top/run.sh t1_ring_node_eco1_tb
 
 # TESTBENCH AND MUTANTS
 bench:
