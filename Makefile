@@ -12,6 +12,8 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/eco1.mk
 include tools/checks.mk
+include tools/first_mask.mk
+include tools/mutants.mk
 
 .PHONY: all test ci model-test cases cases-check unit bench mutants signoff signoff-checks clean
 
@@ -87,14 +89,15 @@ eco1-model-before: eco1-views
 	grep -E '^shift (ss|ff): the comparison could not run' $(ECO1_MODELS_1_2)/model_vs_flat.txt
 	tail -1 $(ECO1_MODELS_1_2)/model_vs_flat.txt
 
-eco1-signoff-checks: eco1-views eco1-equiv eco1-reset-rtl eco1-model-before
+eco1-signoff-checks: eco1-views eco1-equiv eco1-reset-rtl eco1-first-mask eco1-mutants eco1-model-before
 	$(ECO1_MAKE) clocks clock-segments sram-slew check-reset check-scan check-rules escapes check-abstract check-model \
 	  shift-timing
 
 # CONTINUOUS INTEGRATION
 test: ci
 
-ci: model-test cases-check unit check-reset-rtl mutants ci-flow equiv early check-floorplan eco1-bench eco1-reset-rtl
+ci: model-test cases-check unit check-reset-rtl mutants ci-flow equiv early check-floorplan eco1-bench eco1-reset-rtl \
+  eco1-first-mask eco1-mutants
 
 # SIGN-OFF
 # Release 1.1's database and the ECO of release 1.2 on it, each with its own sign-off configuration.

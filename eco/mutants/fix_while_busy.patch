@@ -1,0 +1,13 @@
+The ring node takes the fixing edge while a transfer is still in flight.
+
+--- a/rtl/t1_ring_node.sv
++++ b/rtl/t1_ring_node.sv
+@@ -212,7 +212,7 @@
+   logic [ENGINES-1:0] control_next;
+ 
+   assign control_idle = !control_req && !control_ack_sync;
+-  assign control_fix = control_idle && first_mask_open && core_ready_sync;
++  assign control_fix = first_mask_open && core_ready_sync;
+   assign control_start = control_fix || (control_idle && control_pending);
+   assign control_next = write_control ? frame_word[ENGINES-1:0] : control_value;
+ 
