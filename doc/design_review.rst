@@ -223,7 +223,13 @@ The rows are the faults shown and the statements that the specification needed.
        the release, so it is taken unready and its mark ignored. The bound holds
        for a ring_clk of 10 MHz or faster and is stated.
      - bench run first_mask (a second core reset swept into the fixing transfer
-       after a first release); planted fault eco1_stale_first_mark
+       after a first release); planted fault eco1_stale_first_mark; first-mask
+       bench checks ready, valid, in_ready and first_block in runs resets,
+       early and slow_ring (release 1.2.1: at a 10 MHz ring_clk the latest
+       stale mark reached the core in cycle 8 of the wait and was ignored);
+       unit cases of the patched ring node "fixing edge in the first 250 ns
+       after E4", "marked request from before the release, ring clock at
+       10 MHz" and "core reset during the transfer that fixes the mask"
    * - E2
      - The sequence of E1 with a long reset. STATUS[8] falls at the stale fixing
        edge while the core is in reset, rises again when the node sees the
@@ -237,7 +243,10 @@ The rows are the faults shown and the statements that the specification needed.
        seen with STATUS[8] at 1 still reaches the first block.
      - bench runs first_mask and core_reset (every STATUS read from 250 ns after
        E4 to the first block: 1 until it falls, never 1 again after a 0, never 1
-       once in_ready has risen)
+       once in_ready has risen); first-mask bench checks status8_open and
+       status8_fixed at every ring_clk edge, without a read (release 1.2.1);
+       unit cases "core reset: core not ready from E4" and "fixing edge in the
+       first 250 ns after E4"
    * - E3
      - The bounds were one edge short. With the core's flag arriving just after
        a ring edge and a synchronizer resolving late, STATUS[8] rose four
@@ -247,7 +256,11 @@ The rows are the faults shown and the statements that the specification needed.
      - STATUS[8] reads 1 from at most 250 ns after E4, and the row on a ring
        read during a core reset says so. The fixing edge is given as two or
        three cycles after the node sees the core ready.
-     - bench runs first_mask and core_reset (STATUS read 250 ns after E4)
+     - bench runs first_mask and core_reset (STATUS read 250 ns after E4);
+       first-mask bench check status8_rise at every ring_clk edge. At a 10 MHz
+       ring_clk STATUS[8] first reads 1 up to 397.7 ns after E4, so the 250 ns
+       bound holds for 16 MHz or faster; run slow_ring fails on it and stays
+       in as a listed miss (release 1.2.1)
    * - E4
      - If a ring reset cleared the held mask and its flag, it could change them
        under a core capture that the synchronized request still causes.
@@ -255,7 +268,10 @@ The rows are the faults shown and the statements that the specification needed.
      - None needed in the design: the held mask, its flag and every
        synchronizer are not reset. The specification now says so.
      - bench run first_mask (ring resets swept around the core's take of the
-       marked transfer); sign-off crossings (held word qualified)
+       marked transfer); sign-off crossings (held word qualified); first-mask
+       bench check hold; the unit cases of a ring reset during a control
+       transfer and during the fixing transfer, and the synchronizer checks of
+       the patched ring node (release 1.2.1)
    * - E5
      - After a ring reset alone the ring master can start no frame within four
        cycles, so the window in which STATUS[8] reads 1 before the fixing edge
@@ -267,7 +283,10 @@ The rows are the faults shown and the statements that the specification needed.
        CONTROL or the mask already taken, and that STATUS[8] reads 0 while the
        core holds a mask.
      - bench run ring_reset (STATUS and CONTROL read in the first cycle allowed
-       after the release) and first_mask (both resets, power-on)
+       after the release) and first_mask (both resets, power-on); first-mask
+       bench check status8_held; unit cases "ring reset alone, core holding a
+       mask" and "ring reset while the core waits, core ready at R4" (release
+       1.2.1)
    * - E6
      - A write that completes at the fixing edge, or just before it with the
        STATUS read after it, reaches the first block but reads STATUS[8] = 0.
@@ -276,4 +295,6 @@ The rows are the faults shown and the statements that the specification needed.
        the first block, and 0 leaves it open. The specification says so.
      - bench run first_mask (writes swept across the fixing edge in sub-cycle
        steps; a 0 read logged with the mask taken); planted fault
-       eco1_fix_drops_write
+       eco1_fix_drops_write; first-mask bench checks carry, count and mark;
+       the three unit cases of a write completing one edge before, at and one
+       edge after the fixing edge (release 1.2.1)
