@@ -11,10 +11,10 @@ registers are specified in the Millau-T1 interface. These notes give what the ch
 needs to place, power, clock, time and test the tile.
 
 Every figure below names the command, view or run that gives it. Figures marked
-"sign-off" come from the sign-off run of release 1.2, the functional ECO on
-release 1.1's layout (both modes at ss, tt and ff, Millau-T1 release notes), and
-the views are those under ``views/``, which ``make eco1-views`` builds from the
-same final database. The other figures come from the commands named beside them
+"sign-off" come from the sign-off run of release 1.2.1, whose layout is that of
+release 1.2, the functional ECO on release 1.1's layout (both modes at ss, tt and
+ff, Millau-T1 release notes), and the views are those under ``views/``, which
+``make eco1-views`` builds from the same final database. The other figures come from the commands named beside them
 on that database. The ECO changed cells around the ring node only, so figures of
 the grid, pins and tracks are those of release 1.1's layout, which the ECO's
 frozen check shows unchanged.
@@ -321,8 +321,8 @@ ring_rst_n ff     0.410                0.188            0.132
 ========== ====== ==================== ================ ================
 
 The checks are those of the functional and the shift models alike, at zero clock
-and data slew, from the views run of release 1.2.1 (``make views`` on the ECO's
-database, ``build/eco1/flow/views/work/bounds_*.txt``).
+and data slew, from the views of release 1.2.1 (``make eco1-views``,
+``build/eco1/flow/views/work/bounds_*.txt``).
 
 ``make check-model`` times the routed tile flat and through each of the four
 models under the constraints of its mode, at its corner, and compares every port,
@@ -479,32 +479,35 @@ figures of the Supply section rest on the same assumption.
 Views
 =====
 
-=============== ============================================= =========== ===========================================
-view            file                                          built by    content
-=============== ============================================= =========== ===========================================
-GDS             final/millau_t1.gds                           make finish full layout, the kit's SRAM layouts merged
-netlist         final/millau_t1.v                             make finish scan-stitched, without fill and tap cells
-powered netlist final/millau_t1_power.v                       make finish with VDD and VSS, tap cells included
-SPEF            final/millau_t1_ss.spef, millau_t1_ff.spef    make finish maximum RC for ss, minimum RC for ff
-abstract LEF    views/millau_t1.lef                           make views  pins, straps and open reserved tracks
-Liberty         views/millau_t1_func_ss.lib, _func_ff.lib,    make views  functional and shift mode at ss and ff
+=============== ============================================= =============== ===========================================
+view            file                                          built by        content
+=============== ============================================= =============== ===========================================
+GDS             final/millau_t1.gds                           make eco1       full layout, the kit's SRAM layouts merged
+netlist         final/millau_t1.v                             make eco1       scan-stitched, without fill and tap cells
+powered netlist final/millau_t1_power.v                       make eco1       with VDD and VSS, tap cells included
+SPEF            final/millau_t1_ss.spef, millau_t1_ff.spef    make eco1       maximum RC for ss, minimum RC for ff
+abstract LEF    views/millau_t1.lef                           make eco1-views pins, straps and open reserved tracks
+Liberty         views/millau_t1_func_ss.lib, _func_ff.lib,    make eco1-views functional and shift mode at ss and ff
                 _shift_ss.lib, _shift_ff.lib
-SDC             views/millau_t1_func.sdc, millau_t1_shift.sdc make views  both modes, written from the final database
-=============== ============================================= =========== ===========================================
+SDC             views/millau_t1_func.sdc, millau_t1_shift.sdc make eco1-views both modes, written from the final database
+=============== ============================================= =============== ===========================================
 
-The ``final/`` files stand under ``build/flow``. ``make finish`` also writes a
-typical SPEF (nominal RC). ``make views`` writes the small views under
-``build/flow/views``, together with the SHA-256 sums of the GDS, both netlists and
-both SPEF files (``SHA256SUMS``). ``make copy-views`` copies the small views to
-``views/``, where they are kept under version control, and the sign-off
-configuration compares them with fresh builds. ``make check-abstract`` and
-``make check-model`` check the abstract and the models against the layout.
+The hand-off files are those of the ECO: ``make eco1`` writes the ``final/`` files
+under ``build/eco1/flow``, with a typical SPEF (nominal RC) as well, and ``make
+eco1-views`` writes the small views under ``build/eco1/flow/views``, together
+with the SHA-256 sums of the GDS, both netlists and both SPEF files
+(``SHA256SUMS``). ``make finish views`` builds release 1.1's under ``build/flow``.
+``make eco1-copy-views`` copies the ECO's small views to ``views/``, where they
+are kept under version control, and the sign-off configuration compares them with
+fresh builds. ``make check-abstract`` and ``make check-model`` check the abstract
+and the models against the layout.
 
 Waivers and open items
 ======================
 
-The tile is signed off at release 1.2: the ECO's sign-off run ends with SIGNOFF
-PASS, with 32 checks passed. Its setup slack is +0.935 ns (func, ss, at
+The tile is signed off at release 1.2.1, whose layout is that of release 1.2: the
+ECO's sign-off run ends with SIGNOFF PASS, with 32 checks passed, and its release
+run with 33. Its setup slack is +0.935 ns (func, ss, at
 ``scan_out[5]``; +1.099 ns on the worst functional path) and its hold slack
 +0.125 ns (func and shift, ff), DRC has 0 markers and LVS is clean. The items below
 stay open or are waived, each with its figure.

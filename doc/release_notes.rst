@@ -2,6 +2,114 @@
 Millau-T1 release notes
 ==========================
 
+Release 1.2.1
+=============
+
+Release 1.2.1 adds tests of the ECO's logic and hand-off timing models for both
+modes. The layout is that of release 1.2: the ECO's DEF and GDS keep their sums,
+``0e2f670a…`` and ``839dfef7…``. Neither the RTL nor the sign-off bench's checks
+change.
+
+What changed and why:
+
+- Power-on order. The bench's eleven runs of release 1.1 released ``rst_n``
+  before ``ring_rst_n``, which the interface forbids at power-on (Millau-T1
+  interface, Resets), so they started from a state that the tile never sees.
+  The stimulus that starts each run (``start_run`` in ``eco/tb.patch``) now
+  holds the core in reset until the ring's reset has been released. The runs'
+  checks are unchanged, and all twelve runs pass; the workload gives the same
+  45,898 cycles.
+- A white-box bench of the first block's mask (``tests/first_mask``, ``make
+  eco1-first-mask``) judges ``STATUS[8]`` at every ``ring_clk`` edge, counts the
+  ``CONTROL`` transfers against the writes and fixing edges that allow them, and
+  checks the mark, the core's readiness and valid flag and the first block's
+  engine directly. It runs at 20 MHz and, as the interface's bound for the
+  core's 16-cycle wait, at 10 MHz.
+- The unit bench of the patched ring node runs in ``make unit`` beside that of
+  release 1.1, with the cases of First block after a core reset.
+- The fifteen hand-made mutants of the ECO's logic stand in ``eco/mutants``, and
+  ``make eco1-mutants`` (in CI) runs them: 14 caught, 1 proved equivalent.
+- Timing models for functional and shift mode at ss and ff. Their arcs on
+  ``rst_n`` and ``ring_rst_n`` hold the tile's ``set_max_delay`` bound, where
+  release 1.2's models promised up to 2.8 ns more, and ``make check-model`` judges
+  every pin of the four models.
+
+In a clean checkout of commit 2229cd8 with an empty build folder, ``make signoff
+SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS for release 1.1's configuration (31
+checks passed) and for ``signoff/millau_t1_eco1.toml`` (32 checks passed), with
+every own check passing on both final databases, in 6,659 s. The ECO's DEF and
+GDS have release 1.2's sums, and release 1.1's DEF and GDS its own. ``signoff run
+signoff/millau_t1_eco1.toml --release`` in the same checkout ended with SIGNOFF
+PASS with the release bars, 33 checks passed (levels had nothing to judge),
+record 17 of 17 within 2%, exit status 0, in 3,062 s (run record "Tests of the
+ECO's logic, power-on order and models of both modes, release 1.2.1"). The
+commits after 2229cd8 change documents and the records of these runs.
+
+Results of release 1.2.1
+------------------------
+
+The sign-off figures of the layout are those of release 1.2, whose table
+follows below. The bench gives the same figures (45,898 cycles at the workload,
+26.42 Msample/s). Power from the workload's activity is
+140.99 mW (140.98 mW at release 1.2), since the workload now powers up in the
+interface's order.
+
+================================ ======================================= ===============================================
+target                           specification                           release 1.2.1
+================================ ======================================= ===============================================
+function, sign-off               bench, coverage, mutants, equivalence   12 runs pass; 100% lines, 99.8% branches; 30 of 30
+hand-made mutants of the ECO     each caught or proved equivalent        14 caught, 1 proved equivalent, 0 survived
+first block's mask, 20 MHz       interface, First block after a reset    runs resets and early pass
+first block's mask, 10 MHz       the wait covers 10 MHz                  wait holds (cycle 8); STATUS[8] 397.7 ns, miss
+patched ring node, unit          cases of First block after a reset      21 cases, 44,582 checks pass
+timing models                    no optimism on any pin                  within 0.0066 ns; reset pins within 0.0009 ns
+================================ ======================================= ===============================================
+
+Views of release 1.2.1
+----------------------
+
+The small views under ``views/`` equal those of the clean build (``rebuilt``,
+7 of 7). Release 1.2's functional models stand under ``views/release_1_2``,
+where ``make eco1-model-before`` holds them against the new check. The abstract,
+both SDC files and every large view are those of release 1.2.
+
+=============================== =========================================================================
+file                            SHA-256
+=============================== =========================================================================
+views/millau_t1.lef             af686e654157950ec6d2c74c8317a5cf44548efa5053d2466b0c95c63bf07d4a
+views/millau_t1_func_ss.lib     b93241ae163f031020c8fdbe7e8c0abb8c3c941097be5e64caf8bfd1b5c64cac
+views/millau_t1_func_ff.lib     47b0661ff3e79e3c4caa7cd03132bf681fd3bfdbe4dee8c866384d0b41d62db1
+views/millau_t1_shift_ss.lib    bc29861ca0a9f460130f33ca5655c1591d3c265a8ab70da398a0e58a8fbbc337
+views/millau_t1_shift_ff.lib    0bea0c3d5419eb7448dbf2fa700de2445581c20f885379cadea01a30cadf011d
+views/millau_t1_func.sdc        45ca329fcc62a5262cfe7b278fa78a2e236211fae9a3802c5f0e1db702511924
+views/millau_t1_shift.sdc       c6bdfec7dfeccb6e8e3026a18321f296ccc01add0e92dd6dc81a3c46a7862a34
+final/millau_t1.gds             839dfef79a8712cc3534c46c3aaba2f0be05946362072fe6e3ce18528451d9d4
+final/millau_t1.v               0943cb593b56b909c06d81e4ed4c264232d729110031e9dcb1670a3122b8d5cc
+final/millau_t1_power.v         13c41adf0df93bbbe10d9d101fad00ab03209e7c8b6d4d913f0978d4559901a2
+final/millau_t1_ss.spef         566315644b4767253ec5c8bb55b69fd7d07ece0f3051eb109a62bc68bc5b0b9a
+final/millau_t1_ff.spef         efb04df96a5d5896cfa14b51bc60dc6f4c0105ec91a453b5f6ad5883a36c6624
+final/millau_t1.def             0e2f670a1fc38557daa40196a0e3a25d23955ba04a0762e33645d855ce4909fe
+=============================== =========================================================================
+
+The ``final/`` files stand under ``build/eco1/flow``.
+
+Open items of release 1.2.1
+---------------------------
+
+- At a 10 MHz ``ring_clk``, ``STATUS[8]`` first reads 1 up to 397.7 ns after E4,
+  against the interface's 250 ns, which holds for 16 MHz or faster. The
+  first-mask bench's run slow_ring fails on that check alone and is listed as a
+  miss. The core's 16-cycle wait holds at 10 MHz.
+- Four of the fifteen mutants are caught only by the white-box benches, which are
+  own checks, and not by the sign-off bench.
+- FIFO stalls at Laplacian mean 1000 miss the aim of under 1%: 728 of 69,632
+  coding cycles (1.05%) at the unit bench's seed, 0.97% to 1.39% over seeds 1
+  to 8. The RTL is frozen, and the item stands in the pending list.
+- The SRAM address pins are listed under ``[[timing.macro_pin]]``: 28.8 to
+  31.5 ps at tt and 43.2 to 47.5 ps at ss (``make sram-slew`` on the ECO).
+- SRAM timing, power and IR drop are estimates, DRC did not check density, and
+  DRC and LVS treat the SRAMs as black boxes.
+
 Release 1.2
 ===========
 

@@ -18,4 +18,5 @@ record                         commit  stage reached          setup       TNS   
 06_release_1_0.rst             1898f81 clean release, PASS    +0.911 func 0.000 +0.066 0        0 (0) cells 0.598 mm2, 62,076 placed
 07_release_1_1.rst             c2eba09 clean release, PASS    +0.935 func 0.000 +0.125 0        0 (0) cells 0.599 mm2, 62,228 placed
 08_release_1_2.rst             358d601 ECO, clean, PASS       +0.935 func 0.000 +0.125 0        0 (0) cells 0.600 mm2, 62,299 placed
+09_release_1_2_1.rst           2229cd8 clean release, PASS    +0.935 func 0.000 +0.125 0        0 (0) cells 0.600 mm2, 62,299 placed
 ============================== ======= ====================== =========== ===== ====== ======== ===== ====================================

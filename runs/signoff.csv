@@ -24,7 +24,7 @@ millau_t1_eco1,exceptions,10
 millau_t1_eco1,hold_slack_ns,0.124711
 millau_t1_eco1,max_delays_ns,13.3
 millau_t1_eco1,period_ns,13.333
-millau_t1_eco1,power_mw,140.978
+millau_t1_eco1,power_mw,140.99
 millau_t1_eco1,setup_slack_ns,0.935416
 millau_t1_eco1,synth_cells,53394
 millau_t1_eco1,timed_endpoints,52339
