@@ -7,6 +7,8 @@ FIRST_MASK_BENCH := tests/first_mask/millau_t1_first_mask_tb.sv
 FIRST_MASK_FILES = $(patsubst rtl/%,$(FIRST_MASK_SRC)/rtl/%,$(RTL)) $(FIRST_MASK_SRC)/tb/millau_t1_ring_master.sv \
   $(FIRST_MASK_BENCH)
 
+FIRST_MASK_PLUSARGS ?=
+
 # run name and ring_clk period in ns
 FIRST_MASK_RUNS := resets:50 early:50 slow_ring:100
 
@@ -21,7 +23,7 @@ eco1-first-mask: eco1-src
 	test -f $(FIRST_MASK_MISSES)
 	failed=""; for entry in $(FIRST_MASK_RUNS); do \
 	  run=$${entry%%:*}; out=$(FIRST_MASK_OUT)/$$run.out; log=$(FIRST_MASK_OUT)/$$run.log; start=$$(date +%s); \
-	  $(SIMULATE) --top millau_t1_first_mask_tb $(FIRST_MASK_FILES) +run=$$run +ring_period_ns=$${entry##*:} \
+	  $(SIMULATE) --top millau_t1_first_mask_tb $(FIRST_MASK_FILES) +run=$$run +ring_period_ns=$${entry##*:} $(FIRST_MASK_PLUSARGS) \
 	    > $$out 2>&1; status=$$?; \
 	  grep -E '^(first_mask|CHECK) ' $$out > $$log; \
 	  verdict=$$(grep '^FIRST_MASK ' $$out | tail -1); \

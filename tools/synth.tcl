@@ -35,7 +35,8 @@ set_keep_registers
 set_keep_hierarchy -all -across
 
 # CONSTRAINTS
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+set sdc [expr {[info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) ne "" ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
+read_sdc -read_dir /opt/signoff $sdc
 
 # SYNTHESIS
 synthesize -effort medium -stages $out_dir/stages
