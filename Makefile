@@ -14,6 +14,8 @@ include flow/eco1.mk
 include tools/checks.mk
 include tools/first_mask.mk
 include tools/mutants.mk
+include flow/grade_83mhz.mk
+include tools/grade_83mhz.mk
 
 .PHONY: all test ci model-test cases cases-check unit bench mutants signoff signoff-checks clean
 
@@ -97,15 +99,25 @@ eco1-signoff-checks: eco1-views eco1-equiv eco1-reset-rtl eco1-first-mask eco1-m
 test: ci
 
 ci: model-test cases-check unit check-reset-rtl mutants ci-flow equiv early check-floorplan eco1-bench eco1-reset-rtl \
-  eco1-first-mask eco1-mutants
+  eco1-first-mask eco1-mutants 83mhz-bench 83mhz-reset-rtl 83mhz-unit 83mhz-first-mask 83mhz-rtl-equiv 83mhz-early \
+  83mhz-equiv 83mhz-check-floorplan
 
 # SIGN-OFF
-# Release 1.1's database and the ECO of release 1.2 on it, each with its own sign-off configuration.
-signoff: finish views eco1-views
+# Release 1.1's database, the ECO of release 1.2 on it and the 83 MHz grade of release 1.3, each with its own
+# sign-off configuration and own checks, one after the other.
+.PHONY: signoff-1.1 signoff-1.2 signoff-1.3
+
+signoff: signoff-1.1 signoff-1.2 signoff-1.3
+
+signoff-1.1: finish views
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) signoff-checks
+
+signoff-1.2: eco1-views
 	$(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) eco1-signoff-checks
+
+signoff-1.3: 83mhz-signoff
 
 signoff-checks: utilization clocks clock-segments sram-slew check-reset check-scan check-rules escapes check-abstract \
   check-model shift-timing

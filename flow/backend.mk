@@ -7,7 +7,7 @@ FINAL_DIR := $(FLOW_DIR)/final
 FINAL_DEF := $(FINAL_DIR)/millau_t1.def
 FINAL_GDS := $(FINAL_DIR)/millau_t1.gds
 VIEWS_DIR := $(FLOW_DIR)/views
-CONSTRAINTS := constraints/func.sdc constraints/shift.sdc
+CONSTRAINTS := $(FUNC_SDC) $(SHIFT_SDC)
 
 # GDS INPUTS
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
@@ -85,9 +85,10 @@ $(VIEWS_DIR)/SHA256SUMS: $(FINAL_GDS) $(FINAL_DEF)
 	cat $@
 
 # The small views are committed under views/, and sign-off compares them with fresh builds.
+VIEWS_COPY ?= views
 copy-views: $(SMALL_VIEWS)
-	mkdir -p views
-	cp $(SMALL_VIEWS) views/
+	mkdir -p $(VIEWS_COPY)
+	cp $(SMALL_VIEWS) $(VIEWS_COPY)/
 
 # CHECKS
 check-abstract: $(VIEW_LEF) $(FINAL_DEF)

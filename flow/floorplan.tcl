@@ -44,17 +44,25 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
 }
-set core_area [expr {$cell_area / $utilization}]
 foreach lib [$db getLibs] {
   if {[$lib findSite $site] ne "NULL"} { set site_master [$lib findSite $site] }
 }
 set site_width [expr {[$site_master getWidth] / double($dbu)}]
 set row_height [expr {[$site_master getHeight] / double($dbu)}]
-set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "starting area %.0f um2 (cells and macros), core %.2f x %.2f um" $cell_area $core_width $core_height]
+if {[info exists die_size]} {
+  # A grade with a fixed outline sets the die directly; its starting utilization is a result, not a setting.
+  lassign $die_size die_width die_height
+  set core_width [expr {$die_width - 2 * $core_margin}]
+  set core_height [expr {$die_height - 2 * $core_margin}]
+} else {
+  set core_area [expr {$cell_area / $utilization}]
+  set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
+  set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+  set die_width [expr {$core_width + 2 * $core_margin}]
+  set die_height [expr {$core_height + 2 * $core_margin}]
+}
+puts [format "starting area %.0f um2 (cells and macros), core %.2f x %.2f um, %.2f %% of the core" \
+  $cell_area $core_width $core_height [expr {100 * $cell_area / ($core_width * $core_height)}]]
 
 # DIE AND ROWS
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
@@ -242,10 +250,33 @@ set band_low [expr {$south_y + [$data_master getHeight] / double($dbu) + $macro_
 set band_high [expr {$north_top - [$data_master getHeight] / double($dbu) - $macro_channel}]
 set west_ports [get_ports {clk rst_n ring_clk ring_rst_n in_* ring_in_* scan_*}]
 set east_ports [get_ports {out_* ring_out_*}]
-place_pin -pin_name clk -layer $pin_layer -location [list 0 [expr {($band_low + $band_high) / 2}]] -force_to_die_boundary
-set_io_pin_constraint -pin_names [lmap port $west_ports { get_name $port }] -region left:$band_low-$band_high
-set_io_pin_constraint -pin_names [lmap port $east_ports { get_name $port }] -region right:$band_low-$band_high
-place_pins -hor_layers $pin_layer -ver_layers met2
+if {[info exists pin_source]} {
+  # A drop-in grade takes every signal pin's layer and shape from the abstract that it replaces.
+  set source [open $pin_source]
+  set pin {}
+  set placed 0
+  while {[gets $source line] >= 0} {
+    if {[regexp {^  PIN (\S+)} $line -> name]} { set pin $name; set layer {}; set use SIGNAL }
+    if {$pin eq ""} continue
+    regexp {^\s+USE (\S+) ;} $line -> use
+    regexp {^\s+LAYER (\S+) ;} $line -> layer
+    if {[regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1] && $use eq "SIGNAL"} {
+      place_pin -pin_name $pin -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+        -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+      incr placed
+      set pin {}
+    }
+  }
+  close $source
+  set ports [llength [$block getBTerms]]
+  if {$placed != $ports} { error "$pin_source places $placed pins; the netlist has $ports ports" }
+  puts "pins placed from $pin_source: $placed"
+} else {
+  place_pin -pin_name clk -layer $pin_layer -location [list 0 [expr {($band_low + $band_high) / 2}]] -force_to_die_boundary
+  set_io_pin_constraint -pin_names [lmap port $west_ports { get_name $port }] -region left:$band_low-$band_high
+  set_io_pin_constraint -pin_names [lmap port $east_ports { get_name $port }] -region right:$band_low-$band_high
+  place_pins -hor_layers $pin_layer -ver_layers met2
+}
 
 # ADDRESS DRIVERS
 # Each inv_16 that drives an SRAM address pin is fixed in the rows next to that pin. Its own input has to switch

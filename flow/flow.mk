@@ -8,7 +8,12 @@ NETLIST := $(FLOW_DIR)/synth/millau_t1.v
 KIT := $(PDK_ROOT)/sky130A/libs.ref
 SLOW_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 SRAM_MASTERS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
-FLOW_SCRIPTS := flow/settings.tcl flow/stage.tcl
+# A speed grade names its own constraints and settings file; the stage scripts read them from the environment.
+FUNC_SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
+GRADE_SETTINGS ?=
+export FUNC_SDC SHIFT_SDC GRADE_SETTINGS
+FLOW_SCRIPTS := flow/settings.tcl flow/stage.tcl $(GRADE_SETTINGS)
 FLOW_LIBS := $(foreach master,$(SRAM_MASTERS),$(FLOW_DIR)/lib/$(master).lib)
 FLOW_LEFS := $(foreach master,$(SRAM_MASTERS),$(FLOW_DIR)/lef/$(master).lef)
 STAGE_TIMES := $(FLOW_DIR)/times.txt
@@ -41,7 +46,7 @@ place: $(FLOW_DIR)/6_place_detail.odb
 ci-flow: $(FLOW_DIR)/5_scan_stitch.odb
 
 # SYNTHESIS
-$(NETLIST): $(call digest,$(RTL) tools/synth.tcl constraints/func.sdc)
+$(NETLIST): $(call digest,$(RTL) tools/synth.tcl $(FUNC_SDC))
 	mkdir -p $(FLOW_DIR)/synth
 	$(call timed,synth,ENGINES=$(ENGINES) $(SYNTHESIZE) $(FLOW_DIR)/synth $(RTL))
 
@@ -85,9 +90,10 @@ timing: $(FLOW_DIR)/6_place_detail.odb flow/report_timing.tcl
 	cat $(FLOW_DIR)/reports/wns.txt
 
 # The routed tile's picture; PICTURE_DEF=$(FLOW_DIR)/6_place_detail.def gives the placed one.
+PICTURE_OUT ?= doc/millau_t1_layout.png
 picture: flow/picture.tcl scripts/shrink_picture.py
 	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(FLOW_DIR) $(OPENROAD) -exit -no_splash flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
-	$(PYTHON) scripts/shrink_picture.py $(FLOW_DIR)/millau_t1.png doc/millau_t1_layout.png
+	$(PYTHON) scripts/shrink_picture.py $(FLOW_DIR)/millau_t1.png $(PICTURE_OUT)
 
 utilization: $(FLOW_DIR)/3_scan_swap.odb
 	FLOORPLAN_DEF=$(FLOW_DIR)/3_scan_swap.def $(OPENROAD) -exit -no_splash scripts/utilization.tcl

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 set_thread_count $threads
-set reports $build_dir/reports
+set reports [expr {[info exists ::env(REPORTS)] ? $::env(REPORTS) : "$build_dir/reports"}]
 file mkdir $reports
 
 # SIGN-OFF VIEWS
@@ -27,6 +27,15 @@ foreach {name pattern} $loop_units {
   set registers [get_cells -filter "is_sequential == 1" $pattern]
   report_checks -path_delay max -from $registers -to $registers -group_path_count 3 -digits 3 > $reports/$name.txt
 }
+
+# PORT PATHS
+# The paths from each input of the core interface and to each output, at their budgets, and the scan outputs.
+set core_inputs [get_ports {in_valid in_data[*] in_first in_last in_band[*] out_ready}]
+set core_outputs [get_ports {in_ready out_valid out_data[*] out_keep[*] out_tag[*] out_first out_last out_pass_valid out_pass_length[*]}]
+report_checks -path_delay max -from $core_inputs -group_path_count 3 -digits 3 > $reports/ports_in.txt
+report_checks -path_delay max -from [get_ports out_ready] -group_path_count 3 -digits 3 > $reports/port_out_ready.txt
+report_checks -path_delay max -to $core_outputs -group_path_count 3 -digits 3 > $reports/ports_out.txt
+report_checks -path_delay max -to [get_ports {scan_out[*]}] -group_path_count 3 -digits 3 > $reports/scan_out.txt
 
 # SRAM PIN SLEW
 set out [open $reports/sram_pin_slew.txt w]

@@ -2,8 +2,8 @@
 set design millau_t1
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/flow"}]
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build_dir/synth/millau_t1.v"}]
-set func_sdc constraints/func.sdc
-set shift_sdc constraints/shift.sdc
+set func_sdc [expr {[info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) ne "" ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
+set shift_sdc [expr {[info exists ::env(SHIFT_SDC)] && $::env(SHIFT_SDC) ne "" ? $::env(SHIFT_SDC) : "constraints/shift.sdc"}]
 set threads 6
 
 # KIT
@@ -69,3 +69,7 @@ set loop_units {
   stripe_column_loop {*.u_coder.*}
 }
 set sram_slew_limit 0.04
+
+# SPEED GRADE
+# A speed grade's own settings file, named by GRADE_SETTINGS, is read last and overrides the settings above.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} { source $::env(GRADE_SETTINGS) }

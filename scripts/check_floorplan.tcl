@@ -6,7 +6,9 @@ proc expect {condition text} {
 }
 
 # FLOW SETTINGS
-expect {abs($utilization - 0.44) < 0.001} "utilization setting $utilization, not 0.44"
+if {![info exists die_size]} {
+  expect {abs($utilization - 0.44) < 0.001} "utilization setting $utilization, not 0.44"
+}
 expect {$macro_channel >= 40.0} "macro channel setting $macro_channel um, under 40"
 expect {$scan_chains == 8} "scan chain setting $scan_chains, not 8"
 expect {$signal_layers eq "met1-met4"} "signal layers $signal_layers, not met1-met4"
@@ -16,7 +18,13 @@ expect {$clock_layers eq "met3-met4"} "clock layers $clock_layers, not met3-met4
 # Measured by the project's own script on the floorplan after the scan swap.
 set measured [exec [info nameofexecutable] -exit -no_splash scripts/utilization.tcl 2>@1]
 if {[regexp {starting utilization ([0-9.]+) %} $measured -> percent]} {
-  expect {abs($percent - 44.0) <= 0.5} "starting utilization $percent %, not 44 % within 0.5"
+  if {[info exists die_size]} {
+    # A grade with a fixed outline records its starting utilization under the ceiling of its specification.
+    expect {$percent <= 100 * $utilization_ceiling} "starting utilization $percent %, over the ceiling of [expr {100 * $utilization_ceiling}] %"
+    puts "starting utilization $percent % (ceiling [expr {100 * $utilization_ceiling}] %)"
+  } else {
+    expect {abs($percent - 44.0) <= 0.5} "starting utilization $percent %, not 44 % within 0.5"
+  }
 } else {
   lappend failures "starting utilization not measured"
 }
@@ -30,6 +38,13 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set channel [expr {round(40.0 * $dbu)}]
+
+# OUTLINE
+if {[info exists die_size]} {
+  lassign $die_size width height
+  expect {[$die xMin] == 0 && [$die yMin] == 0 && [$die xMax] == round($width * $dbu) && [$die yMax] == round($height * $dbu)} \
+    "die [$die xMax] x [$die yMax] dbu, not $width x $height um"
+}
 
 # MACROS AND CHANNELS
 set macros [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else continue }]

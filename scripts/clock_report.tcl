@@ -20,7 +20,7 @@ read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
 foreach lef [glob $kit/sky130_sram_macros/lef/sky130_sram_*_1rw1r_32x*_8.lef] { read_lef $lef }
 read_def $def
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc [expr {[info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) ne "" ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 if {$spef ne ""} {

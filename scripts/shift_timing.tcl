@@ -28,7 +28,7 @@ foreach lef [glob $kit/sky130_sram_macros/lef/sky130_sram_*_1rw1r_32x*_8.lef] { 
 read_def $def
 read_spef $spef
 set ::clock_tree_built 1
-read_sdc constraints/shift.sdc
+read_sdc [expr {[info exists ::env(SHIFT_SDC)] && $::env(SHIFT_SDC) ne "" ? $::env(SHIFT_SDC) : "constraints/shift.sdc"}]
 
 set failures {}
 set lines {}

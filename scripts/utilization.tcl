@@ -1,6 +1,7 @@
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
-set def [expr {[info exists ::env(FLOORPLAN_DEF)] ? $::env(FLOORPLAN_DEF) : "build/flow/3_scan_swap.def"}]
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/flow"}]
+set def [expr {[info exists ::env(FLOORPLAN_DEF)] ? $::env(FLOORPLAN_DEF) : "$build_dir/3_scan_swap.def"}]
 
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
