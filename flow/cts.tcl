@@ -226,6 +226,68 @@ set tree_options {-apply_ndr none -no_tree_balance -max_skew 0.3}
 clock_tree_synthesis {*}$tree_options -clk_nets [lmap net $gated_nets { $net getName }]
 clock_tree_synthesis {*}$tree_options -clk_nets [lmap net [concat [dict values $tap_nets] [list $ring_net]] { $net getName }]
 estimate_parasitics -placement
+
+# TAP BALANCE
+# The trees below the taps are built one by one and can differ in depth by a few tenths of a nanosecond. Where the
+# settings give tap_balance_ns, a tap whose registers arrive on average more than that before the latest tap's gets
+# one clock buffer in front of its driver, of the kind that brings its mean nearest to the latest.
+proc tap_mean {region} {
+  set sum 0.0
+  set count 0
+  foreach iterm [dict get $::sinks $region] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [string match *__sdlclkp_* [[$inst getMaster] getName]]} continue
+    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {[llength $pin] != 1} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  if {$count == 0} { error "no register arrival under the $region tap" }
+  expr {$sum / $count}
+}
+if {[info exists tap_balance_ns]} {
+  set means [dict map {region net} $tap_nets { tap_mean $region }]
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  puts "tap means before balance: $means"
+  foreach {region mean} $means {
+    if {$latest - $mean <= $tap_balance_ns} continue
+    set tap [$block findInst clock_${region}_tap]
+    set input [$tap findITerm A]
+    set arm_net [$input getNet]
+    $tap setDoNotTouch 0
+    $arm_net setDoNotTouch 0
+    set delay [odb::dbInst_create $block [$db findMaster [lindex $tap_balance_cells 0]] clock_${region}_delay]
+    set delayed [odb::dbNet_create $block clock_${region}_delay_out]
+    $delayed setSigType CLOCK
+    $input disconnect
+    $input connect $delayed
+    [$delay findITerm A] connect $arm_net
+    [$delay findITerm X] connect $delayed
+    $delay setLocation {*}[$tap getLocation]
+    $delay setPlacementStatus PLACED
+    set best {}
+    foreach name $tap_balance_cells {
+      $delay swapMaster [$db findMaster $name]
+      estimate_parasitics -placement
+      set error [expr {abs($latest - [tap_mean $region])}]
+      if {$best eq "" || $error < [lindex $best 1]} { set best [list $name $error] }
+    }
+    $delay swapMaster [$db findMaster [lindex $best 0]]
+    estimate_parasitics -placement
+    $tap setDoNotTouch 1
+    $arm_net setDoNotTouch 1
+    lappend trunk_cells $delay
+    puts [format "tap %s: mean %.3f ns against %.3f, %s in front of its driver, now %.3f" \
+      $region $mean $latest [lindex $best 0] [tap_mean $region]]
+  }
+  apply_padding
+  detailed_placement
+  foreach inst $trunk_cells { $inst setPlacementStatus FIRM }
+  set_dont_touch $trunk_cells
+  estimate_parasitics -placement
+}
 foreach scene {func_ss func_ff} {
   report_clock_latency -scenes $scene -digits 3 > $stage_dir/reports/latency_$scene.txt
   report_clock_skew -scenes $scene -digits 3 > $stage_dir/reports/skew_$scene.txt

@@ -30,12 +30,19 @@ foreach {name pattern} $loop_units {
 
 # PORT PATHS
 # The paths from each input of the core interface and to each output, at their budgets, and the scan outputs.
-set core_inputs [get_ports {in_valid in_data[*] in_first in_last in_band[*] out_ready}]
-set core_outputs [get_ports {in_ready out_valid out_data[*] out_keep[*] out_tag[*] out_first out_last out_pass_valid out_pass_length[*]}]
-report_checks -path_delay max -from $core_inputs -group_path_count 3 -digits 3 > $reports/ports_in.txt
+set coefficient_inputs [get_ports {in_valid in_data[*] in_first in_last in_band[*]}]
+set codeword_outputs [get_ports {out_valid out_data[*] out_keep[*] out_tag[*] out_first out_last out_pass_valid out_pass_length[*]}]
+report_checks -path_delay max -from $coefficient_inputs -group_path_count 3 -digits 3 > $reports/ports_in.txt
 report_checks -path_delay max -from [get_ports out_ready] -group_path_count 3 -digits 3 > $reports/port_out_ready.txt
-report_checks -path_delay max -to $core_outputs -group_path_count 3 -digits 3 > $reports/ports_out.txt
+report_checks -path_delay max -to $codeword_outputs -group_path_count 3 -digits 3 > $reports/ports_out.txt
+report_checks -path_delay max -to [get_ports in_ready] -group_path_count 3 -digits 3 > $reports/port_in_ready.txt
 report_checks -path_delay max -to [get_ports {scan_out[*]}] -group_path_count 3 -digits 3 > $reports/scan_out.txt
+
+# SRAM PATHS
+# The macros' views are typical only, so their read paths and the paths into their pins are read at every trial.
+set srams [get_cells -filter "ref_name =~ sky130_sram_*" *]
+report_checks -path_delay max -from $srams -group_path_count 3 -digits 3 > $reports/sram_read.txt
+report_checks -path_delay max -to $srams -group_path_count 3 -digits 3 > $reports/sram_write.txt
 
 # SRAM PIN SLEW
 set out [open $reports/sram_pin_slew.txt w]

@@ -28,12 +28,12 @@ read_spef $spef
 # SEGMENTS
 # Every cell on a clock path belongs to one segment, and a segment's delay runs from the input of its first cell to
 # the input of the next segment's first cell, so that it holds the wires that its cells drive. The pin segment runs
-# from the port to the first trunk stage, the arm segment takes in the drop inverters, and the leaf segment is
-# everything below the clock gate, or the last buffer where the register has no gate.
+# from the port to the first trunk stage, the arm segment takes in the drop inverters and the taps' delay buffers,
+# and the leaf segment is everything below the clock gate, or the last buffer where the register has no gate.
 set segments {pin trunk arm tap tree gate leaf}
 proc segment_of {name reference} {
   if {[string match clock_trunk_* $name]} { return trunk }
-  if {[regexp {^clock_[a-z0-9]+_(arm_[0-9]+|drop)$} $name]} { return arm }
+  if {[regexp {^clock_[a-z0-9]+_(arm_[0-9]+|drop|delay)$} $name]} { return arm }
   if {[regexp {^clock_[a-z0-9]+_tap$} $name]} { return tap }
   if {[string match *__sdlclkp_* $reference]} { return gate }
   return tree
