@@ -35,6 +35,8 @@ G83_EQUIV_DIR := $(G83_DIR)/rtl_equiv
 
 83mhz-rtl-equiv: 83mhz-synth eco1-synth
 	rm -rf $(G83_EQUIV_DIR) && mkdir -p $(G83_EQUIV_DIR)/in
+	changed=$$(for file in $(notdir $(G83_RTL)); do cmp -s rtl_83mhz/$$file $(ECO1_SRC)/rtl/$$file || echo $$file; done); \
+	  echo "sources that differ from release 1.2's patched RTL: $${changed:-none}"
 	cp $(ECO1_NETLIST) $(G83_EQUIV_DIR)/in/golden.v
 	cp $(G83_FLOW)/synth/millau_t1.v $(G83_EQUIV_DIR)/in/mutant.v
 	sed -e "s|@LIBERTY@|$(LIBERTY_LIST)|" -e "s|mutant_report|grade_report|; s|mutant.log|grade.log|" \
