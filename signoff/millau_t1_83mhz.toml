@@ -188,11 +188,16 @@ command = "make 83mhz-reset-rtl"
 says = "RESET FAIL: in_ready never rose after reset"
 
 # The fixing edge loses a CONTROL write that completes at that edge, and the core takes the mark of a transfer
-# whose request reaches it during the wait after its release.
+# whose request reaches it during the wait after its release. At 12.0 ns the sign-off bench's first_mask run passes
+# under the first fault: its fine pass ends at the first coarse point at which the write misses the first block,
+# 275 ns after the release with the fault, and no point before it has the write complete at the fixing edge. The
+# first-mask bench at the grade's period fails on it in every run (carry), so it judges that fault here.
 [[fault]]
+name = "fix_drops_write"
 patch = "tests/faults/83mhz/fix_drops_write.patch"
 build = "make eco1-src"
-fails = "bench:run/test=first_mask"
+command = "make 83mhz-first-mask"
+says = "FIRST_MASK FAIL early: carry="
 
 [[fault]]
 patch = "tests/faults/83mhz/stale_first_mark.patch"
