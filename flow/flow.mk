@@ -38,7 +38,7 @@ timed = start=$$(date +%s); $(2) > $(FLOW_DIR)/$(1).log 2>&1; status=$$?; \
   echo "$(1) $$(( $$(date +%s) - start )) s" >> $(STAGE_TIMES); \
   if [ $$status -ne 0 ]; then tail -20 $(FLOW_DIR)/$(1).log; exit $$status; fi
 
-.PHONY: synth floorplan place ci-flow timing picture utilization check-floorplan early
+.PHONY: synth floorplan place ci-flow timing routed-timing picture utilization check-floorplan early
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/3_scan_swap.odb
@@ -88,6 +88,13 @@ $(FLOW_DIR)/6_place_detail.odb: $(FLOW_DIR)/5_scan_stitch.odb $(call digest,flow
 timing: $(FLOW_DIR)/6_place_detail.odb flow/report_timing.tcl
 	$(call timed,report_timing,$(PLACE) flow/report_timing.tcl)
 	cat $(FLOW_DIR)/reports/wns.txt
+
+# The same reports on the routed database, with its slow corner's parasitics and the clocks propagated.
+routed-timing: flow/report_timing.tcl
+	test -s $(FLOW_DIR)/final/millau_t1.odb
+	ROUTED=1 REPORTS=$(FLOW_DIR)/final/reports/paths $(PLACE) flow/report_timing.tcl > $(FLOW_DIR)/routed_timing.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/routed_timing.log; exit 1; }
+	cat $(FLOW_DIR)/final/reports/paths/wns.txt
 
 # The routed tile's picture; PICTURE_DEF=$(FLOW_DIR)/6_place_detail.def gives the placed one.
 PICTURE_OUT ?= doc/millau_t1_layout.png

@@ -13,7 +13,7 @@ G83_MAKE = $(MAKE) FLOW_DIR=$(G83_FLOW) RTL="$(G83_RTL)" CONFIG=$(G83_CONFIG) CH
   RESET_RTL="$(G83_RTL)" RESET_BENCH=$(ECO1_SRC)/tests/reset/millau_t1_reset_tb.sv \
   SCAN_BENCH=$(ECO1_SRC)/tests/scan/millau_t1_scan_tb.sv
 
-.PHONY: 83mhz-synth 83mhz-place 83mhz-timing 83mhz-finish 83mhz-views 83mhz-copy-views 83mhz-bench 83mhz-early \
+.PHONY: 83mhz-synth 83mhz-place 83mhz-timing 83mhz-routed-timing 83mhz-finish 83mhz-views 83mhz-copy-views 83mhz-bench 83mhz-early \
   83mhz-equiv 83mhz-reset-rtl 83mhz-check-floorplan 83mhz-utilization 83mhz-picture 83mhz-signoff-checks
 
 # The bench and the reset and scan benches are release 1.2's: the patched copies under build/eco1/src.
@@ -25,6 +25,9 @@ G83_MAKE = $(MAKE) FLOW_DIR=$(G83_FLOW) RTL="$(G83_RTL)" CONFIG=$(G83_CONFIG) CH
 
 83mhz-timing: eco1-src
 	$(G83_MAKE) timing
+
+83mhz-routed-timing:
+	$(G83_MAKE) routed-timing
 
 83mhz-finish: eco1-src
 	$(G83_MAKE) finish

@@ -8,10 +8,19 @@ file mkdir $reports
 foreach lib [list $slow_lib {*}$sram_views] { read_liberty $lib }
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
-read_db $build_dir/6_place_detail.odb
-read_sdc $func_sdc
-source $platform/setRC.tcl
-estimate_parasitics -placement
+# ROUTED names the final database instead, read with its slow corner's parasitics and the clocks propagated.
+if {[info exists ::env(ROUTED)] && $::env(ROUTED) ne ""} {
+  read_db $build_dir/final/millau_t1.odb
+  set ::clock_tree_built 1
+  read_sdc $func_sdc
+  set_propagated_clock [all_clocks]
+  read_spef $build_dir/final/millau_t1_ss.spef
+} else {
+  read_db $build_dir/6_place_detail.odb
+  read_sdc $func_sdc
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # SLACK
 report_wns -digits 3 > $reports/wns.txt
