@@ -298,3 +298,80 @@ The rows are the faults shown and the statements that the specification needed.
        eco1_fix_drops_write; first-mask bench checks carry, count and mark;
        the three unit cases of a write completing one edge before, at and one
        edge after the fixing edge (release 1.2.1)
+
+83 MHz speed grade
+==================
+
+The 83 MHz grade (Millau-T1 specification, 83 MHz speed grade) was reviewed by
+working its constraints, floorplan and bench through a 12.0 ns core clock on
+release 1.2's outline and pins, and by taking each bound of the interface at
+12.0 ns. The rows are the faults shown and the statements that the
+specification needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - In func mode scan_out kept the 10 ns budget of the shift mode, as in the
+       75 MHz grade. At 12.0 ns that leaves 1.6 ns inside the tile, and the
+       worst scan output, 2.233 ns from its flop at the trial placement, would
+       miss by 0.633 ns.
+     - high
+     - In func mode the scan outputs carry the 6.0 ns of the functional
+       outputs, and the 10 ns stays in shift mode, where the tester reads
+       scan_out. In functional mode each scan output is the last flop of a
+       chain, which no neighbour samples, and scan_in and scan_en are held low
+       by case analysis. The worst scan output then has 3.367 ns at the trial
+       placement.
+     - the func-mode scan budget in the specification and
+       ``constraints/83mhz/func.sdc``; slack in func at ss on scan_out and the
+       MQ loop before and after, at placement, in the run record "Trial
+       placement of the 83 MHz grade", and at sign-off in the run record
+       "Release 1.3, the 83 MHz grade"
+   * - S2
+     - Inside port budgets taken as the period less the outside delay (6.7 ns
+       after in_*, 6.0 ns before the outputs and after out_ready) leave out the
+       0.4 ns setup uncertainty, so a port path that meets its budget can still
+       miss by up to 0.4 ns.
+     - medium
+     - The specification takes the uncertainty off each budget, which leaves
+       6.3 ns after in_* and 5.6 ns before out_* and in_ready and after
+       out_ready, against 7.63 and 6.93 ns at 75 MHz. out_ready, the tightest
+       port path, has +1.583 ns at the trial placement.
+     - the port paths in the worst-path table of the run record "Trial
+       placement of the 83 MHz grade", and sign-off's sdc and slack checks
+   * - S3
+     - The floorplan derives the outline from the cell area at 44% starting
+       utilization, and its CI check holds the measured figure to 44 +/- 0.5%.
+       The grade must keep release 1.2's outline, but release 1.2's RTL
+       synthesizes to 55,884 cells at 12.0 ns against 53,403 at 13.333 ns.
+       Sized at 44% it would get a core about 0.5% larger, and the chip's
+       floorplan and the tile's abstract would change.
+     - high
+     - The grade sets the die directly and takes every signal pin's layer and
+       shape from the 75 MHz grade's abstract. Its starting utilization is a
+       recorded figure under a ceiling of 44.5%, the upper end of the 75 MHz
+       band, at which the placement density, the channels and the routing were
+       proven. The grade measures 44.21%. The CI check applies the ceiling and
+       the outline to this grade and keeps 44 +/- 0.5% for the 75 MHz grade.
+     - sign-off's frozen check (ports, pins, pin order and outline against
+       release 1.2's final database), and ``make 83mhz-check-floorplan``
+       (utilization under the 44.5% ceiling, the outline), in CI
+   * - S4
+     - The locked bench's framing run ties ring_clk to the core clock, four
+       ring periods to fifteen core periods. At +period_ns=12.0 its ring_clk
+       runs at 45 ns (22.2 MHz), above the specified 20 MHz, and the bench may
+       not change.
+     - low
+     - The specification states the run's ring period at 12.0 ns. The ratio of
+       the clocks is that of the 75 MHz grade, and a faster ring clock only
+       shortens the ring side's share of each bound. The other runs keep 50 ns.
+     - the locked bench's twelve runs at 12.0 ns (``make 83mhz-bench``) and the
+       first-mask bench at 12.0 ns (``make 83mhz-first-mask``), in the run
+       record "Release 1.3, the 83 MHz grade"

@@ -50,6 +50,9 @@ scan_out            out   8     west    scan chain outputs
 In normal operation ``scan_en`` is low. ``scan_in`` is read only while
 ``scan_en`` is high.
 
+In the 83 MHz speed grade ``clk`` runs at 83.3 MHz (12.0 ns), with the same
+ports and the same ``ring_clk`` (Millau-T1 specification, 83 MHz speed grade).
+
 Coefficient input
 =================
 
@@ -362,9 +365,10 @@ takes its value, the edge after the last byte of its frame. The core shows to th
 ring domain, as a level through a two-flop synchronizer, whether it is ready for
 the mask of its first block. It is not ready from E4 of a core reset. After the
 release it waits 16 ``clk`` cycles (213 ns) and then becomes ready in the first
-cycle in which it sees no control request. A request still up from before the
-reset is acknowledged first, and the mask that it carries is taken but does not
-raise ``in_ready``.
+cycle in which it sees no control request. In the 83 MHz speed grade the 16
+cycles take 192 ns (Millau-T1 specification, 83 MHz speed grade). A request
+still up from before the reset is acknowledged first, and the mask that it
+carries is taken but does not raise ``in_ready``.
 
 The ring node fixes the mask of the first block at one ``ring_clk`` edge, the
 fixing edge. It is the first edge at which the ring node sees the core ready

@@ -8,7 +8,9 @@ its west edge, codes each block with the JPEG 2000 bit-plane coder and MQ coder
 (ISO/IEC 15444-1 Annex C and Annex D, all mode switches off), and sends the
 codewords with their pass lengths to rate control on its east edge. The tile is
 one flat level, ``millau_t1``, built in the sky130hd library at 75 MHz. It
-contains three code-block engines and nine SRAM macros.
+contains three code-block engines and nine SRAM macros. The tile comes in two
+speed grades with the same outline and pins, the 75 MHz grade (releases 1.1 and
+1.2) and the 83 MHz grade (release 1.3, see 83 MHz speed grade below).
 
 The ports and registers are specified in the Millau-T1 interface.
 
@@ -817,3 +819,377 @@ ring_in_*, ring_out_*  25 ns            24.6         pin to flop, flop to pin
 In ``shift`` the scan ports have 10 ns each way on the 40 ns period, ``scan_en``
 included: it must settle within 10 ns of the mean clock arrival, and the tile
 times its path from the port to every SE and test-enable pin at setup and hold.
+
+83 MHz speed grade
+==================
+
+The 83 MHz grade is release 1.2's function implemented anew from synthesis to
+GDS at a 12.0 ns core clock (83.3 MHz). Its RTL is release 1.2's patched RTL,
+file by file, so every cycle count in this specification and in the Millau-T1
+interface is unchanged. It keeps release 1.2's outline and pins, so it is a
+drop-in part and the chip keeps its floorplan and the tile's abstract. The rest
+of this specification applies to the grade except where this section says
+otherwise.
+
+Clocks and corners
+------------------
+
+========== ========== ==========================================================
+clock      period     use
+========== ========== ==========================================================
+clk        12.0 ns    core, 83.3 MHz, in ``func``
+ring_clk   50 ns      register ring, 20 MHz, asynchronous to clk, in ``func``
+both pins  40 ns      scan shift at 25 MHz from the tester, in ``shift``
+========== ========== ==========================================================
+
+Only the core clock changes. The modes are those of the 75 MHz grade, and the
+scan test is the same 25 MHz test. Timing is signed off at ss (1.60 V, 100 C)
+with 5% OCV. Cells and nets are derated by 0.95 early and 1.05 late, and the
+SRAM macros, which have a typical view only, by 0.90 and 1.10. Every clock has
+0.4 ns of setup and 0.05 ns of hold uncertainty.
+
+Timing budget at 12.0 ns
+------------------------
+
+At ss a register-to-register path has:
+
+================================================== =========
+item                                               ns
+================================================== =========
+period                                             12.000
+setup uncertainty                                  -0.400
+clock OCV, 5% of 3.3 ns at launch and capture      -0.330
+scan flop clock to output (sdfxtp_1)               -0.605
+scan flop setup                                    -0.491
+left for logic and wire, derated                   10.174
+left for logic and wire at library delay (/1.05)   9.69
+================================================== =========
+
+The MQ loop, which came to 11.7 ns at the 75 MHz grade's trial placement, must
+now fit in 10.17 ns. At the grade's trial placement it has +1.276 ns with ideal
+clocks at ss, where release 1.2's netlist and placement timed at 12.0 ns miss by
+0.230 ns (run record "Trial placement of the 83 MHz grade"). At sign-off the
+worst register path of the tile lies in the MQ coder's byte-out of engine 0,
+with +1.088 ns at ss (``phase[1]`` to ``hold[0]``; sign-off slack check, run
+record "Release 1.3, the 83 MHz grade").
+
+Port budgets
+------------
+
+The neighbours' delays outside the tile keep their nanoseconds. The time left
+inside is the period less the outside delay and the 0.4 ns setup uncertainty,
+counted from the mean clock arrival at the registers as in the 75 MHz grade.
+
+====================== ================ ========== =========== ===========================
+ports                  outside the tile inside at  inside at   path inside the tile
+                                        12.0 ns    13.333 ns
+====================== ================ ========== =========== ===========================
+in_* inputs            5.3 ns           6.3        7.63        pin to first flop, within
+                                                               100 um of the west pins
+out_ready              6.0 ns           5.6        6.93        pin to first flop
+in_ready, out_*        6.0 ns           5.6        6.93        flop to pin
+scan_out in func       6.0 ns           5.6        2.93        flop to pin (10 ns at
+                                                               75 MHz)
+ring_in_*, ring_out_*  25 ns            24.6       24.6        pin to flop, flop to pin
+scan ports in shift    10 ns            29.6       29.6        as in the 75 MHz grade
+====================== ================ ========== =========== ===========================
+
+``out_ready`` fans out to every register of the merger's output slice and is the
+tightest port path. At the trial placement it has +1.583 ns at 12.0 ns (ideal
+clocks, ss), against +1.093 ns for release 1.2's netlist and placement timed at
+12.0 ns (run record "Trial placement of the 83 MHz grade"). At sign-off the
+worst output has +2.302 ns (``u_merger.out_data[11]`` to ``out_data[11]``,
+``func`` at ss), and ``out_ready`` is the worst input path at tt with +3.456 ns
+(sign-off slack check, run record "Release 1.3, the 83 MHz grade").
+
+Scan pins in functional mode
+----------------------------
+
+In ``func`` the scan outputs carry the 6.0 ns budget of the functional outputs.
+The tester reads ``scan_out`` only in shift mode, where its 10 ns stays. In
+functional mode each scan output is the last flop of a chain, which no
+neighbour samples. ``scan_in`` and ``scan_en`` are held low by case analysis in
+``func``.
+
+The 75 MHz grade times the scan outputs with 10 ns in both modes. At 12.0 ns
+that leaves 1.6 ns inside the tile, and the worst scan output, 2.233 ns from its
+flop at the trial placement, would miss by 0.633 ns (3.367 ns of slack at 6.0
+ns, less 4.0 ns). That is why the grade states its own budget (Millau-T1 design
+review, 83 MHz speed grade, S1).
+
+Crossings and resets
+--------------------
+
+In ``func`` every path between ``clk`` and ``ring_clk`` is bounded at 12.0 ns,
+one core period, with the clock latency ignored and no hold check. The paths
+from ``rst_n`` and ``ring_rst_n`` into the first flop of their synchronizers
+are bounded the same way in both modes. The grade keeps the 75 MHz grade's
+exceptions unchanged in kind, and each still holds at 12.0 ns, because its
+argument rests on the crossing scheme and not on the period:
+
+- Synchronized flags. ``control_req``, ``control_ack``, ``control_valid``,
+  ``core_ready``, ``status_req`` and ``status_ack`` each enter a two-flop
+  synchronizer. A flag may be caught one edge early or late at any period, and
+  the logic on the far side acts only on the synchronized level. The bound
+  only keeps the path short against either clock.
+- Held words. ``control_mask`` and ``control_first`` are held from the edge
+  that raises ``control_req`` until the acknowledge has come back through two
+  stages, and the status snapshot is held the same way under ``status_req``.
+  The far side takes a word no earlier than two of its own edges after it
+  samples the request, which is more than 24 ns after the launch at ``clk`` and
+  100 ns at ``ring_clk``, and the word stays held until the acknowledge has
+  made the round trip. A word that settles within 12.0 ns is stable when it is
+  taken.
+- Reset pins. Both are asynchronous and pass through their own two-flop
+  synchronizer with no asynchronous clear. The pin has no relation to a clock
+  edge, so there is no hold check, and the bound keeps the pin's path short.
+- Shift mode. Both clock pins take the tester's edge, so every path between the
+  clocks is timed at setup and hold, and the layout flow's hold repair pads the
+  paths from the ring node into the core as in the 75 MHz grade (Capture across
+  the clock domains). At 75 MHz the padded paths used at most 4.4 ns of their
+  functional bound, well within 12.0 ns.
+
+The slew exception on the SRAM address pins and the lockup latch of chain 0 do
+not depend on the period and stand as in the 75 MHz grade.
+
+Clock tree limits
+-----------------
+
+The outline and the clock pin are release 1.2's, so the trunk, the arms and the
+clock budget of 3.3 ns are unchanged, and so is the OCV term of the timing
+budget. The limits are 4.0 ns of insertion delay and 0.7 ns of skew, with every
+register on a port path clocked within 500 ps of the mean arrival. The layout
+aims at 3.5 ns and 0.5 ns, as in the 75 MHz grade.
+
+The trees below the three engine taps are built one by one and can differ in
+depth. In the grade the clock tree stage therefore measures each tap's mean
+register arrival once the trees stand, and puts one clock buffer ahead of the
+driver of a tap that arrives more than 0.1 ns before the latest, of the kind
+that brings it closest (``tap_balance_ns`` in the grade's settings). Without it
+the grade's tree had 0.515 ns of skew at ss; with it, 0.256 ns (run record
+"Trial placement of the 83 MHz grade").
+
+Throughput at 83 MHz
+--------------------
+
+The workload takes the same number of core cycles as at 75 MHz, because the RTL
+is release 1.2's. Throughput therefore scales with the clock, and the goal is
+
+::
+
+   26.0 Msample/s x 13.333 ns / 12.0 ns = 28.9 Msample/s
+
+A block of 12 planes still takes T(12) = 8,704 cycles, now 104.4 us. One engine
+then codes 9.80 Msample/s, and three engines give 29.41 Msample/s. The goal
+allows
+
+::
+
+   3 x 1,024 x 83.33 MHz / 28.9 Msample/s = 8,858 cycles a block
+
+which leaves 154 cycles over T(12), three fewer than at 75 MHz because the goal
+is rounded up from 28.89. With the per-block overhead held under 50 cycles,
+about 104 cycles, or 1.2% of T(12), remain for coder stalls behind the FIFO.
+
+Floorplan and starting utilization
+----------------------------------
+
+The outline is release 1.2's, 4,416.22 by 1,486.08 um, a die area of 6,562,856
+um2 under the goal of 6,563,000 um2. Every signal pin takes its layer and shape
+from the 75 MHz grade's abstract, so the chip's floorplan and the tile's
+abstract stay. The floorplan sets the die directly instead of deriving it from
+the cell area over 0.44. The macro placement, the channels, the power grid and
+the manufacturability rules follow Floorplan.
+
+The starting utilization is therefore a recorded figure under a ceiling, not a
+setting. The 75 MHz grade's floorplan check holds its starting utilization to
+44 +/- 0.5%, and its placement density of 0.55, its 40 um channels and its
+routing were set and proven at that utilization. The grade keeps those
+settings, so it may not start denser than the upper end of that band, 44.5%.
+
+Synthesis at 12.0 ns gives 55,884 cells (10,275 of them registers), against
+53,403 for release 1.2's RTL at 13.333 ns. The project's utilization script
+measures 44.21% on the scan-swapped floorplan (``make 83mhz-check-floorplan``),
+which leaves 0.29 points of the core, about 19,000 um2 or 1,800 cells of
+average size, under the ceiling. Sized at 44%, this netlist would need a core
+about 0.5% larger than release 1.2's. The floorplan check in CI applies the
+ceiling and the outline to this grade and keeps 44 +/- 0.5% for the 75 MHz
+grade.
+
+Bench clocks
+------------
+
+The locked sign-off bench runs unchanged at ``+period_ns=12.0``. Its framing run
+ties ``ring_clk`` to the core clock, four ring periods to fifteen core periods,
+and toggles it every 1.875 core periods. At 12.0 ns its ring period is
+therefore 45 ns (22.2 MHz), above the specified 20 MHz, with the same ratio of
+clocks as at 75 MHz. The other runs keep 50 ns. A faster ring clock only
+shortens the ring side's share of each bound in the table below (Millau-T1
+design review, 83 MHz speed grade, S4).
+
+Interface bounds at 12.0 ns
+---------------------------
+
+Every bound of the Millau-T1 interface that is stated in core cycles or in
+nanoseconds is listed below. A bound counted in ring cycles or in edges is the
+same at either core period. A bound counted in core cycles keeps its count, and
+its time changes with the period. Two entries must be restated for the grade,
+the core clock itself and the time of the core's 16-cycle wait.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 25 17 17 24
+
+   * - bound (interface section)
+     - as stated
+     - at 13.333 ns
+     - at 12.0 ns
+     - verdict
+   * - core clock (Ports)
+     - ``clk`` at 75 MHz
+     - 13.333 ns
+     - 12.0 ns, 83.3 MHz
+     - restated for the grade
+   * - ring clock (Ports)
+     - ``ring_clk`` at 20 MHz, asynchronous
+     - 50 ns
+     - 50 ns
+     - holds, unchanged
+   * - loader gap (Engines and tags)
+     - ``in_ready`` low while the loader writes for 16 cycles after eight beats
+     - 213 ns
+     - 192 ns
+     - holds, counted in cycles, and the sender must not rely on a fixed rate
+   * - ring forwarding and replies (Frames)
+     - one byte a ``ring_clk`` cycle, at least one cycle between frames, each
+       byte out two cycles after it arrived, a write in effect in the cycle
+       after its last byte, a read's value taken at its address byte
+     - 100 ns latency
+     - 100 ns latency
+     - holds, ring domain only
+   * - control transfer (Control and status crossings)
+     - about 0.5 us
+     - six ring cycles from a start to the earliest next start (0.30 us),
+       seven when a synchronizer resolves late, because the core's share of up
+       to three cycles at each turn fits within one ring cycle
+     - the same, 0.30 us
+     - holds, the figure is conservative at either period
+   * - status snapshots (Control and status crossings)
+     - about every 0.4 us, a read less than 1 us old
+     - every 0.24 to 0.31 us, under 0.5 us old
+     - every 0.24 to 0.30 us, under 0.5 us old
+     - holds
+   * - reset pulse (Resets)
+     - at least eight cycles of the pin's clock
+     - 107 ns on ``rst_n``
+     - 96 ns on ``rst_n``
+     - holds, counted in cycles, so a pulse sized for 75 MHz is long enough
+   * - reset synchronizer (Resets)
+     - logic reset at E4, three cycles after E1, ``in_ready`` low from E3, the
+       logic runs again from R4
+     - E1 to E4 40 ns, pin to E4 at most 53 ns
+     - E1 to E4 36 ns, pin to E4 at most 48 ns
+     - holds, counted in edges
+   * - core's wait (First block after a core reset)
+     - 16 ``clk`` cycles (213 ns) after the release
+     - 213 ns
+     - 192 ns
+     - restated for the grade, 16 cycles of 12.0 ns
+   * - release to ``in_ready`` (First block after a core reset)
+     - about 0.5 us, and about 0.5 us more with a transfer in flight
+     - 21 to 23 ``clk`` cycles and two or three ``ring_clk`` cycles, 0.38 to
+       0.46 us
+     - 0.35 to 0.43 us
+     - holds, shorter
+   * - ``STATUS[8]`` rise (Core reset alone, First block after a core reset,
+       Requests that meet)
+     - reads 1 from at most 250 ns after E4
+     - up to four ``ring_clk`` cycles after E4, 200 ns at 20 MHz
+     - 200 ns, independent of ``clk``
+     - holds for a ``ring_clk`` of 16 MHz or faster, as at 75 MHz (Millau-T1
+       design review, E3)
+   * - fixing edge (First block after a core reset)
+     - two or three ``ring_clk`` cycles after the core becomes ready
+     - 100 to 150 ns
+     - 100 to 150 ns
+     - holds, ring domain only
+   * - stale fixing edge (First block after a core reset)
+     - a fixing edge in the first 250 ns after E4 belongs to the previous
+       release, and ``STATUS[8]`` reads 1 again within three ``ring_clk``
+       cycles
+     - at most two ``ring_clk`` cycles after E4, 100 ns at 20 MHz and 200 ns at
+       10 MHz
+     - the same
+     - holds, ring domain only
+   * - ring clock that the wait covers (First block after a core reset)
+     - 10 MHz or faster
+     - down to 8.3 MHz in the worst case
+     - down to 9.3 MHz in the worst case
+     - holds with less margin (below)
+   * - ring reset alone (Ring reset alone)
+     - bytes at R1 to R3 dropped, no frame within four ``ring_clk`` cycles of
+       the release
+     - 200 ns
+     - 200 ns
+     - holds, ring domain only
+   * - windows of Requests that meet
+     - a write at or just after the fixing edge, a mask arriving in a block's
+       first cycle, one merger beat a cycle, and the 250 ns of a ring read
+       during a core reset
+     - in edges and cycles, 250 ns as above
+     - the same
+     - holds
+   * - scan test (Scan)
+     - tester's 25 MHz clock on both pins
+     - 40 ns
+     - 40 ns
+     - holds, shift mode unchanged
+
+In the 83 MHz grade the core therefore waits 16 cycles, 192 ns, after the
+release of a core reset before it can count itself ready, and ``clk`` runs at
+83.3 MHz. Every other bound of the interface holds as stated.
+
+The wait is the one bound counted in ``clk`` cycles that guards against a
+``ring_clk`` event, so it is derived here. A fixing edge that the ring node
+takes before it has seen a core reset comes at most two ``ring_clk`` periods
+after E4. Its request reaches the first flop of the core's synchronizer within
+the crossing bound d, and that flop samples it within one more core period,
+resolving late included. The core takes the request unready if the flop has it
+by the 13th edge after R4. R4 comes at least seven cycles after E4 for the
+shortest reset, eight cycles of the pin with its first sample resolving late.
+The wait covers every ``ring_clk`` with
+
+::
+
+   2 x T_ring + d + T_clk <= (7 + 13) x T_clk,   d <= T_clk
+   T_ring <= 9 x T_clk = 108 ns at 12.0 ns (9.3 MHz), 120 ns at 13.333 ns (8.3 MHz)
+
+At 10 MHz the worst case has 16 ns to spare, against 40 ns at 13.333 ns, so the
+interface's 10 MHz condition holds at 12.0 ns with less margin. At 20 MHz the
+stale request is seen within about six cycles of R4.
+
+The locked bench's own bounds derive from the 213 ns wait. It expects
+``STATUS[8]`` to read 1 until 250 ns after the release and ``in_ready`` no
+earlier than 290 ns after it. At 12.0 ns the fixing edge comes at least 18
+cycles and two ring periods after the release (306 ns with the framing run's 45
+ns ring period) and ``in_ready`` three cycles later, so both still hold. The
+twelve runs pass at 12.0 ns (sign-off bench check, ``make 83mhz-bench``).
+
+The first-mask bench at 12.0 ns (``make 83mhz-first-mask``) gave:
+
+=========== ======== ============ ================= ============ ==================== =======
+run         ring_clk core resets  STATUS[8] read 1  still 0 at   latest marked        verdict
+                                  at most, after E4 250 ns       transfer taken
+                                                                 unready
+=========== ======== ============ ================= ============ ==================== =======
+resets      50 ns    388          198.8 ns          0 resets     cycle 1 after a      pass
+                                                                 release
+early       50 ns    170          163.8 ns          0 resets     cycle 0 after a      pass
+                                                                 release
+slow_ring   100 ns   463          399.9 ns          362 resets   cycle 9 of the wait  fail
+=========== ======== ============ ================= ============ ==================== =======
+
+``STATUS[8]`` never read 0 at 250 ns after E4 at 20 MHz. At 10 MHz the wait held
+and every stale mark was ignored, and slow_ring fails on ``status8_rise`` alone.
+That is the listed miss of the 75 MHz grade, where the same run gave 397.7 ns,
+267 resets and cycle 8.
