@@ -17,7 +17,9 @@ ff, Millau-T1 release notes), and the views are those under ``views/``, which
 ``make eco1-views`` builds from the same final database. The other figures come from the commands named beside them
 on that database. The ECO changed cells around the ring node only, so figures of
 the grid, pins and tracks are those of release 1.1's layout, which the ECO's
-frozen check shows unchanged.
+frozen check shows unchanged. The 83 MHz grade, release 1.3, has the same
+outline, pins, grid and tracks; its own figures are in 83 MHz speed grade, from
+its sign-off run and the commands named there on its final database.
 
 Outline and pins
 ================
@@ -177,7 +179,8 @@ ends comes on top of them and must be budgeted by the chip.
 Clocks
 ======
 
-``clk`` is the 75 MHz core clock and enters at y = 742.90 um on the west edge.
+``clk`` is the 75 MHz core clock (83.3 MHz in the 83 MHz grade, whose figures
+follow in 83 MHz speed grade) and enters at y = 742.90 um on the west edge.
 ``ring_clk`` is the 20 MHz ring clock, asynchronous to ``clk``, with a small tree
 in the west region. In shift mode both pins take the tester's 25 MHz clock.
 
@@ -502,6 +505,141 @@ are kept under version control, and the sign-off configuration compares them wit
 fresh builds. ``make check-abstract`` and ``make check-model`` check the abstract
 and the models against the layout.
 
+83 MHz speed grade
+==================
+
+Release 1.3 is a second grade of the tile, release 1.2's function built anew
+for a 12.0 ns core clock (83.3 MHz) (Millau-T1 specification, 83 MHz speed
+grade). It is a drop-in part for the 75 MHz grade: the outline, every pin with
+its layer, shape and order, the supply straps, the reserved tracks, the resets
+and the register ring are the same, and its abstract equals the 75 MHz abstract
+pin for pin (``scripts/compare_pins.py`` in ``make 83mhz-signoff-checks``). The
+chip can take either grade into the same floorplan. What differs is the timing
+at the pins, the clock latency and the power, and the grade has views of its
+own under ``views/83mhz``.
+
+What differs from the 75 MHz grade:
+
+- ``clk`` runs at up to 83.3 MHz. ``ring_clk`` stays at 20 MHz and the scan
+  test at 25 MHz.
+- In functional mode the constraints give ``scan_out`` the 6.0 ns output budget
+  of the functional outputs, where the 75 MHz grade gave it the shift budget of
+  10 ns. The tester reads ``scan_out`` only in shift mode, where 10 ns stays.
+- The reset pins and the crossings are bounded at 12.0 ns instead of 13.3 ns.
+- After the release of a core reset the core waits 16 ``clk`` cycles, 192 ns
+  at 83.3 MHz, before it counts itself ready for the first block's mask
+  (Millau-T1 interface, First block after a core reset).
+- The tile's clock tree is later, by about 0.2 ns at ss, and the chip must
+  balance the ``clk`` pin against the grade's own figures below.
+- The ``ring_in_*`` inputs present 6.1 to 6.9 fF at ss, against 3.4 to 3.7 fF
+  in the 75 MHz grade, because timing repair sized their input buffers up. On
+  ``ring_in_data[6]`` the repair replaced the input buffer by one 240 um from
+  the pin, so that pin presents 33.9 fF. The tile meets its budgets with each
+  input driven by a ``sky130_fd_sc_hd__buf_2``, as in the 75 MHz grade.
+
+Clocks of the grade
+-------------------
+
+Insertion delay from the pin to every register, with the routed parasitics of
+each corner (``make clocks`` on the grade's final database):
+
+======== ====== ====== ======== ========= ======== ========= ==============
+clock    corner sinks  min (ns) mean (ns) max (ns) skew (ns) port regs (ns)
+======== ====== ====== ======== ========= ======== ========= ==============
+clk      ss     10,086 3.138    3.300     3.394    0.256     0.107
+clk      tt     10,086 1.755    1.851     1.907    0.151     0.068
+clk      ff     10,086 1.193    1.252     1.291    0.098     0.050
+ring_clk ss     189    1.484    1.501     1.512    0.028     0.017
+ring_clk tt     189    0.826    0.854     0.859    0.033     0.026
+ring_clk ff     189    0.556    0.587     0.592    0.036     0.031
+======== ====== ====== ======== ========= ======== ========= ==============
+
+The chip should balance the grade's ``clk`` pin as a sink whose own latency is
+the mean insertion delay, 3.300 ns at ss (3.097 ns in the 75 MHz grade). The
+models carry the tree and the minimum period (``scripts/integration_tables.py
+timing`` on the grade's models, 0.1 ns edge at the pin):
+
+======== ====== ================== ================== ===================
+clock    corner tree path min (ns) tree path max (ns) minimum period (ns)
+======== ====== ================== ================== ===================
+clk      ss     2.766              3.534              11.173
+clk      ff     1.067              1.407              3.950
+ring_clk ss     1.225              1.434              8.059
+ring_clk ff     0.478              0.585              2.725
+======== ====== ================== ================== ===================
+
+Port timing of the grade
+------------------------
+
+The grade's four models stand in ``views/83mhz`` under the names of the 75 MHz
+grade's, each with the constraints of its mode from the same folder. The tables
+are read as in Port timing above, with the same edges and loads
+(``scripts/integration_tables.py timing --lib`` on each pair).
+
+Functional mode, inputs:
+
+=========== ======== =========== =========== ============= ============= ============ ============
+ports       clock    cap ss (fF) cap ff (fF) setup ss (ns) setup ff (ns) hold ss (ns) hold ff (ns)
+=========== ======== =========== =========== ============= ============= ============ ============
+in_* inputs clk      66.9        57.7        1.375         0.258         1.940        0.797
+out_ready   clk      6.2         6.2         0.936         0.234         1.750        0.692
+ring_in_*   ring_clk 33.9        30.2        0.267         0.035         0.669        0.265
+rst_n       clk      3.0         3.0         1.430         0.484         none         none
+ring_rst_n  ring_clk 3.5         3.4         1.195         0.396         none         none
+=========== ======== =========== =========== ============= ============= ============ ============
+
+Functional mode, outputs, clock to output:
+
+============= ======== ========= =========== =========== =========== ===========
+ports         clock    load (fF) max ss (ns) max ff (ns) min ss (ns) min ff (ns)
+============= ======== ========= =========== =========== =========== ===========
+in_ready      clk      10        5.106       1.792       4.661       1.688
+out_* outputs clk      20        6.044       2.113       5.039       1.827
+ring_out_*    ring_clk 10        3.136       1.160       2.941       1.079
+scan_out      clk      10        5.017       1.790       4.282       1.563
+============= ======== ========= =========== =========== =========== ===========
+
+Shift mode adds ``scan_en`` and ``scan_in``. Every other figure of the shift
+models equals the functional one:
+
+============ ======== =========== =========== ============= ============= ============ ============
+ports        clock    cap ss (fF) cap ff (fF) setup ss (ns) setup ff (ns) hold ss (ns) hold ff (ns)
+============ ======== =========== =========== ============= ============= ============ ============
+scan_en      clk      3.4         3.4         5.307         1.806         1.996        0.782
+scan_en      ring_clk 3.4         3.4         4.641         1.561         -1.739       -0.555
+scan_in[7:1] clk      5.1         4.8         -1.450        -0.612        2.211        0.879
+scan_in[0]   ring_clk 3.4         3.4         0.148         0.001         0.292        0.129
+============ ======== =========== =========== ============= ============= ============ ============
+
+The reset pins' arcs hold the grade's 12.0 ns bound, rewritten from the tile's
+own check as in the 75 MHz grade. A chip that times a reset pin against the
+clock reads a check that is pessimistic by the insertion delay of the
+synchronizer's first register: 2.683 ns at ss and 1.000 ns at ff on ``rst_n``,
+1.154 ns and 0.426 ns on ``ring_rst_n`` (the model writer's output in ``make
+83mhz-views``). ``make check-model`` compares the routed grade flat and through
+its four models: the largest difference is 0.0038 ns (``out_data[15]``, func at
+ss), at most 0.0013 ns optimistic, and the reset pins differ by 0.0009 ns or
+less, on the pessimistic side (MODEL PASS).
+
+Power of the grade
+------------------
+
+On the sign-off bench's workload run at 12.0 ns the grade takes 150.9 mW at tt,
+of which 91.4 mW is counted in the macros, against 141.0 mW and 87.7 mW in the
+75 MHz grade (sign-off power). The macros are counted as in SRAM views and power
+below, so these are estimates too. Static IR drop is 1.02% (18.4 mV) on VSS and
+0.91% on VDD, fed as in Supply.
+
+Views of the grade
+------------------
+
+``make 83mhz-finish`` builds the grade's ``final/`` files under
+``build/83mhz/flow`` and ``make 83mhz-views`` its small views, with the SHA-256
+sums of the large ones. ``make 83mhz-copy-views`` copies the small views to
+``views/83mhz``, which the grade's sign-off configuration
+(``signoff/millau_t1_83mhz.toml``) compares with fresh builds. The release notes
+list the sums.
+
 Waivers and open items
 ======================
 
@@ -509,8 +647,10 @@ The tile is signed off at release 1.2.1, whose layout is that of release 1.2: th
 ECO's sign-off run ends with SIGNOFF PASS, with 32 checks passed, and its release
 run with 33. Its setup slack is +0.935 ns (func, ss, at
 ``scan_out[5]``; +1.099 ns on the worst functional path) and its hold slack
-+0.125 ns (func and shift, ff), DRC has 0 markers and LVS is clean. The items below
-stay open or are waived, each with its figure.
++0.125 ns (func and shift, ff), DRC has 0 markers and LVS is clean. The 83 MHz
+grade is signed off at release 1.3 with SIGNOFF PASS, 32 checks passed, setup
+slack +1.088 ns (func, ss) and hold slack +0.115 ns (shift, ff). The items below
+stay open or are waived, each with its figure, in both grades unless named.
 
 .. list-table::
    :header-rows: 1
@@ -525,7 +665,8 @@ stay open or are waived, each with its figure.
        43.2 to 47.5 ps at ss, which no kit cell betters. Sign-off holds them to
        the design-wide limit of 1.5 ns in place of the view's 40 ps. The mask
        pins are tied.
-     - ``make sram-slew`` (tt and ss), sign-off electrical
+     - ``make sram-slew`` (tt and ss), sign-off electrical; the 83 MHz grade
+       sees 28.8 to 31.8 ps at tt and 43.2 to 48.1 ps at ss
    * - FIFO stalls at Laplacian mean 1000
      - The coder stalls on a full FIFO for 728 of 69,632 cycles (1.05%) at the
        unit bench's seed, and for 0.97% to 1.39% over seeds 1 to 8 (mean 1.17%),
