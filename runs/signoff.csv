@@ -14,6 +14,21 @@ millau_t1,setup_slack_ns,0.934776
 millau_t1,synth_cells,54728
 millau_t1,timed_endpoints,52304
 millau_t1,wire_length_um,3.09167e+06
+millau_t1_83mhz,bench_cycles,45898
+millau_t1_83mhz,bench_msamples_per_s,29.36
+millau_t1_83mhz,cell_area_um2,616848
+millau_t1_83mhz,core_area_um2,6.43258e+06
+millau_t1_83mhz,die_area_um2,6.56286e+06
+millau_t1_83mhz,excepted_endpoints,240
+millau_t1_83mhz,exceptions,10
+millau_t1_83mhz,hold_slack_ns,0.114935
+millau_t1_83mhz,max_delays_ns,12
+millau_t1_83mhz,period_ns,12
+millau_t1_83mhz,power_mw,150.891
+millau_t1_83mhz,setup_slack_ns,1.08835
+millau_t1_83mhz,synth_cells,55875
+millau_t1_83mhz,timed_endpoints,52333
+millau_t1_83mhz,wire_length_um,3.13437e+06
 millau_t1_eco1,bench_cycles,45898
 millau_t1_eco1,bench_msamples_per_s,26.42
 millau_t1_eco1,cell_area_um2,599877
