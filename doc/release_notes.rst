@@ -2,6 +2,114 @@
 Millau-T1 release notes
 ==========================
 
+Release 1.3
+===========
+
+Release 1.3 is the 83 MHz speed grade of the tile: release 1.2's function built
+anew from synthesis to GDS at a 12.0 ns core clock, on release 1.2's outline and
+pins (Millau-T1 specification, 83 MHz speed grade). The 75 MHz grade stays as
+release 1.2.1, and both 75 MHz releases rebuild from the same repository to the
+sums below.
+
+What changed and why:
+
+- The grade's RTL stands as plain sources in ``rtl_83mhz``. It equals release
+  1.2's patched RTL file for file (``make 83mhz-rtl-equiv`` lists the files
+  that differ, none, and proves the grade's synthesized netlist equal to release
+  1.2's register by register). No timing change to the RTL was needed, so no
+  module changed and the fifteen mutants of the ECO's logic still cover it.
+- Constraints for 12.0 ns in ``constraints/83mhz``. The port budgets keep their
+  nanoseconds, and the crossings and reset inputs are bounded at 12.0 ns. In
+  functional mode the scan outputs carry the functional outputs' 6.0 ns, since
+  the 75 MHz grade's 10 ns would leave 1.6 ns inside the tile; the tester reads
+  them only in shift mode, where 10 ns stays.
+- The floorplan sets the 75 MHz die directly and places every signal pin from
+  the 75 MHz abstract, so the grade is a drop-in part. Its starting
+  utilization, 44.21%, is held under a ceiling of 44.5%.
+- The clock tree stage can balance the taps: a tap whose registers arrive early
+  on average gets a clock buffer ahead of its driver. The grade asks for it,
+  which took the skew at ss from 0.515 to 0.256 ns. The 75 MHz grade's tree is
+  unchanged.
+- At 12.0 ns the sign-off bench's first_mask run no longer catches the planted
+  fault that drops a ``CONTROL`` write at the fixing edge, since none of its
+  points then has the write complete at that edge. The grade's configuration
+  plants it against the first-mask bench at 12.0 ns, which catches it in every
+  run.
+
+In a clean checkout of commit 359e914 with an empty build folder, ``make
+signoff-1.3 SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS for
+``signoff/millau_t1_83mhz.toml`` (32 checks passed, ``frozen`` and ``rebuilt`` 7
+of 7 among them) with every own check of the grade passing, in 4,608 s. It
+rebuilt releases 1.1 and 1.2 on the way, to the DEF and GDS sums of their notes
+below. In the same checkout ``signoff run signoff/millau_t1_83mhz.toml
+--release`` gave SIGNOFF PASS with the release bars: 33 checks passed (levels
+had nothing to judge), record 17 of 17 within 2%, exit status 0, in 2,856 s.
+Releases 1.1 and 1.2 were signed off again from a clean
+checkout of commit 973de57 (SIGNOFF PASS, 31 and 32 checks, every own check
+passing). The commits after 359e914 change documents, the timing report and the
+records of these runs (run record "Release 1.3, the 83 MHz grade").
+
+Results of release 1.3
+----------------------
+
+================================ ======================================= ===============================================
+target                           specification                           release 1.3
+================================ ======================================= ===============================================
+core clock, setup at ss          12.0 ns, 5% OCV, 0.4 ns uncertainty     +1.088 ns (func), +10.561 ns (shift)
+hold                             every mode and corner                   +0.115 ns (shift, ff)
+clock tree at ss                 4.0 ns insertion, 0.7 ns skew           3.302 ns mean, 0.267 ns skew
+IR drop                          3%                                      1.02%
+throughput                       28.9 Msample/s                          29.36 Msample/s
+cells                            74,000                                  55,875 synthesized, 63,998 placed
+outline and pins                 release 1.2's                           unchanged (frozen, abstract pins equal)
+starting utilization             at most 44.5%                           44.21%
+DRC, LVS, routing, antennas      clean                                   clean
+function                         bench, coverage, mutants, equivalence   12 runs at 12.0 ns; 100% lines, 99.8% branches;
+                                                                         30 of 30; RTL equal to release 1.2's
+timing models                    no optimism on any pin                  within 0.0038 ns; reset pins within 0.0009 ns
+power                            workload activity                       150.9 mW (estimate)
+================================ ======================================= ===============================================
+
+Views of release 1.3
+--------------------
+
+The grade's small views stand under ``views/83mhz`` and equal those of the clean
+build (``rebuilt``, 7 of 7). The ``final/`` files stand under
+``build/83mhz/flow``.
+
+=================================== =========================================================================
+file                                SHA-256
+=================================== =========================================================================
+views/83mhz/millau_t1.lef           c45ce7ee3aa1142a1488b7baa1a27c3200c0aeabcd8c46179a04b77018628475
+views/83mhz/millau_t1_func_ss.lib   508880ecdae89c4ebbc22a858df0e03769dd75eb44ee38af02f3ff7fbf27721e
+views/83mhz/millau_t1_func_ff.lib   25ec7ddb70d0208e4cc03ccd1138f30e7bec662df60f587e884d2b9d6a5d521f
+views/83mhz/millau_t1_shift_ss.lib  97061cd6cfb97f0531d20dcbcf0c5dc743b8c8d401b26caf6676c034daaeec1e
+views/83mhz/millau_t1_shift_ff.lib  2867311e03db5cf1ba14e9551f9ac52b84cbcfa6f2a20fb9026e017a9d3c1926
+views/83mhz/millau_t1_func.sdc      8550eca814d5000909c514820c93e2c471dbb9423105ed333a06c482e392b16e
+views/83mhz/millau_t1_shift.sdc     fda8362dbd4e4dec742cc2522c05b70c4a33ac9538050b2efa4194fe4962f6f1
+final/millau_t1.gds                 7f06112e0d0cf4977073c9950acd2f38bc6139e9994e3b643abbee05fcfe85cd
+final/millau_t1.v                   1f515c51461d3dba7bbbd9b8b6b31d633dcdb4314438d52ccef336cb0fdc4101
+final/millau_t1_power.v             e46ee7c2a408a4b539f608da2209d257f43fffa30b04c28d6e899b0e4e5087ad
+final/millau_t1_ss.spef             ed5bfee6e9530cf4582caca49841ea65dcccefbc4191bb82d57adb6d736f80bb
+final/millau_t1_ff.spef             a85e9f690407c064b51fd4bae2ac48595b0d40ba085f4f6573cc51cd478095ed
+final/millau_t1.def                 035935cdd4ce6ede45cd69c714d6e9674a9a019f8c31eabe679deada0cc33205
+=================================== =========================================================================
+
+Open items of release 1.3
+-------------------------
+
+- At a 10 MHz ``ring_clk``, ``STATUS[8]`` first reads 1 up to 399.9 ns after E4,
+  against the interface's 250 ns, which holds for 16 MHz or faster. The
+  first-mask bench's run slow_ring fails on that check alone at 12.0 ns too, and
+  is listed as a miss. The core's 16-cycle wait, 192 ns here, holds at 10 MHz
+  with less margin than at 75 MHz.
+- At 12.0 ns the sign-off bench's first_mask run does not catch the planted
+  fault that drops a write at the fixing edge; the first-mask bench does.
+- Timing repair left ``ring_in_data[6]`` with its input buffer 240 um from the
+  pin, which presents 33.9 fF.
+- The open items of release 1.2.1 below apply to the grade too, with the
+  grade's SRAM address slew of 28.8 to 31.8 ps at tt and 43.2 to 48.1 ps at ss.
+
 Release 1.2.1
 =============
 

@@ -19,4 +19,6 @@ record                         commit  stage reached          setup       TNS   
 07_release_1_1.rst             c2eba09 clean release, PASS    +0.935 func 0.000 +0.125 0        0 (0) cells 0.599 mm2, 62,228 placed
 08_release_1_2.rst             358d601 ECO, clean, PASS       +0.935 func 0.000 +0.125 0        0 (0) cells 0.600 mm2, 62,299 placed
 09_release_1_2_1.rst           2229cd8 clean release, PASS    +0.935 func 0.000 +0.125 0        0 (0) cells 0.600 mm2, 62,299 placed
+10_trial_placement_83mhz.rst   9dff098 83 MHz, routed         +0.827 func 0.000 +0.131 4        (0)   start 44.21%, skew 0.515 to 0.256 ns
+11_release_1_3.rst             359e914 83 MHz, clean, PASS    +1.088 func 0.000 +0.115 4        0 (0) cells 0.617 mm2, 63,998 placed
 ============================== ======= ====================== =========== ===== ====== ======== ===== ====================================

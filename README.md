@@ -4,11 +4,45 @@ Millau-T1 is the JPEG 2000 tier-1 block-coder tile of a digital radiography enco
 32x32 code-blocks of 16-bit sign-magnitude wavelet coefficients on its west edge, codes them with
 three column-parallel bit-plane coders and two-symbol MQ coders, and sends the codewords, tagged by
 block and with their pass lengths, to rate control on its east edge. It is one flat level,
-`millau_t1`, in sky130hd at 75 MHz, with nine OpenRAM SRAMs and about 62,000 placed cells.
+`millau_t1`, in sky130hd, with nine OpenRAM SRAMs and about 62,000 to 64,000 placed cells. It comes in two
+speed grades with the same outline and pins: the 75 MHz grade (release 1.2.1) and the 83 MHz grade (release
+1.3, a 12.0 ns core clock).
 
-![The routed tile: logic cells in the central band between the two macro rows](doc/millau_t1_layout.png)
+![The routed 75 MHz tile: logic cells in the central band between the two macro rows](doc/millau_t1_layout.png)
+
+![The routed 83 MHz tile, on the same outline](doc/millau_t1_83mhz_layout.png)
 
 ## Targets and results
+
+### 83 MHz grade, release 1.3
+
+Release 1.2's function built anew at a 12.0 ns core clock on release 1.2's outline and pins, against its own
+limits (`signoff/millau_t1_83mhz.limits.toml`). The figures come from `make signoff-1.3 SIGNOFF_FLAGS=--record`
+at commit 359e914 in a clean checkout with an empty build folder, which built the grade from synthesis and gave
+SIGNOFF PASS for `signoff/millau_t1_83mhz.toml`, and from the project's own checks that it ran on the same final
+database (run record "Release 1.3, the 83 MHz grade"; placement and the clock tree in run record "Trial
+placement of the 83 MHz grade").
+
+| target | specification | measured | from |
+|---|---|---|---|
+| Core clock, setup | 83.3 MHz (12.0 ns) at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | slack +1.088 ns (func, the MQ coder's byte-out in engine 0, `phase[1]` to `hold[0]`); outputs +2.302 ns; +10.561 ns (shift) | sign-off slack |
+| Hold | 50 ps uncertainty, every mode and corner | slack +0.115 ns (shift, ff); +0.121 ns (func, ff) | sign-off slack |
+| Ring clock and crossings | 20 MHz, asynchronous; crossings and reset inputs bounded by one core period | 115 crossings listed by scheme and bounded at 12.0 ns | sign-off crossings, constrained, slack |
+| Port budgets | outside delays as the 75 MHz grade's: 6.3 ns inside after `in_*`, 5.6 ns before `out_*` and `in_ready` and after `out_ready`; `scan_out` 6.0 ns in func, 10 ns in shift | met in both modes at ss, tt and ff; port registers within 0.104 ns of the mean at ss (limit 0.5) | sign-off sdc, slack, clocks |
+| Clock skew | at most 0.7 ns (project's target 0.5 ns) | 0.267 ns at ss; 0.256 ns from earliest to latest register | sign-off clocks, `make clocks` |
+| Insertion delay | at most 4.0 ns (project's target 3.5 ns) | 3.302 ns mean at ss, 3.394 ns to the latest register | sign-off clocks, `make clocks` |
+| Static IR drop | at most 3% per rail | 1.02% (18.4 mV) | sign-off ir |
+| Outline and pins | release 1.2's | 4,416.22 x 1,486.08 um, die 6,562,856 um2 (goal at most 6,563,000); ports, pins and pin order unchanged; abstract pins equal to the 75 MHz abstract's | sign-off frozen and goals, `scripts/compare_pins.py` |
+| Starting utilization | at most 44.5% | 44.21% | `make 83mhz-check-floorplan` |
+| Manufacturability rules | as the 75 MHz grade | 25,874 padded cells and 0 violations; 0 clock wires off met3 and met4; 0 shapes on the 960 reserved tracks; every SRAM edge pin reached | `make check-rules`, `make escapes` on the grade |
+| Throughput | at least 28.9 Msample/s | 29.36 Msample/s (45,898 cycles, as at 75 MHz) | bench run workload at 12.0 ns |
+| Size | ceiling 74,000 cells | 55,875 synthesized, 63,998 placed | sign-off size, placement |
+| DRC, LVS, routing, antennas | clean | 0 DRC markers, LVS clean, 0 router violations, no antenna violation | sign-off drc, lvs, routing, antenna |
+| Function | bench, gate simulation, coverage, mutants, equivalence | all 12 runs pass at 12.0 ns, and on both netlists; coverage 100% lines, 99.8% branches; 30 of 30 and 20 of 20 sign-off mutants caught; the RTL equal to release 1.2's patched RTL file for file and proved so register by register; the final netlist proved equal to the RTL | sign-off function and logic checks, `make 83mhz-rtl-equiv`, `make 83mhz-equiv` |
+| Hand-off timing models | not optimistic on any pin | four models within 0.0038 ns of flat timing, at most 0.0013 ns optimistic; reset pins within 0.0009 ns, pessimistic side | `make check-model` on the grade |
+| Power | workload activity | 150.9 mW, 91.4 mW of it in the SRAMs (estimate) | sign-off power |
+
+### 75 MHz grade, release 1.2.1
 
 Release 1.2.1: release 1.2's layout, a functional ECO on release 1.1's, with tests of the ECO's logic and
 timing models of both modes. The figures come from `make signoff SIGNOFF_FLAGS=--record` at commit 2229cd8 in a
@@ -42,56 +76,60 @@ the sign-off command's timing is the flat timing of the tile.
 
 ## Status
 
-**Signed off at release 1.2.1.** From a clean checkout of commit 2229cd8 with an empty build folder,
-`make signoff SIGNOFF_FLAGS=--record` rebuilt release 1.1's database, whose DEF and GDS equal the sums of its
-release notes, and gave SIGNOFF PASS for `signoff/millau_t1.toml` (31 checks passed); it then rebuilt the ECO,
-whose DEF and GDS equal release 1.2's sums, and gave SIGNOFF PASS for `signoff/millau_t1_eco1.toml` (32
-checks passed, with `frozen`, the ECO's own targets and all seven committed views among them). The project's
-own checks pass on both final databases: the three layout rules, the scan shift and four-state reset runs, the
-shift-mode timing of the scan test, the clock limits at ss, tt and ff, the abstract against the layout, the four
-timing models against flat timing, and for the ECO the equivalence of its netlist with the patched RTL's, the
-first-mask bench (with its listed miss), the fifteen hand-made mutants and the model check failing on release
-1.2's models. The release run of the ECO's configuration (`signoff run --release`) in the same checkout gave
-SIGNOFF PASS with the release bars, 33 checks passed and its record 17 of 17 within 2%. Release 1.1 (commit
-c2eba09, layout of commit ea4194d) stays buildable and is signed off by its own configuration.
+**Signed off at release 1.3 (83 MHz grade) and release 1.2.1 (75 MHz grade).** From a clean checkout of commit
+359e914 with an empty build folder, `make signoff-1.3 SIGNOFF_FLAGS=--record` rebuilt releases 1.1 and 1.2 to
+the sums of their release notes, built the 83 MHz grade from synthesis and gave SIGNOFF PASS for
+`signoff/millau_t1_83mhz.toml` (32 checks passed, `frozen` against release 1.2's database and all seven
+committed views among them), with every own check of the grade passing, in 4,608 s. In the same checkout
+`signoff run signoff/millau_t1_83mhz.toml --release` gave SIGNOFF PASS with the release bars: 33 checks passed
+(levels had nothing to judge), record 17 of 17 within 2%, exit status 0, in 2,856 s. From a second clean
+checkout, of commit 973de57, `make signoff-1.1` gave SIGNOFF PASS for `signoff/millau_t1.toml` (31 checks) in
+3,350 s from an empty build folder, and `make signoff-1.2` then gave SIGNOFF PASS for
+`signoff/millau_t1_eco1.toml` (32 checks) in 4,626 s, with every own check of both passing and their DEF and GDS
+equal to the sums of their release notes. `make signoff` runs the three one after the other; the three runs
+above shared the machine.
 
-Release 1.2 fixes the mask of the first block after a core reset at one `ring_clk` edge, at which `STATUS[8]`
-falls: a `CONTROL` write that completes while `STATUS[8]` reads 1 reaches the first block (Millau-T1
-interface, First block after a core reset), and `ID[11:8]` reads 2. The RTL and bench changes stand as
-patches in `eco/`, applied by make to a copy, so `rtl/` and `tb/` keep release 1.1's content. The ECO is a
-scripted stage on release 1.1's final database (`make eco1`). Release 1.2.1 keeps that layout. Its bench
-powers up in the interface's order, a white-box bench (`tests/first_mask`) and the patched ring node's unit
-bench judge the ECO's logic from inside, and the hand-off timing models cover both modes and hold the reset
-pins' bound.
+The 83 MHz grade needed no RTL change: `rtl_83mhz` holds release 1.2's patched RTL as plain sources, and the
+grade met 12.0 ns through synthesis and placement at the new period, with the die and pins of the 75 MHz grade
+set directly and the clock tree's taps balanced (run record "Trial placement of the 83 MHz grade"). Release
+1.2 fixes the mask of the first block after a core reset at one `ring_clk` edge (Millau-T1 interface, First
+block after a core reset); its RTL and bench changes stand as patches in `eco/` on release 1.1, and its layout
+is a scripted ECO on release 1.1's database (`make eco1`). Release 1.2.1 keeps that layout and adds tests of
+the ECO's logic and timing models of both modes.
 
 Open items, with their figures:
 
-- At a 10 MHz `ring_clk`, `STATUS[8]` first reads 1 up to 397.7 ns after E4 of a core reset, against the
-  interface's 250 ns, which holds for a `ring_clk` of 16 MHz or faster; at 20 MHz it reads 1 within 200 ns.
-  The first-mask bench's 10 MHz run fails on that check alone and stands in `tests/first_mask/misses`. The
-  core's 16-cycle wait holds there: the latest stale mark reached the core in cycle 8 of the wait and was
-  ignored (`make eco1-first-mask`, run slow_ring).
-- Four of the fifteen hand-made mutants of the ECO's logic (the core ready with a request up, the two
-  `STATUS[8]` mutants and a pending mark kept at the fixing edge) are caught only by the white-box benches,
-  which are the project's own checks, and not by the sign-off bench (`make eco1-mutants`).
+- At a 10 MHz `ring_clk`, `STATUS[8]` first reads 1 up to 397.7 ns (75 MHz grade) and 399.9 ns (83 MHz grade)
+  after E4 of a core reset, against the interface's 250 ns, which holds for a `ring_clk` of 16 MHz or faster.
+  The first-mask bench's 10 MHz run fails on that check alone in both grades and stands in
+  `tests/first_mask/misses` (`make eco1-first-mask`, `make 83mhz-first-mask`).
+- In the 83 MHz grade the core's 16-cycle wait is 192 ns. It still covers a 10 MHz `ring_clk`, with less
+  margin (worst case 9.3 MHz by the specification's derivation, against 8.3 MHz at 75 MHz); the 10 MHz run's
+  latest stale mark came in cycle 9 of the wait, short of that worst case.
+- At 12.0 ns the sign-off bench's first_mask run no longer catches the planted fault that drops a `CONTROL`
+  write at the fixing edge, since no point of its sweep then has the write complete at that edge. The grade's
+  configuration has the first-mask bench at 12.0 ns judge that fault, and the bench cannot change.
+- Four of the fifteen hand-made mutants of the ECO's logic are caught only by the white-box benches, which are
+  the project's own checks, and not by the sign-off bench (`make eco1-mutants`).
 - FIFO stalls at Laplacian mean 1000 miss the aim of under 1%: 728 of 69,632 coding cycles (1.05%) at the
   unit bench's seed, 0.97% to 1.39% over seeds 1 to 8 (`make -C tests/unit/coder stalls`). The workload at
-  mean 400 meets its throughput target. It stands in `signoff/pending`, and the RTL is frozen.
+  mean 400 meets its throughput target in both grades. It stands in `signoff/pending`.
 - The SRAM address pins are listed under `[[timing.macro_pin]]`: the macro views limit their slew to 40 ps and
-  are characterized at tt only. They see 28.8 to 31.5 ps at tt, within that limit, and 43.2 to 47.5 ps at ss,
-  which no kit cell betters (`make sram-slew` in the run above).
+  are characterized at tt only. They see 28.8 to 31.8 ps at tt and 43.2 to 48.1 ps at ss (`make sram-slew` in
+  both grades), which no kit cell betters at ss.
+- In the 83 MHz grade timing repair replaced the input buffer of `ring_in_data[6]` by one 240 um from its pin,
+  which presents 33.9 fF (6.1 to 6.9 fF on the other ring inputs).
 - SRAM timing, power and IR drop are estimates, because the macro views are typical-only and carry no power.
 - DRC did not check density, and DRC and LVS treat the SRAMs as black boxes.
+
+Closed in release 1.3: the 83 MHz grade (12.0 ns) is signed off on the 75 MHz grade's outline and pins, with
+its scan outputs' functional budget, its interface bounds at 12.0 ns and its floorplan ceiling stated in the
+specification (83 MHz speed grade), and the review findings S1 to S4 covered (Millau-T1 design review).
 
 Closed in release 1.2.1: the five mutants that survived release 1.2's bench are caught or, for one, proved
 equivalent; the bench's runs follow the power-on order; the 10 MHz bound of the core's wait is simulated; the
 patched ring node has its unit bench; the timing models cover shift mode and are no longer optimistic on the
 reset pins (up to 2.82 ns at release 1.2).
-
-Closed in release 1.2: a `CONTROL` write close to the mask capture after a core reset could let `in_ready`
-rise with the previous mask. The bench run `first_mask` sweeps the write across the fixing edge at 14
-`ring_clk` phases (90 points) and finds no first block with a mask other than the one that `STATUS[8]`
-promised.
 
 **RTL freeze.** The RTL is frozen at commit 3c4f6f2, the last RTL change (the reset synchronizer's
 third flop, called for by the crossings check). At 44% starting utilization its netlist gives a die of
@@ -108,12 +146,21 @@ the early sign-off on the placed database and checks the placed design against t
 targets. For release 1.2 on it also applies the patches in `eco/` to a copy, which fails if a patch does not
 apply, and runs on that copy the patched bench under the sign-off command, the four-state reset simulation,
 the unit bench of the patched ring node, the white-box bench of the first block's mask and the fifteen
-hand-made mutants of the ECO's logic.
+hand-made mutants of the ECO's logic. For the 83 MHz grade of release 1.3 it runs the sign-off bench at 12.0 ns,
+the four-state reset simulation, the patched ring node's unit bench and the first-mask bench on the grade's
+sources, proves the grade's RTL equal to release 1.2's patched RTL register by register, takes the grade's flow
+through scan stitching, proves that netlist equal to the grade's RTL, runs the early sign-off on it and checks its
+floorplan (outline, pins and the 44.5% ceiling of starting utilization).
 
 | target | what it does |
 |---|---|
 | `make test` | the CI checks above |
-| `make signoff` | both releases: release 1.1's flow to GDS and views and the ECO of release 1.2 on it, then the sign-off run and the project's own checks of each (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make signoff` | all three releases, one after the other: `make signoff-1.1` (release 1.1's flow to GDS and views, its sign-off run and own checks), `make signoff-1.2` (the ECO of release 1.2 on it, likewise) and `make signoff-1.3` (the 83 MHz grade, likewise); `SIGNOFF_FLAGS=--record` records the figures |
+| `make 83mhz-finish`, `make 83mhz-views`, `make 83mhz-copy-views` | the 83 MHz grade's flow from synthesis to GDS in `build/83mhz/flow`, its views, and their copy to `views/83mhz` |
+| `make 83mhz-place`, `make 83mhz-timing` | the grade's flow to detailed placement, and its placed timing at ss with the port, loop, scan-output and SRAM paths |
+| `make 83mhz-bench`, `make 83mhz-first-mask`, `make 83mhz-unit` | the sign-off bench at 12.0 ns, and the first-mask and ring node unit benches on the grade's sources |
+| `make 83mhz-rtl-equiv`, `make 83mhz-equiv` | the grade's RTL against release 1.2's patched RTL, and the grade's netlists against its RTL |
+| `make 83mhz-signoff-checks` | the project's own checks on the grade's final database |
 | `make eco1`, `make eco1-views` | the ECO of release 1.2 on release 1.1's final database, and its views |
 | `make eco1-bench`, `make eco1-equiv` | the patched bench under the sign-off command, and the ECO netlist's equivalence with the patched RTL |
 | `make eco1-first-mask` | the white-box bench of the first block's mask on the patched RTL, at 20 and 10 MHz `ring_clk` (listed misses in `tests/first_mask/misses`) |
@@ -139,16 +186,18 @@ every generated file and is never committed.
 
 | folder | contents |
 |---|---|
-| `rtl/` | the SystemVerilog RTL, one module a file |
+| `rtl/` | the SystemVerilog RTL of release 1.1, one module a file |
+| `rtl_83mhz/` | the RTL of the 83 MHz grade (release 1.3): release 1.2's patched RTL as plain sources |
 | `tb/` | the self-checking testbench `millau_t1_tb` and the SRAM models for simulation |
 | `model/` | the Python reference model, its own decoder and the case generator |
 | `tests/` | generated cases, model tests, unit benches, the reset and scan simulations, the first-mask bench and its listed misses, planted faults |
-| `constraints/` | one SDC for each mode, `func` and `shift` |
-| `flow/` | one Tcl script for each layout stage, with the flow's settings |
+| `constraints/` | one SDC for each mode, `func` and `shift`, and the 83 MHz grade's pair in `constraints/83mhz` |
+| `flow/` | one Tcl script for each layout stage, with the flow's settings and the 83 MHz grade's (`settings_83mhz.tcl`, `grade_83mhz.mk`) |
 | `scripts/` | the project's own checks and small utilities |
-| `signoff/` | the sign-off configurations of release 1.1 and of the ECO, the locked limits and the pending list |
+| `design.json`, `design_83mhz.json` | the design descriptions of release 1.1 and of the 83 MHz grade (release 1.2's is `eco/design.json`) |
+| `signoff/` | the sign-off configurations of release 1.1, of the ECO and of the 83 MHz grade, the locked limits of both grades and the pending list |
 | `doc/` | specification, interface, integration notes, design review and release notes |
-| `views/` | the committed small views of release 1.2.1: abstract LEF, Liberty of each mode at ss and ff, SDC of each mode; release 1.1's under `views/release_1_1`, release 1.2's models under `views/release_1_2` |
+| `views/` | the committed small views of release 1.2.1: abstract LEF, Liberty of each mode at ss and ff, SDC of each mode; release 1.1's under `views/release_1_1`, release 1.2's models under `views/release_1_2`, the 83 MHz grade's under `views/83mhz` |
 | `eco/` | the RTL and bench patches of release 1.2 on, the ECO's design file and the hand-made mutants of its logic (`eco/mutants`) |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | the tool layer |
