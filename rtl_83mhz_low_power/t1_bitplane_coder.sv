@@ -253,11 +253,11 @@ module t1_bitplane_coder (
     end
 
     a_magnitude_gate: assert property (@(posedge clk) !magnitude_enable[s] && !scan_en
-                                       |-> magnitude_next[s] == slot_magnitude[s])
+                                       |-> magnitude_next[s] === slot_magnitude[s])
       else $error("slot_magnitude %0d changed behind its closed gate", s);
 
     a_sign_gate: assert property (@(posedge clk) !sign_enable[s] && !scan_en
-                                  |-> sign_next[s] == slot_sign[s])
+                                  |-> sign_next[s] === slot_sign[s])
       else $error("slot_sign %0d changed behind its closed gate", s);
   end
 
@@ -457,7 +457,7 @@ module t1_bitplane_coder (
     end
 
     a_queue_gate: assert property (@(posedge clk) !queue_enable[i] && !scan_en
-                                   |-> queue_next[i] == queue[i])
+                                   |-> queue_next[i] === queue[i])
       else $error("column queue entry %0d changed behind its closed gate", i);
   end
 
@@ -786,7 +786,7 @@ module t1_bitplane_coder (
     end
 
     a_row_gate: assert property (@(posedge clk) !row_enable[row] && !scan_en
-                                 |-> row_next[row] == row0_file[row])
+                                 |-> row_next[row] === row0_file[row])
       else $error("row0_file row %0d changed behind its closed gate", row);
   end
 

@@ -289,7 +289,7 @@ module t1_distributor #(
   end
 
   a_skid_gate: assert property (@(posedge clk) !skid_enable && !scan_en
-                                |-> skid_next == {skid_data, skid_first, skid_last, skid_band})
+                                |-> skid_next === {skid_data, skid_first, skid_last, skid_band})
     else $error("distributor skid register changed behind its closed gate");
 
   // READY
@@ -360,7 +360,7 @@ module t1_distributor #(
   end
 
   a_bus_gate: assert property (@(posedge clk) !bus_enable && !scan_en
-                               |-> bus_next == {eng_data, eng_tag, eng_flags})
+                               |-> bus_next === {eng_data, eng_tag, eng_flags})
     else $error("engine bus data changed behind its closed gate");
 
   // STATUS EVENTS

@@ -75,7 +75,7 @@ module t1_engine_output #(
     end
 
     a_descriptor_gate: assert property (@(posedge clk) !descriptor_enable[slot] && !scan_en
-                                        |-> descriptor_next[slot] == descriptor[slot])
+                                        |-> descriptor_next[slot] === descriptor[slot])
       else $error("output descriptor %0d changed behind its closed gate", slot);
   end
 
@@ -211,8 +211,8 @@ module t1_engine_output #(
   end
 
   a_packed_gate: assert property (@(posedge clk) !packed_enable && !scan_en
-                                  |-> packed_bytes_next == packed_bytes
-                                      && packed_count_next == packed_count)
+                                  |-> packed_bytes_next === packed_bytes
+                                      && packed_count_next === packed_count)
     else $error("packed bytes changed behind their closed gate");
 
   // BEAT FORMING
@@ -279,7 +279,7 @@ module t1_engine_output #(
     end
 
     a_buffer_gate: assert property (@(posedge clk) !buffer_enable[slot] && !scan_en
-                                    |-> buffer_next[slot] == buffer[slot])
+                                    |-> buffer_next[slot] === buffer[slot])
       else $error("beat buffer %0d changed behind its closed gate", slot);
   end
 
@@ -356,7 +356,7 @@ module t1_engine_output #(
     o_tag <= next_beat[7:0];
   end
 
-  a_beat_gate: assert property (@(posedge clk) !beat_enable && !scan_en |-> beat_out_next == beat_out)
+  a_beat_gate: assert property (@(posedge clk) !beat_enable && !scan_en |-> beat_out_next === beat_out)
     else $error("output data register changed behind its closed gate");
 
 endmodule

@@ -92,7 +92,7 @@ module t1_merger #(
     end
 
     a_hold_gate: assert property (@(posedge clk) !hold_enable[engine] && !scan_en
-                                  |-> hold_next[engine] == hold_beat[engine])
+                                  |-> hold_next[engine] === hold_beat[engine])
       else $error("hold_beat %0d changed behind its closed gate", engine);
   end
 
@@ -180,7 +180,7 @@ module t1_merger #(
     end
   end
 
-  a_skid_gate: assert property (@(posedge clk) !skid_enable && !scan_en |-> skid_next == skid_beat)
+  a_skid_gate: assert property (@(posedge clk) !skid_enable && !scan_en |-> skid_next === skid_beat)
     else $error("skid_beat changed behind its closed gate");
 
   always_ff @(posedge clk) begin

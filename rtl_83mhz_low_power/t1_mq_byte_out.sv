@@ -68,7 +68,7 @@ module t1_mq_byte_out #(
     end
 
     a_queue_gate: assert property (@(posedge clk) !queue_enable[entry] && !scan_en
-                                   |-> queue_next[entry] == queue[entry])
+                                   |-> queue_next[entry] === queue[entry])
       else $error("byte-out queue entry %0d changed behind its closed gate", entry);
   end
 
