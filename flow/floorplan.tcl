@@ -169,6 +169,32 @@ foreach inst $macros {
   $blockage setSoft
 }
 
+# SOUTH ROW GAPS
+# A grade that sets south_gap_blockage also keeps the global placer out of the rows beside the south row's data
+# SRAMs, below each state SRAM and east of the last slice, up to the central band. Without it the placer spread
+# an engine's MQ coder into those rows, away from its FIFO and output, and its nets to them grew long.
+if {[info exists south_gap_blockage] && $south_gap_blockage} {
+  set margin [expr {round($macro_channel * $dbu)}]
+  set gap_top [expr {round(($south_y + [$data_master getHeight] / double($dbu) + $macro_channel) * $dbu)}]
+  set south_edges {}
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq [$data_master getName] && [$inst getOrient] eq "R0"} {
+      lappend south_edges [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+    }
+  }
+  set south_edges [lsort -integer -index 0 $south_edges]
+  set gaps 0
+  foreach edge $south_edges next [concat [lrange $south_edges 1 end] [list [list [expr {[$core xMax] + $margin}] 0]]] {
+    set low [expr {[lindex $edge 1] + $margin}]
+    set high [expr {[lindex $next 0] - $margin}]
+    if {$high <= $low} continue
+    set blockage [odb::dbBlockage_create $block $low [$core yMin] $high $gap_top]
+    $blockage setSoft
+    incr gaps
+  }
+  puts "south row gaps kept from global placement: $gaps"
+}
+
 # RESERVED TRACKS
 # One met4 track in five is kept for the chip's north-south routes: a thin routing blockage on each reserved
 # track over the whole die, broken only where an SRAM outline covers it.
