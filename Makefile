@@ -16,6 +16,8 @@ include tools/first_mask.mk
 include tools/mutants.mk
 include flow/grade_83mhz.mk
 include tools/grade_83mhz.mk
+include flow/low_power.mk
+include tools/low_power.mk
 
 .PHONY: all test ci model-test cases cases-check unit bench mutants signoff signoff-checks clean
 
@@ -96,28 +98,66 @@ eco1-signoff-checks: eco1-views eco1-equiv eco1-reset-rtl eco1-first-mask eco1-m
 	  shift-timing
 
 # CONTINUOUS INTEGRATION
+# The jobs of each release run one after the other in a group of their own, and the groups run side by side once
+# the copies and netlists that several of them read are built. Every tool keeps its own thread count. CI keeps, for
+# the earlier releases, the jobs that a change to a shared script or bench can break; the runs of their frozen
+# sources against the locked bench are left to make mutants, eco1-bench and 83mhz-bench.
+CI_GROUPS := ci-1.1 ci-1.2 ci-1.3 ci-1.4-bench ci-1.4-proof ci-1.4-flow
+
+.PHONY: ci-shared $(CI_GROUPS)
+
 test: ci
 
-ci: model-test cases-check unit check-reset-rtl mutants ci-flow equiv early check-floorplan eco1-bench eco1-reset-rtl \
-  eco1-first-mask eco1-mutants 83mhz-bench 83mhz-reset-rtl 83mhz-unit 83mhz-first-mask 83mhz-rtl-equiv 83mhz-early \
-  83mhz-equiv 83mhz-check-floorplan
+ci: ci-shared
+	$(MAKE) -j $(words $(CI_GROUPS)) $(CI_GROUPS)
+
+ci-shared:
+	$(MAKE) -j1 model-test cases-check eco1-src eco1-synth 83mhz-src 83mhz-synth lp-src lp-synth
+
+ci-1.1:
+	$(MAKE) -j1 unit check-reset-rtl ci-flow equiv early check-floorplan
+
+ci-1.2:
+	$(MAKE) -j1 eco1-reset-rtl eco1-first-mask eco1-mutants
+
+ci-1.3:
+	$(MAKE) -j1 83mhz-reset-rtl 83mhz-unit 83mhz-first-mask 83mhz-rtl-equiv 83mhz-early 83mhz-equiv 83mhz-check-floorplan
+
+ci-1.4-bench:
+	$(MAKE) -j1 lp-bench lp-reset-rtl lp-unit lp-first-mask
+
+ci-1.4-proof:
+	$(MAKE) -j1 lp-rtl-equiv lp-mutants
+
+ci-1.4-flow:
+	$(MAKE) -j1 lp-early lp-equiv lp-check-floorplan
 
 # SIGN-OFF
-# Release 1.1's database, the ECO of release 1.2 on it and the 83 MHz grade of release 1.3, each with its own
-# sign-off configuration and own checks, one after the other.
-.PHONY: signoff-1.1 signoff-1.2 signoff-1.3
+# Release 1.1's database, the ECO of release 1.2 on it, the 83 MHz grade of release 1.3 and its lower-power release
+# 1.4, each with its own sign-off configuration and own checks. The databases are built first, one after the other,
+# and two sign-off runs then go side by side, each at SIGNOFF_CORES threads: the two 83 MHz releases, then the two
+# 75 MHz releases.
+.PHONY: signoff-databases signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4
 
-signoff: signoff-1.1 signoff-1.2 signoff-1.3
+signoff:
+	$(MAKE) -j1 signoff-databases
+	$(MAKE) -j2 signoff-1.3 signoff-1.4
+	$(MAKE) -j2 signoff-1.1 signoff-1.2
+
+signoff-databases:
+	$(MAKE) -j1 finish views eco1-views eco1-synth 83mhz-views 83mhz-synth lp-views lp-synth
 
 signoff-1.1: finish views
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) signoff-checks
+	$(MAKE) -j1 signoff-checks
 
 signoff-1.2: eco1-views
 	$(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) eco1-signoff-checks
+	$(MAKE) -j1 eco1-signoff-checks
 
 signoff-1.3: 83mhz-signoff
+
+signoff-1.4: lp-signoff
 
 signoff-checks: utilization clocks clock-segments sram-slew check-reset check-scan check-rules escapes check-abstract \
   check-model shift-timing

@@ -76,4 +76,4 @@ G83_MAKE = $(MAKE) FLOW_DIR=$(G83_FLOW) RTL="$(G83_RTL)" CONFIG=$(G83_CONFIG) CH
 # [frozen] compares the outline and pins with release 1.2's final database, which the ECO builds.
 83mhz-signoff: 83mhz-views eco1
 	$(SIGNOFF) run $(G83_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) 83mhz-signoff-checks
+	$(MAKE) -j1 83mhz-signoff-checks
