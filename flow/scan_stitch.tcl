@@ -86,6 +86,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set flops [lindex $chains $chain]
   if {$chain == 0 && [llength $ring_flops]} {
     set ring_order [lsort -command by_x $ring_flops]
+    # The lockup latch takes the last ring flop's output, so that flop may not be a synchronizer's first stage.
+    for {set last [expr {[llength $ring_order] - 1}]} {$last > 0 && [dict exists $first_stage [lindex $ring_order $last]]} {incr last -1} {}
+    set ring_order [concat [lreplace $ring_order $last $last] [list [lindex $ring_order $last]]]
     foreach inst $ring_order {
       [$inst findITerm SCD] connect $previous
       set previous [q_net $inst]
