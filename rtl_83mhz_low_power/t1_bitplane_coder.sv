@@ -192,8 +192,8 @@ module t1_bitplane_coder (
   end
 
   // GROUP SLOTS
-  logic [31:0] slot_magnitude [2];
-  logic [31:0] slot_sign [2];
+  logic [1:0][31:0] slot_magnitude;
+  logic [1:0][31:0] slot_sign;
   logic [7:0]  slot_above [2];     // row 3 signs of the stripe above
   logic [7:0]  slot_below [2];     // row 0 signs of the stripe below
 
@@ -383,7 +383,7 @@ module t1_bitplane_coder (
   end
 
   // COLUMN QUEUE
-  column_t    queue [QUEUE_DEPTH];
+  column_t [QUEUE_DEPTH-1:0] queue;
   logic [2:0] queue_count;
   logic       center_load;
 
@@ -560,7 +560,7 @@ module t1_bitplane_coder (
   // ROW 0 FILE
   // Significance of row 0 of all eight stripes, read as the row below when a
   // column enters the window. Its own stripe is never written in that cycle.
-  logic [31:0] row0_file [8];
+  logic [7:0][31:0] row0_file;
   logic [31:0] below_row;
   logic [4:0]  right_offset;
 

@@ -41,7 +41,7 @@ module t1_engine_output #(
     logic [3:0] flags;
   } descriptor_t;
 
-  descriptor_t descriptor [2];
+  descriptor_t [1:0] descriptor;
   logic        descriptor_read;
   logic        descriptor_write;
   logic [1:0]  descriptor_count;
@@ -244,7 +244,7 @@ module t1_engine_output #(
 
   // BEAT BUFFER
 
-  logic [BEAT_BITS-1:0] buffer [2];
+  logic [1:0][BEAT_BITS-1:0] buffer;
   logic                 buffer_read;
   logic                 buffer_write;
   logic [1:0]           buffer_count;

@@ -47,7 +47,7 @@ module t1_merger #(
   // Each engine's beat lands in a register of its own, and eng_ready is
   // registered, so the long wires from the engines end in flops.
   logic [ENGINES-1:0] hold_valid;
-  beat_t              hold_beat [ENGINES];
+  beat_t [ENGINES-1:0]  hold_beat;
   logic [ENGINES-1:0] capture;
   logic [ENGINES-1:0] grant;
   logic [ENGINES-1:0] hold_valid_next;

@@ -31,7 +31,7 @@ module t1_mq_byte_out #(
 
   // QUEUE
 
-  logic [ENTRY_BITS-1:0]   queue [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0][ENTRY_BITS-1:0] queue;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [2:0]              count;
