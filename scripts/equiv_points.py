@@ -176,6 +176,54 @@ def enables(args):
         Path(args.list).write_text("".join(f"{gates[net][0]}\n" for net in gates))
 
 
+# PACKED ARRAYS
+# The release declares the gated register arrays packed, so that each entry can sit on its own gated clock, and
+# synthesis names their flip-flops by the flat bit (queue[100]) where release 1.3's carry entry and bit
+# (queue[2][8]). Each such flip-flop of the candidate takes the reference's name, the entry's width coming from
+# the reference's own names.
+FLOP_NAME = re.compile(r"^(.*)\[(\d+)\](\$_\w+)$")
+FLOP_NAME_2D = re.compile(r"^(.*)\[(\d+)\]\[(\d+)\](\$_\w+)$")
+
+
+def rename(args):
+    reference = [name for _, _, name, pins in instances(Path(args.reference).read_text()) if "CLK" in pins]
+    widths = {}
+    for name in reference:
+        match = FLOP_NAME_2D.match(name)
+        if match:
+            widths[match.group(1)] = max(widths.get(match.group(1), 0), int(match.group(3)) + 1)
+    netlist = Path(args.netlist).read_text()
+    cells = list(instances(netlist))
+    bases_2d = {FLOP_NAME_2D.match(name).group(1) for _, _, name, _ in cells if FLOP_NAME_2D.match(name)}
+    edits = {}
+    renamed = {}
+    for match, cell, name, pins in cells:
+        flat = FLOP_NAME.match(name)
+        if "CLK" not in pins or not flat or FLOP_NAME_2D.match(name):
+            continue
+        base, bit, suffix = flat.group(1), int(flat.group(2)), flat.group(3)
+        if base not in widths or base in bases_2d:
+            continue
+        new = f"{base}[{bit // widths[base]}][{bit % widths[base]}]{suffix}"
+        body = match.group(0).replace(match.group(2), escaped(new), 1)
+        edits[match.start()] = (match.end(), body)
+        renamed[base] = renamed.get(base, 0) + 1
+    parts = []
+    position = 0
+    for start in sorted(edits):
+        end, body = edits[start]
+        parts.append(netlist[position:start])
+        parts.append(body)
+        position = end
+    parts.append(netlist[position:])
+    Path(args.out).write_text("".join(parts))
+    arrays = sorted({re.sub(r"g_engine\[\d+\]", "g_engine[*]", base) for base in renamed})
+    print(f"renamed {len(edits)} flip-flops of {len(renamed)} packed arrays ({len(arrays)} kinds) to entry and bit: "
+          f"{', '.join(arrays)}")
+    if args.expect_arrays and len(arrays) != args.expect_arrays:
+        raise SystemExit(f"FAIL: {len(arrays)} packed arrays renamed, expected {args.expect_arrays}")
+
+
 # GATED REGISTERS
 # Flip-flops of the candidate whose clock is the output of a clock gate that the golden lacks.
 def gated_registers(netlist_path, reference_path, gate_cell):
@@ -321,6 +369,12 @@ def main():
     cut_parser.add_argument("--dead-register", default=r"_selected_before\$",
                             help="pattern of registers that may go when nothing reads them")
 
+    rename_parser = commands.add_parser("rename", help="give packed arrays' flip-flops the reference's names")
+    rename_parser.add_argument("--netlist", required=True)
+    rename_parser.add_argument("--reference", required=True)
+    rename_parser.add_argument("--out", required=True)
+    rename_parser.add_argument("--expect-arrays", type=int, default=0)
+
     enables_parser = commands.add_parser("enables", help="rewrite clock gates as hold multiplexers")
     enables_parser.add_argument("--netlist", required=True)
     enables_parser.add_argument("--out", required=True)
@@ -349,6 +403,9 @@ def main():
         return 0
     if args.command == "enables":
         enables(args)
+        return 0
+    if args.command == "rename":
+        rename(args)
         return 0
     return classify(args)
 
