@@ -37,6 +37,9 @@ LP_POINTS = $(PYTHON) scripts/equiv_points.py
 LP_EQUIV_GOLDEN ?= $(G83_FLOW)/synth/millau_t1.v
 LP_EQUIV_CANDIDATE ?= $(LP_FLOW)/synth/millau_t1.v
 
+# The eight gated register arrays are packed, so their flip-flops take release 1.3's names before the proofs.
+LP_PACKED_ARRAYS := 8
+
 .PHONY: lp-rtl-equiv
 
 lp-rtl-equiv: lp-synth 83mhz-synth
@@ -44,7 +47,8 @@ lp-rtl-equiv: lp-synth 83mhz-synth
 	changed=$$(for file in $(notdir $(LP_RTL)); do cmp -s rtl_83mhz/$$file rtl_83mhz_low_power/$$file || echo $$file; done); \
 	  echo "sources that differ from release 1.3: $${changed:-none}"
 	cp $(LP_EQUIV_GOLDEN) $(LP_EQUIV_DIR)/in/golden.v
-	cp $(LP_EQUIV_CANDIDATE) $(LP_EQUIV_DIR)/in/candidate.v
+	$(LP_POINTS) rename --netlist $(LP_EQUIV_CANDIDATE) --reference $(LP_EQUIV_DIR)/in/golden.v \
+	  --out $(LP_EQUIV_DIR)/in/candidate.v --expect-arrays $(LP_PACKED_ARRAYS)
 	$(LP_POINTS) cut --netlist $(LP_EQUIV_DIR)/in/candidate.v --out $(LP_EQUIV_DIR)/candidate_cut.v \
 	  --summary $(LP_EQUIV_DIR)/cut.json --macro 'sky130_sram_*' --clock-pin clk0 --clock-pin clk1
 	$(LP_POINTS) enables --netlist $(LP_EQUIV_DIR)/candidate_cut.v --except-in $(LP_EQUIV_DIR)/in/golden.v \
