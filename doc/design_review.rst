@@ -375,3 +375,76 @@ specification needed.
      - the locked bench's twelve runs at 12.0 ns (``make 83mhz-bench``) and the
        first-mask bench at 12.0 ns (``make 83mhz-first-mask``), in the run
        record "Release 1.3, the 83 MHz grade"
+
+Release 1.4
+===========
+
+The plan of release 1.4 (Millau-T1 specification, Release 1.4, lower power at
+83 MHz) was reviewed against the requirements, the grade's RTL, constraints and
+records, the macros' timing views and layout netlist, and the locked limits, by
+working cases in operation, at mode changes and against the budgets. The goal's
+arithmetic and the split of the macros' power (37.2, 54.0 and 0.1 mW) were
+found right. Enable-to-gate timing, scan shift and capture, a reset of one
+domain, a masked engine and back-pressure were worked through and found sound.
+The rows are the faults shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A port gated by its own select keeps its wordline on between accesses.
+       The macro registers csb on the port clock and builds its wordline from
+       that register and the clock's low phase, and a blocking gate holds its
+       output low. The coder's last read of a block leaves data SRAM A's read
+       port on row 15 (words 60 to 63), with precharge off, for about 8,700
+       cycles while the loader rewrites all 512 words through the write port,
+       on every block. The state SRAM's read port holds the row of address 255
+       through every top CP pass, and a masked engine holds it indefinitely.
+       The enable also broke the rule that every gate passes the clock during
+       reset.
+     - high
+     - The enable is the select for the coming edge (~csb_q), or the select on
+       the edge before (the ``*_selected_before`` flop), or the wrapper's
+       synchronized reset. A deselecting edge then follows every access, and
+       every edge passes in reset.
+     - the wrappers' assertions in every run of the locked bench; planted fault
+       gate_without_trailing_edge, which fails all twelve runs on
+       wr_trailing_deselect and which the bench alone does not catch, because
+       its SRAM model acts only on edges
+   * - P2
+     - The saving rests on a flat, uncharacterized clock-pin energy. The views
+       charge 13.81 pJ (9.59 pJ on the 256x32) for every clock edge in every
+       state, so a deselected edge costs what a write costs, and the kit has no
+       characterized SRAM power. The idle share was underestimated. The plan
+       counted the data ports as selected on one cycle in four, but they are
+       selected on 11 to 21% of the workload's cycles, so gating the macro pins
+       alone would meet a 10% goal without touching a characterized cell.
+     - high
+     - The goal is 15% (128.3 mW). The standard cells' share must also fall by
+       10%, from 59.5 to 53.5 mW, as the project's power check measures it.
+       Every record gives the macro-pin saving and the cells' saving apart,
+       with the first marked as an estimate.
+     - sign-off's power goal, and the project's power breakdown on the final
+       database (``make lp-power``), which fails over 53.5 mW in the cells
+   * - P3
+     - An assertion on the enable itself (no selected port meets a blocked
+       edge) is true by construction when the enable is the select. It cannot
+       live in the locked bench, whose bench and models may not change or
+       reach inside the design, and it misses P1. The equivalence job also sees
+       the macros' clock inputs differ.
+     - medium
+     - Assertions in the wrapper RTL, which the locked bench runs, check what
+       the macro sampled: a passed selected edge is followed by a passed edge,
+       every edge passes in reset, no selected edge is blocked and no edge
+       passes without a reason. The gating checks of all eighteen gates are
+       read in both modes at ss and ff. The equivalence job lists the differing
+       compare points, the macros' clock inputs among them, with their reason.
+     - the planted faults (gate_without_trailing_edge, gate_blocks_in_reset,
+       gate_enable_late, gate_always_open), the run record of the release's
+       trial placement (``make lp-gate-checks``), and ``make lp-rtl-equiv``

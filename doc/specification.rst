@@ -10,7 +10,9 @@ codewords with their pass lengths to rate control on its east edge. The tile is
 one flat level, ``millau_t1``, built in the sky130hd library at 75 MHz. It
 contains three code-block engines and nine SRAM macros. The tile comes in two
 speed grades with the same outline and pins, the 75 MHz grade (releases 1.1 and
-1.2) and the 83 MHz grade (release 1.3, see 83 MHz speed grade below).
+1.2) and the 83 MHz grade (release 1.3, see 83 MHz speed grade below). Release 1.4
+is the 83 MHz grade with its power recovered (see Release 1.4, lower power at
+83 MHz below).
 
 The ports and registers are specified in the Millau-T1 interface.
 
@@ -1193,3 +1195,520 @@ slow_ring   100 ns   463          399.9 ns          362 resets   cycle 9 of the 
 and every stale mark was ignored, and slow_ring fails on ``status8_rise`` alone.
 That is the listed miss of the 75 MHz grade, where the same run gave 397.7 ns,
 267 resets and cycle 8.
+
+Release 1.4, lower power at 83 MHz
+==================================
+
+Release 1.4 is the 83 MHz grade with its power recovered. It is a drop-in
+replacement for release 1.3 with the same function, so the locked bench passes
+unchanged, and with the same outline, pins and pin order, the same 12.0 ns core
+clock and every limit of the grade. The MQ coder's loop and the coder's
+stripe-column loop stay one-cycle loops. The saving comes from clock gates on
+the SRAM ports and on register groups that load rarely. In the layout only
+the input buffers move, to their pins. The rest of this specification, the
+83 MHz speed grade section included, applies to the release except where this
+section says otherwise.
+
+Power goal
+----------
+
+Release 1.3 takes 150.9 mW on the locked bench's workload run at tt and 12.0 ns
+(sign-off power check, run record "Release 1.3, the 83 MHz grade"). The
+release's limits set a goal of 15% less on the same run, and the project sets
+its own target of 10% less for the standard cells' share:
+
+::
+
+   total            150.9 mW x 0.85 = 128.3 mW or less
+   standard cells    59.5 mW x 0.90 =  53.5 mW or less
+
+Most of the saving is counted on the macros' clock pins, whose energy in the
+views is flat and was never characterized, so a goal met there alone would rest
+on an estimate. The second target makes the cells, whose views are
+characterized, give a saving of their own. ``make lp-power`` applies it to the
+sign-off power run of the final database.
+
+Where release 1.3's power goes
+------------------------------
+
+The project's power breakdown (scripts/power_breakdown.py, ``make
+lp-power-before``) splits release 1.3's sign-off power run with the workload's
+activity (run record "Power analysis of release 1.3"). Cells are counted with
+their internal and leakage power, and each cell's output net with its switching
+power. Clock nets are those driven by clock buffers, inverters and gates.
+
+==================================== ======== ======
+group                                mW       share
+==================================== ======== ======
+macros, fixed (6 mW each)            54.000   35.8%
+macros, clock-pin internal           37.206   24.7%
+macros, leakage and pin switching    0.172    0.1%
+registers                            27.976   18.5%
+clock buffers, inverters and gates   5.494    3.6%
+combinational logic                  3.763    2.5%
+clock nets                           11.274   7.5%
+data nets                            11.007   7.3%
+macros                               91.378   60.6%
+standard cells                       59.513   39.4%
+total                                150.891  100.0%
+==================================== ======== ======
+
+By unit, with the three engines summed (they differ by under 0.2 mW) and the
+macros with their fixed power:
+
+================================ ========
+unit                             mW
+================================ ========
+SRAM macros                      91.378
+MQ coders                        14.222
+bit-plane coders                 10.169
+FIFOs                            4.436
+SRAM wrapper cells               3.453
+output stages                    2.484
+loaders and engine glue          1.459
+distributor and merger           2.045
+ring core and ring node          0.908
+top-level cells                  3.669
+clock tree with its nets         16.656
+reset synchronizers              0.012
+total                            150.891
+================================ ========
+
+The clock tree is every clock buffer and inverter with the nets that they drive.
+The engines' twelve clock gates and their nets are counted in their units. The
+top-level cells are mostly the repair buffers between the units (4,065 cells,
+2.902 mW).
+
+The SRAM ports
+~~~~~~~~~~~~~~
+
+Every macro clock pin toggles on every cycle in release 1.3. The views charge
+13.81 pJ on the 512x32 and 9.59 pJ on the 256x32 for every rising and every
+falling edge, in every state of their conditions, so a deselected edge costs
+what an access costs. That is 27.62 pJ a cycle on a data SRAM pin and 19.18 pJ
+on a state SRAM pin, or 2.301 and 1.598 mW at 83.33 MHz, and 37.2 mW for the
+eighteen pins. The ports are selected on these shares of the workload's cycles:
+
+============================ ============== ==============
+macro, in each engine        write (clk0)   read (clk1)
+============================ ============== ==============
+data SRAM A (``g_data[0]``)  0.169 to 0.170 0.213 to 0.214
+data SRAM B (``g_data[1]``)  0.112 to 0.114 0.141 to 0.143
+state SRAM                   0.943          0.915
+============================ ============== ==============
+
+The data SRAM ports idle on 79 to 89% of the cycles and carry the saving. The
+state SRAM's ports work on nearly every coding cycle and save little.
+
+The registers
+~~~~~~~~~~~~~
+
+The registers take 28.0 mW. The breakdown gives each flop an enable, the share
+of cycles on which the logic before D does not pass Q straight back (1 for a
+flop that loads every cycle):
+
+=========== ============= ====== =========== ======
+enable      ungated flops mW     gated flops mW
+=========== ============= ====== =========== ======
+1           2,329         8.360  1,536       0.179
+0.5 to 1    1,047         3.678  0           0.000
+0.1 to 0.5  1,265         4.060  1           0.001
+under 0.1   2,455         8.049  1,631       3.606
+unresolved  12            0.043  0           0.000
+all         7,108         24.190 3,168       3.786
+=========== ============= ====== =========== ======
+
+The changes of the release act on these lines:
+
+- The macros' clock-pin internal power, 37.2 mW, which the port gates cut on
+  every blocked edge.
+- The 2,455 ungated flops with an enable under 0.1, which take 8.0 mW while
+  they load on few cycles.
+- The MQ byte-out queue, 792 flops and 2.7 mW with an enable of 0.106.
+- The coder's row-0 file, 768 flops and 2.4 mW behind a gate that passes 94% of
+  the edges, because it opens whenever the window advances while each flop
+  loads on 0.4% of the cycles.
+- The clock nets' switching, 11.3 mW, which falls behind every new gate,
+  because a gated net toggles only on the edges that pass.
+
+SRAM port gates
+---------------
+
+A ``t1_clock_gate`` in each SRAM wrapper drives each macro clock pin,
+``u_wr_gate`` on ``clk0`` (the write port) and ``u_rd_gate`` on ``clk1`` (the
+read port), 18 gates in the nine wrappers. The chip-select, address and data
+flops and the read register stay on the free clock.
+
+The macro registers its chip select (``csb``, active low) on the clock edge and
+builds its wordline, sense and precharge enables from that register and the
+clock's low phase. A blocking gate holds its output low. A port whose last
+passed edge found it selected would therefore keep its wordline on, with
+precharge off, until the next edge that passes. Gated by its own select alone,
+data SRAM A's read port would hold row 15 open for about 8,700 cycles of every
+block while the loader rewrites the buffer through the write port (Millau-T1
+design review, Release 1.4, P1). Each gate's enable is therefore the OR of three
+flop outputs, the port's select for the coming edge, its select on the edge
+before and the synchronized reset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - item
+     - write port
+     - read port
+   * - wrappers
+     - ``t1_sram_512x32`` (two data SRAMs in each engine) and ``t1_sram_256x32``
+       (the state SRAM), the same scheme in both
+     - the same
+   * - gate, macro pin
+     - ``u_wr_gate``, ``clk0``
+     - ``u_rd_gate``, ``clk1``
+   * - enable
+     - ``~wr_csb_q | wr_selected_before | rst``
+     - ``~rd_csb_q | rd_selected_before | rst``
+   * - select for the coming edge
+     - ``wr_csb_q``, loaded at the end of the cycle in which ``wr_en`` is
+       presented and held through the cycle before the macro's edge
+     - ``rd_csb_q``, the same with ``rd_en``
+   * - select on the edge before
+     - ``wr_selected_before``, loaded with ``~wr_csb_q`` on every edge, cleared
+       in reset, so it holds the select through the cycle after the access
+     - ``rd_selected_before``, the same
+   * - reset
+     - ``rst``, the core's synchronized reset from the third flop of its
+       synchronizer
+     - the same
+   * - test enable
+     - ``scan_en``
+     - ``scan_en``
+   * - in reset
+     - every edge passes, and ``wr_csb_q`` is held deselected
+     - every edge passes, and ``rd_csb_q`` is held deselected
+   * - in shift (``scan_en`` high)
+     - every edge passes, as in release 1.3
+     - every edge passes, as in release 1.3
+   * - engine masked
+     - deselected, so the gate blocks after one trailing edge
+     - the same
+
+No access is lost, because the select for the coming edge is in the enable and
+every selected edge passes. The edge after an access passes too, and the macro
+samples the deselect there or the next access. The last access of every run is
+therefore followed by one deselecting edge.
+
+In reset every edge passes while the chip-select flops are held deselected, so
+the macro's own chip-select register is cleared whatever it held after power-on
+or a scan test. The reset pulse of at least eight cycles gives several such
+edges. An engine that the mask disables gets no block and its ports stay
+deselected. After the one trailing edge its gates block, and its macros hold no
+selected row.
+
+Each enable is one ``nand3b`` behind three flops, so its path to the gate's
+latch is a register-to-latch path within one cycle. The macros stay on their
+engine's clock tap with the port gate as the one gate on their clock path. The
+gate delays the macro's clock pin by its own delay, which both the write paths
+into the macro and the read paths out of it see, since the read data follows
+the falling edge into a flop. The SRAM paths and the gating checks of all
+eighteen gates are therefore read again at the trial placement, with setup and
+hold at the enable in both modes at ss and ff (``make lp-gate-checks``).
+
+Register clock gates
+--------------------
+
+A register group that loads on few cycles gets its own ``t1_clock_gate`` with
+``scan_en`` on the test enable, and its flops load on the gated clock with no
+hold multiplexer. Each enable covers every cycle on which release 1.3 loads a
+new value into the group, and in most groups it is exactly release 1.3's load
+condition. A gated register therefore holds exactly its release 1.3 value on
+every cycle.
+Pass rates are from a counting run of release 1.3's workload, per engine, and
+the savings are estimates of register power before the gates' own power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 30 10 8 12
+
+   * - module
+     - registers
+     - enable
+     - pass rate
+     - gates
+     - saving, mW
+   * - ``t1_mq_byte_out``
+     - ``queue[e]``, one gate per entry
+     - ``push`` with ``write_pointer`` at the entry
+     - 0.107
+     - 18
+     - 2.45
+   * - ``t1_bitplane_coder``
+     - ``row0_file[r]``, one gate per stripe in place of ``u_row0_gate``
+     - ``advance`` or ``rst``, with ``loop_column[7:5]`` at the stripe
+     - 0.118
+     - 24
+     - 1.9
+   * - ``t1_bitplane_coder``
+     - ``slot_magnitude[s]``, ``slot_sign[s]``
+     - a returning read of that kind for slot s (``return_valid[2]``,
+       ``return_kind[2]``, ``return_slot[2]``)
+     - 0.06 and 0.002
+     - 12
+     - 1.24
+   * - ``t1_bitplane_coder``
+     - ``queue[1]`` to ``queue[4]``
+     - on a pop, the arriving column or an entry above that differs, and
+       otherwise the arriving column
+     - under 0.05
+     - 12
+     - 0.83
+   * - ``t1_engine_output``
+     - ``descriptor[0]``, ``descriptor[1]``
+     - ``blk_valid`` and ``blk_ready`` with ``descriptor_write`` at the slot
+     - 0.0003
+     - 6
+     - 0.36
+   * - ``t1_engine_output``
+     - ``buffer[0]``, ``buffer[1]``
+     - ``to_buffer`` with ``buffer_write`` at the slot
+     - 0.0002
+     - 6
+     - 0.93
+   * - ``t1_engine_output``
+     - ``o_data``, ``o_pass_length``, ``o_tag``
+     - ``output_take``
+     - 0.044
+     - 3
+     - 0.54
+   * - ``t1_engine_output``
+     - ``packed_bytes``, ``packed_count``
+     - ``rst`` or ``mq_out_valid`` with ``mq_out_ready``
+     - 0.165
+     - 3
+     - 0.22
+   * - ``t1_merger``
+     - ``hold_beat[e]``
+     - ``capture[e]``
+     - 0.044
+     - 3
+     - 0.79 with the skid
+   * - ``t1_merger``
+     - ``skid_beat``, hold multiplexer kept
+     - ``push``
+     - 0.133
+     - 1
+     -
+   * - ``t1_distributor``
+     - ``eng_data``, ``eng_tag``, ``eng_flags``
+     - ``emit``
+     - 0.083
+     - 1
+     - 0.47 with the skid
+   * - ``t1_distributor``
+     - ``skid_data``, ``skid_first``, ``skid_last``, ``skid_band``
+     - ``!main_load && accept``
+     - 0.010
+     - 1
+     -
+   * - total
+     -
+     -
+     -
+     - 90
+     - 9.7
+
+The 24 row gates replace the coder's three row-0 gates, so the tile gains 87
+register gates. A few enables need a note:
+
+- The coder's window pops on 94% of the cycles, and a shift past the filled
+  entries of the column queue copies an equal value. Its gates therefore open on
+  a pop only where the entry would change.
+- The row gates keep release 1.3's write during reset, so each row holds what it
+  held behind the single gate.
+- The merger's skid gate opens on every push, which is wider than the load,
+  because the load also needs ``out_ready``, a port that arrives 6.0 ns into
+  the cycle. ``out_load`` still picks the load or the hold at the flops.
+- The distributor's skid enable holds the ``in_valid`` port. The port arrives
+  at 5.3 ns, which leaves the gate's latch most of the cycle.
+
+On the final database the tightest register-gate enable keeps +2.238 ns of
+setup at ss and +0.468 ns of hold at ff in functional mode, and the tightest
+SRAM port enable +3.573 ns and +0.351 ns (``make lp-gate-checks``).
+
+Groups that load on about half the cycles or more keep the free clock, because a
+gate there would pass most edges and add its own power. These are the byte-out's
+``entry_*`` registers (0.64), its ``out_*`` and ``emitted`` registers (0.65),
+the distributor's ``main_data`` (0.45), and the coder's ``queue[0]``,
+``center``, ``left`` and ``above_line`` (about 0.94). The MQ coder's context
+table (``context_index`` and ``context_mps``, 1.33 mW with enables of 0.068 and
+0.052) is left alone as well. It lies inside the MQ loop, where its enable
+would come from the cycle's own arithmetic. Every other ungated group with an
+enable under 0.1 takes 0.16 mW or less.
+
+Estimated saving
+----------------
+
+A gated port passes its selected edges, one trailing edge after each run of
+accesses, and the reset edges. A port selected on a share s of the cycles
+therefore passes between s and 2s of its edges. With the select rates above,
+the twelve data SRAM pins save 18.8 to 23.2 mW of the views' figure and the six
+state SRAM pins at most 0.7 mW. If the standard cells meet their target of
+53.5 mW, the tile takes
+
+::
+
+   91.4 - 23.9 + 53.5 = 121.0 mW   to   91.4 - 18.8 + 53.5 = 126.1 mW
+
+which is under the goal at both ends. The macro-pin saving rests on the views'
+flat clock-pin energy and is an estimate, because the kit has no characterized
+SRAM power. The records of the release therefore give the macro-pin saving and
+the cells' saving apart.
+
+Assertions
+----------
+
+The equivalence job compares the macros at their pins and cannot show that a
+gated clock pin loses no access. The wrappers and the gated modules therefore
+hold SVA assertions on existing signals, and the locked bench runs them in each
+of its twelve runs, where a failed assertion fails the run.
+
+In the wrappers the assertions are sampled at the falling edge of ``clk``. The
+gated clock is still high there exactly when the rising edge before it passed,
+and ``$past`` of a chip-select flop is then the value that the macro registered
+at that edge. Each holds for both ports:
+
+============================ ===================================================
+assertion                    checks
+============================ ===================================================
+``*_trailing_deselect``      an edge that passed with the port selected is
+                             followed by an edge that passes
+``*_passes_in_reset``        every edge passes while ``rst`` is asserted
+``*_no_lost_access``         every edge at which the port is selected passes
+``*_no_extra_edge``          every passed edge has the port selected at it or
+                             at the edge before, or ``rst``, or ``scan_en``
+============================ ===================================================
+
+Each gated register has an assertion (``a_queue_gate``, ``a_row_gate``,
+``a_hold_gate`` and so on) that, on an edge at which the enable and ``scan_en``
+are both low, release 1.3's next value of the register equals its present value.
+The next value is computed apart from the enable, as release 1.3's load
+condition and multiplexer, and is read only by the assertion.
+
+In the locked bench's workload run on the RTL every one of the 169,608 selected
+write edges and 175,848 selected read edges passed. Of the 415,494 edges on each
+side, nine ports a side, the gates blocked 231,646 write and 204,950 read edges,
+and no reset edge.
+
+Each assertion is seen to fail on a planted fault (``tests/faults/83mhz_low_power``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 28 22 22
+
+   * - fault
+     - assertion that fails
+     - runs failing, with the assertions
+     - runs failing, bench alone
+   * - ``gate_without_trailing_edge``
+     - ``wr_trailing_deselect``
+     - 12 of 12
+     - 0 of 12
+   * - ``gate_blocks_in_reset``
+     - ``wr_passes_in_reset``
+     - 12 of 12
+     - 0 of 12
+   * - ``gate_enable_late``
+     - ``wr_no_lost_access``
+     - 12 of 12
+     - 11 of 12 (first_mask passes)
+   * - ``gate_always_open`` (state SRAM read gate always enabled)
+     - ``rd_no_extra_edge``
+     - 12 of 12
+     - not run, the port clocks as in release 1.3
+   * - ``reg_gate_byte_out_late``
+     - ``a_queue_gate``
+     - 12 of 12
+     - 12 of 12
+   * - ``reg_gate_hold_beat_late``
+     - ``a_hold_gate``
+     - 12 of 12
+     - 12 of 12
+   * - ``reg_gate_column_queue_no_shift``
+     - ``a_queue_gate``
+     - 11 of 12
+     - 7 of 12
+   * - ``reg_gate_bus_no_padding``
+     - ``a_bus_gate``
+     - 5 of 12
+     - the same 5
+   * - ``reg_gate_packed_no_reset``
+     - ``a_packed_gate``
+     - 1 of 12 (core_reset)
+     - the same run
+
+The bench's SRAM model acts only on clock edges, so it cannot see a wordline
+left on, and the first two faults pass the bench alone.
+
+Input pins
+----------
+
+Every input pin must present one buffer's pin capacitance to the chip. The
+layout flow gives each buffered input a ``sky130_fd_sc_hd__buf_4``, moves it
+into the rows at its pin, and keeps it and the port's net from repair, which
+then works behind the buffer. The project's check (scripts/check_input_pins.py,
+``make lp-input-pins``) passes an input with exactly one load, a buffer or an
+inverter, within 25 um of the pin, whose pin capacitance in the tile's ss model
+is at most that cell's input capacitance plus 5 fF. On release 1.3 (``make
+lp-input-pins-before``) it fails on 14 of the 92 inputs, among them
+``ring_in_data[6]`` at 33.9 fF and ``in_data[63]`` at 66.9 fF. Timing repair had
+replaced the buffers of those 14 inputs with ``clkbuf_4`` cells, and a ``buf_6``
+on ``ring_in_data[6]``, 232 to 386 um from their pins.
+
+South row gaps
+--------------
+
+Release 1.3's global placement put 6,504 cells of engine 1's MQ coder into the
+rows between the middle and east data SRAMs of the south row, and 2,888 cells of
+engine 0's logic into the gap west of it. Release 1.2's layout holds 222 and 628
+cells there. Engine 1's slice of the central band also carries the distributor's
+bus, the merger and the ring, and the MQ coder has few nets to the rest of its
+engine, so the placer moved it into the nearest free rows. These gaps are the
+pockets of Macro placement.
+
+The floorplan of release 1.4 leaves the gaps open. With soft placement
+blockages over the south row's gaps, below each state SRAM and east of the last
+slice up to the central band, the coder stayed in the band, and the tile took
+0.38 mW more on the workload, because the denser band needed a larger clock tree
+and more repair buffers. The coder's longer nets in the gap cost about 0.06 mW.
+The blockages remain a setting of the floorplan (``south_gap_blockage``), off in
+this release, and the measurement is in the run record "Trial placement of
+release 1.4". It was made on the release's RTL before the gated arrays were
+declared packed, which is the same logic with another synthesis result. The
+final database leaves the gaps open as well and holds 2,241 cells in engine 1's
+gap, 1,182 of them engine 2's MQ coder and the rest mostly ring logic, engine
+2's output stage and repair buffers, and 265 cells in engine 0's gap, 227 of
+them its MQ coder.
+
+Differences from release 1.3
+----------------------------
+
+- RTL. The 18 SRAM port gates with their 18 ``*_selected_before`` flops, 87 more
+  register gates, the assertions, and ``scan_en`` into every module that holds a
+  new gate.
+- Register arrays. The eight gated arrays (the coder's ``row0_file``,
+  ``slot_magnitude``, ``slot_sign`` and column ``queue``, the byte-out
+  ``queue``, the output stage's ``buffer`` and ``descriptor``, and the merger's
+  ``hold_beat``) are declared packed, so that each entry on its own gated clock
+  is a plain register. As unpacked arrays, the sign-off RTL reader took each of
+  them for a memory with several write clocks and could not map it. The
+  equivalence job renames their flip-flops to release 1.3's entry-and-bit names
+  before it compares.
+- Constraints. The grade's, unchanged. The timer traces each gated clock
+  through its gate, and no generated clock is declared.
+- Floorplan. Release 1.3's, with the south row's gaps left open.
+- Placement. The input buffers at the pins.
+- Scan stitching. A synchronizer's first stage is never the last ``ring_clk``
+  flop ahead of the lockup latch, as it already was never the last flop of a
+  chain. The release's placement had put ``u_ring_node.u_status_req_sync.stage1``
+  there, which the sign-off crossings check fails.
+- Everything else, from the outline, pins and macro placement to the power grid,
+  the clock tree and its tap balance, as in release 1.3.
