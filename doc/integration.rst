@@ -20,6 +20,9 @@ the grid, pins and tracks are those of release 1.1's layout, which the ECO's
 frozen check shows unchanged. The 83 MHz grade, release 1.3, has the same
 outline, pins, grid and tracks; its own figures are in 83 MHz speed grade, from
 its sign-off run and the commands named there on its final database.
+Release 1.4, the 83 MHz grade with lower power, is a drop-in part for release
+1.3. Its figures come from its own final database and the sign-off checks run
+on it, and are in Release 1.4, lower power at 83 MHz.
 
 Outline and pins
 ================
@@ -639,6 +642,186 @@ sums of the large ones. ``make 83mhz-copy-views`` copies the small views to
 ``views/83mhz``, which the grade's sign-off configuration
 (``signoff/millau_t1_83mhz.toml``) compares with fresh builds. The release notes
 list the sums.
+
+Release 1.4, lower power at 83 MHz
+==================================
+
+Release 1.4 is the 83 MHz grade with its power recovered (Millau-T1
+specification, Release 1.4, lower power at 83 MHz). It has release 1.3's
+function, and the locked bench passes on it unchanged. The outline, every pin
+with its layer, shape and order, the supply straps, the reserved tracks, the
+12.0 ns core clock and the port budgets are those of release 1.3, so the chip
+takes it into the same floorplan. Its views stand in ``views/83mhz_low_power``
+under the names of the other grades' views.
+
+What differs from release 1.3 for the chip:
+
+- The SRAM clocks are gated inside the tile. A clock gate in each SRAM wrapper
+  drives each macro clock pin and passes the port's accesses, one edge after
+  each run of accesses and every edge while the core is in reset. Nothing
+  outside the tile changes, and the chip still sees one ``clk`` pin.
+- 87 more clock gates stand in front of register groups that load rarely,
+  117 gates in all.
+- ``scan_en`` must be high during shift and low in functional mode, as before.
+  It is now also the test enable of the 18 SRAM port gates, so in shift every
+  macro clock runs as in release 1.3.
+- The shortest low time of ``rst_n`` stays at eight ``clk`` cycles. Every SRAM
+  port edge passes during the reset, which also clears the macros' own
+  chip-select registers after power-on or a scan test.
+- Every input, ``clk`` and ``ring_clk`` aside, meets one ``buf_4`` at its pin
+  and presents 3.7 to 5.7 fF at ss, where release 1.3 presented up to 66.9 fF.
+- The tile's clock trees are later at ss on the mean register, by 0.234 ns on
+  ``clk`` and 0.494 ns on ``ring_clk``.
+- The power is lower, by an estimate of 21.5 mW on the macros' clock pins and
+  14.4 mW in the standard cells.
+
+Clocks of release 1.4
+---------------------
+
+Insertion delay from the pin to every register, with the routed parasitics of
+each corner (``make lp-clocks`` on the release's final database):
+
+======== ====== ====== ======== ========= ======== ========= ==============
+clock    corner sinks  min (ns) mean (ns) max (ns) skew (ns) port regs (ns)
+======== ====== ====== ======== ========= ======== ========= ==============
+clk      ss     10,104 3.415    3.534     3.614    0.199     0.045
+clk      tt     10,104 1.889    1.973     2.026    0.137     0.049
+clk      ff     10,104 1.268    1.330     1.372    0.105     0.038
+ring_clk ss     189    1.974    1.995     2.002    0.028     0.021
+ring_clk tt     189    1.098    1.117     1.125    0.027     0.019
+ring_clk ff     189    0.727    0.750     0.759    0.032     0.022
+======== ====== ====== ======== ========= ======== ========= ==============
+
+The 18 SRAM clock pins now come through their port gates and see the clock at
+3.424 to 3.742 ns at ss and 1.254 to 1.404 ns at ff. With them the skew is
+0.327 ns at ss and 0.150 ns at ff, within the 0.7 ns limit (``make
+lp-gate-checks``). The chip should balance the ``clk`` pin as a sink whose own
+latency is the mean insertion delay, 3.534 ns at ss (3.300 ns in release 1.3),
+and the ``ring_clk`` pin at 1.995 ns (1.501 ns).
+The models carry the tree and the minimum period (``scripts/integration_tables.py
+timing`` on the release's models, 0.1 ns edge at the pin):
+
+======== ====== ================== ================== ===================
+clock    corner tree path min (ns) tree path max (ns) minimum period (ns)
+======== ====== ================== ================== ===================
+clk      ss     3.037              3.544              11.854
+clk      ff     1.131              1.382              3.916
+ring_clk ss     1.644              1.836              7.848
+ring_clk ff     0.623              0.711              2.710
+======== ====== ================== ================== ===================
+
+The ss model's minimum period of 11.854 ns matches the layout flow's own
+routed slack of +0.146 ns on engine 2's MQ loop. The sign-off slack check on the
+same database gives +0.521 ns of setup and +0.042 ns of hold over every mode
+and corner.
+
+Port timing of release 1.4
+--------------------------
+
+The tables are read from the release's four models as in Port timing above,
+with the same edges and loads (``scripts/integration_tables.py timing --lib``
+on each pair in ``views/83mhz_low_power``).
+
+Functional mode, inputs, with the largest pin capacitance of the group:
+
+=========== ======== =========== =========== ============= ============= ============ ============
+ports       clock    cap ss (fF) cap ff (fF) setup ss (ns) setup ff (ns) hold ss (ns) hold ff (ns)
+=========== ======== =========== =========== ============= ============= ============ ============
+in_* inputs clk      5.7         5.3         0.338         -0.086        2.483        0.944
+out_ready   clk      3.9         3.8         1.150         0.147         1.710        0.710
+ring_in_*   ring_clk 4.4         4.2         0.726         0.219         0.584        0.245
+rst_n       clk      3.8         3.7         1.998         0.670         none         none
+ring_rst_n  ring_clk 3.7         3.6         1.913         0.620         none         none
+=========== ======== =========== =========== ============= ============= ============ ============
+
+Functional mode, outputs, clock to output:
+
+============= ======== ========= =========== =========== =========== ===========
+ports         clock    load (fF) max ss (ns) max ff (ns) min ss (ns) min ff (ns)
+============= ======== ========= =========== =========== =========== ===========
+in_ready      clk      10        5.348       1.896       5.323       1.892
+out_* outputs clk      20        6.260       2.203       5.310       1.899
+ring_out_*    ring_clk 10        3.553       1.278       3.243       1.195
+scan_out      clk      10        5.397       1.921       4.504       1.645
+============= ======== ========= =========== =========== =========== ===========
+
+Shift mode adds ``scan_en`` and ``scan_in``. Every other figure of the shift
+models equals the functional one:
+
+============ ======== =========== =========== ============= ============= ============ ============
+ports        clock    cap ss (fF) cap ff (fF) setup ss (ns) setup ff (ns) hold ss (ns) hold ff (ns)
+============ ======== =========== =========== ============= ============= ============ ============
+scan_en      clk      3.8         3.7         5.321         1.909         2.681        1.023
+scan_en      ring_clk 3.8         3.7         6.296         2.212         -1.436       -0.469
+scan_in[7:1] clk      4.7         4.5         -1.628        -0.683        2.551        0.975
+scan_in[0]   ring_clk 4.0         3.9         0.421         0.043         0.304        0.104
+============ ======== =========== =========== ============= ============= ============ ============
+
+Against release 1.3 the ``in_*`` setup at ss falls from 1.375 to 0.338 ns,
+with every input now starting at a ``buf_4`` at its pin. The ``out_*``
+outputs arrive up to 0.216 ns later at ss (6.260 ns), and ``ring_out_*`` up to
+0.417 ns later (3.553 ns against 3.136 ns), with the later ``ring_clk``
+tree.
+
+Input pin capacitance
+---------------------
+
+Every input pin meets exactly one buffer, a ``sky130_fd_sc_hd__buf_4`` within
+25 um of the pin, and no timing repair works between the pin and that buffer
+(``make lp-input-pins``, INPUT PINS PASS, 92 of 92). The clock pins meet the
+root of their trees. The pin capacitances of the functional model at ss are:
+
+================= ==== ================== =================================
+ports             pins release 1.4 (fF)   release 1.3, largest (fF)
+================= ==== ================== =================================
+in_* inputs       69   3.8 to 5.7         66.9 (``in_data[63]``)
+out_ready         1    3.9                6.2
+ring_in_*         9    3.8 to 4.4         33.9 (``ring_in_data[6]``)
+rst_n             1    3.8                3.0
+ring_rst_n        1    3.7                3.5
+scan_en           1    3.8                3.4
+scan_in           8    3.8 to 4.7         5.1
+clk               1    42.5               42.7
+ring_clk          1    38.1               28.8
+================= ==== ================== =================================
+
+The largest ``in_*`` figure is that of ``in_data[28]``, whose buffer stands
+16.3 um from the pin. Release 1.3's figures are those of its own models, where
+timing repair had moved the buffers of 14 inputs 232 to 386 um inside.
+
+Power of release 1.4
+--------------------
+
+Release 1.4's figures come from the sign-off power check on the release's
+final database, on the sign-off bench's workload at tt and 12.0 ns, split by
+the project's power breakdown (``scripts/power_breakdown.py``, ``make
+lp-power``, POWER PASS). Release 1.3's come from its sign-off run (run record
+"Power analysis of release 1.3").
+
+================================== =========== =========== =================
+group                              release 1.3 release 1.4 change
+                                   (mW)        (mW)        (mW)
+================================== =========== =========== =================
+macros, fixed (6 mW each)          54.000      54.000      0.000
+macros, clock-pin internal         37.206      15.735      -21.471, estimate
+macros, leakage and pin switching  0.172       0.161       -0.011
+clock buffers, inverters and gates 5.494       4.924       -0.570
+registers                          27.976      18.291      -9.685
+combinational logic                3.763       3.353       -0.410
+clock nets                         11.274      8.374       -2.900
+data nets                          11.007      10.127      -0.880
+macros                             91.378      69.896      -21.482
+standard cells                     59.513      45.069      -14.444
+total                              150.891     114.965     -35.926
+================================== =========== =========== =================
+
+The goal of 128.3 mW is met with 13.3 mW to spare, and the standard cells stay
+8.4 mW under their target of 53.5 mW. The saving on the macros' clock pins is an
+estimate. The views charge the same energy on every clock edge and the kit has
+no characterized SRAM power, so the saving follows the share of edges that the
+port gates block. The standard cells' saving of 14.4 mW (24.3%) comes from
+characterized views. Without the macro-pin saving the tile would take 136.4 mW,
+over the goal.
 
 Waivers and open items
 ======================
