@@ -29,6 +29,21 @@ millau_t1_83mhz,setup_slack_ns,1.08835
 millau_t1_83mhz,synth_cells,55875
 millau_t1_83mhz,timed_endpoints,52333
 millau_t1_83mhz,wire_length_um,3.13437e+06
+millau_t1_83mhz_low_power,bench_cycles,45898
+millau_t1_83mhz_low_power,bench_msamples_per_s,29.36
+millau_t1_83mhz_low_power,cell_area_um2,585990
+millau_t1_83mhz_low_power,core_area_um2,6.43258e+06
+millau_t1_83mhz_low_power,die_area_um2,6.56286e+06
+millau_t1_83mhz_low_power,excepted_endpoints,240
+millau_t1_83mhz_low_power,exceptions,10
+millau_t1_83mhz_low_power,hold_slack_ns,0.042004
+millau_t1_83mhz_low_power,max_delays_ns,12
+millau_t1_83mhz_low_power,period_ns,12
+millau_t1_83mhz_low_power,power_mw,114.965
+millau_t1_83mhz_low_power,setup_slack_ns,0.521228
+millau_t1_83mhz_low_power,synth_cells,51772
+millau_t1_83mhz_low_power,timed_endpoints,52738
+millau_t1_83mhz_low_power,wire_length_um,3.00644e+06
 millau_t1_eco1,bench_cycles,45898
 millau_t1_eco1,bench_msamples_per_s,26.42
 millau_t1_eco1,cell_area_um2,599877
