@@ -1644,9 +1644,45 @@ Each assertion is seen to fail on a planted fault (``tests/faults/83mhz_low_powe
      - ``a_packed_gate``
      - 1 of 12 (core_reset)
      - the same run
+   * - ``reg_gate_row_wrong_stripe``
+     - ``a_row_gate``
+     - 11 of 12
+     - not run
+   * - ``reg_gate_magnitude_other_slot``
+     - ``a_magnitude_gate``
+     - 11 of 12
+     - not run
+   * - ``reg_gate_sign_other_slot``
+     - ``a_sign_gate``
+     - 11 of 12
+     - not run
+   * - ``reg_gate_descriptor_other_slot``
+     - ``a_descriptor_gate``
+     - 12 of 12
+     - not run
+   * - ``reg_gate_buffer_other_slot``
+     - ``a_buffer_gate``
+     - 11 of 12
+     - not run
+   * - ``reg_gate_beat_closed``
+     - ``a_beat_gate``
+     - 12 of 12
+     - not run
+   * - ``reg_gate_distributor_skid_inverted``
+     - ``a_skid_gate`` (distributor)
+     - 11 of 12
+     - not run
+   * - ``reg_gate_merger_skid_closed``
+     - ``a_skid_gate`` (merger)
+     - 4 of 12
+     - not run
 
 The bench's SRAM model acts only on clock edges, so it cannot see a wordline
-left on, and the first two faults pass the bench alone.
+left on, and the first two faults pass the bench alone. The faults of the read
+ports and of ``wr_no_extra_edge`` are among the hand-made mutants of the gates,
+which fail through those assertions (``make lp-mutants``). In every register
+fault above the first_mask run passes except where the table counts it, since
+that run codes no block to the end.
 
 Input pins
 ----------
