@@ -1680,9 +1680,8 @@ Each assertion is seen to fail on a planted fault (``tests/faults/83mhz_low_powe
 The bench's SRAM model acts only on clock edges, so it cannot see a wordline
 left on, and the first two faults pass the bench alone. The faults of the read
 ports and of ``wr_no_extra_edge`` are among the hand-made mutants of the gates,
-which fail through those assertions (``make lp-mutants``). In every register
-fault above the first_mask run passes except where the table counts it, since
-that run codes no block to the end.
+which fail through those assertions (``make lp-mutants``). The first_mask run
+passes under most of the register faults, which the other runs catch.
 
 Input pins
 ----------
