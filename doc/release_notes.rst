@@ -2,6 +2,120 @@
 Millau-T1 release notes
 ==========================
 
+Release 1.4
+===========
+
+Release 1.4 is the 83 MHz grade of release 1.3 with its power recovered, a
+drop-in replacement for it: the same function under the locked bench, the same
+outline, pins and pin order, the same 12.0 ns core clock and every limit of the
+grade (Millau-T1 specification, Release 1.4, lower power at 83 MHz). Releases
+1.1, 1.2 and 1.3 stay as released and rebuild from the same repository to the
+sums of their notes.
+
+What changed and why:
+
+- Each SRAM port's clock pin is driven by a clock gate in its wrapper, eighteen
+  in all. The views charge every clock edge, selected or not, and the data SRAM
+  ports idle on 79 to 89% of the workload's cycles (run record "Power analysis
+  of release 1.3"). The enable is the port's select for the coming edge, its
+  select on the edge before, or the synchronized reset, so every access is
+  followed by one deselecting edge and every edge passes during reset; the test
+  enable is ``scan_en``. The wrappers hold assertions on what each macro
+  sampled, which the locked bench runs in every run.
+- 87 register groups that load on few cycles sit on clock gates in place of
+  their hold multiplexers: the MQ byte-out queue, the coder's row-0 file (one
+  gate for each stripe in place of one for the file), slots and column queue,
+  the output stage's buffers, descriptors and data register, the merger's hold
+  registers and the distributor's bus and skid registers. Each gate has an
+  assertion that the register would have kept its value on every blocked
+  cycle. The gated arrays are declared packed, so that each entry is a register
+  of its own.
+- Every input's buffer is a ``sky130_fd_sc_hd__buf_4`` in the rows at its pin,
+  kept from timing repair, so every input presents one buffer's pin capacitance
+  (release 1.3's ``ring_in_data[6]`` presented 33.9 fF, and thirteen ``in_*``
+  inputs up to 66.9 fF).
+- Scan stitching no longer lets a synchronizer's first stage be the last
+  ``ring_clk`` flop ahead of the lockup latch. Releases 1.1 to 1.3 are
+  unchanged by it.
+- The constraints are the grade's; the timer traces the gated clocks through
+  the gates, and no generated clock is added.
+
+In a clean checkout of commit d7076f3 with an empty build folder, ``make
+signoff-1.4 SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS for
+``signoff/millau_t1_83mhz_low_power.toml`` (32 checks passed; ``frozen`` against
+release 1.3's database, ``rebuilt`` 7 of 7, faults 10 of 10 and the power goal
+among them) with every own check of the release passing, in 4,786 s. It
+rebuilt release 1.3's database on the way, to the DEF and GDS sums of its notes
+below. In the same checkout ``signoff run
+signoff/millau_t1_83mhz_low_power.toml --release`` gave SIGNOFF PASS with the
+release bars: 33 checks passed (levels had nothing to judge), record 17 of 17 within 2% of the recorded figures, exit status 0, in 3,050 s. Releases 1.1, 1.2 and 1.3 were signed off again from a
+clean checkout of commit 317d9d0 (SIGNOFF PASS, 31, 32 and 33 checks, every own
+check passing, the DEF and GDS sums of their notes). The commits after d7076f3
+change documents, planted faults, the equivalence log excerpt and the records
+of these runs (run record "Release 1.4, lower power at 83 MHz").
+
+Results of release 1.4
+----------------------
+
+================================ ======================================= ===============================================
+target                           specification                           release 1.4
+================================ ======================================= ===============================================
+power on the workload, tt        at most 128.3 mW                        114.96 mW (release 1.3: 150.9 mW)
+standard cells' power            at most 53.5 mW                         45.069 mW (release 1.3: 59.513 mW)
+SRAM clock pins' power           estimate                                15.735 mW (release 1.3: 37.206 mW)
+core clock, setup at ss          12.0 ns, 5% OCV, 0.4 ns uncertainty     +0.521 ns (func), +10.069 ns (shift)
+hold                             every mode and corner                   +0.042 ns (shift, ff)
+clock tree at ss                 4.0 ns insertion, 0.7 ns skew           3.590 ns mean, 0.186 ns skew
+input pins                       one buffer at each pin                  92 of 92
+outline and pins                 release 1.3's                           unchanged (frozen, abstract pins equal)
+IR drop                          3%                                      0.83%
+throughput                       28.9 Msample/s                          29.36 Msample/s
+cells                            74,000                                  51,772 synthesized, 60,123 placed
+DRC, LVS, routing, antennas      clean                                   clean
+function                         bench, coverage, mutants, equivalence   12 runs at 12.0 ns with the assertions, and
+                                                                         on both netlists; 100% lines, 99.8% branches;
+                                                                         30 of 30 and 20 of 20 mutants; hand-made
+                                                                         mutants 19 of 19
+equivalence with release 1.3     every register left alone               21,166 compare points proved equal
+timing models                    no optimism on any pin                  within 0.0079 ns, at most 0.0023 ns optimistic;
+                                                                         reset pins within 0.0010 ns, pessimistic side
+================================ ======================================= ===============================================
+
+Views of release 1.4
+--------------------
+
+The release's small views stand under ``views/83mhz_low_power`` and equal
+those of the clean build (``rebuilt``, 7 of 7). The ``final/`` files stand
+under ``build/83mhz_low_power/flow``.
+
+=============================================== =========================================================================
+file                                            SHA-256
+=============================================== =========================================================================
+views/83mhz_low_power/millau_t1.lef             be9a26df52dc0ead51d6e1a81c99f81b564e576098e2bae71538f9a4970ada3f
+views/83mhz_low_power/millau_t1_func_ss.lib     1a45452cb119382103de0390b80cf38cce10267704f929a4030f553040a80447
+views/83mhz_low_power/millau_t1_func_ff.lib     816072aa348803af921ee9d7b627e26934d35221631a108af000e7f318c7d446
+views/83mhz_low_power/millau_t1_shift_ss.lib    941427fff8b05a417227e984b15539f63e00bb7af60495a0577310c7899f8d1c
+views/83mhz_low_power/millau_t1_shift_ff.lib    d666445995c5f4f8a73d7a364d8acb3546c2589ced94762239a590ad5ca509c2
+views/83mhz_low_power/millau_t1_func.sdc        5411431c9558e70eb42ab63b45a0046c581c1e92cb707f5453cd2444825fcce6
+views/83mhz_low_power/millau_t1_shift.sdc       6c4841111dc0b51d55dbd9ed99e6317166e3c64b46295cd8599bee388abc3a3a
+final/millau_t1.gds                             c7f3682104ff980739d17aad6d9c9c164ffee987a24e47bfd702b0e56c292afa
+final/millau_t1.v                               be3dd542efb5f9ee8a17a8621b2e875cfd87829dbd8a1ff55b50e59bbe3076ec
+final/millau_t1_power.v                         636779d5529dbcb8c5ef4a5d99301a116cd09ea5d538162041faf6685be6e6ec
+final/millau_t1_ss.spef                         6a63e5cdb52155d13fa49c1a01afd21c8579b3494d1a0daa6631202b123a07c5
+final/millau_t1_ff.spef                         cc8ef9be7f501356a1d66c0df02124178b8b630619c32e3aea1ec685bd5f32eb
+final/millau_t1.def                             8034df224dc0ed03b11c97ae4c0c09f24ed6a0d236ae6bce3202cb4408b13d09
+=============================================== =========================================================================
+
+Open items of release 1.4
+-------------------------
+
+- The SRAMs' clock-pin saving, 21.5 mW, rests on the views' flat clock-pin
+  energy and is an estimate; the cells' saving, 14.4 mW, is characterized.
+- Hold has +0.042 ns at ff in shift mode, and the clock tree is 3.590 ns deep
+  at ss, over the project's own target of 3.5 ns and under the limit of 4.0 ns.
+- The open items of release 1.3 below apply, except the input pin of
+  ``ring_in_data[6]``, which is closed.
+
 Release 1.3
 ===========
 

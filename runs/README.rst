@@ -23,4 +23,5 @@ record                           commit  stage reached          setup       TNS 
 11_release_1_3.rst               359e914 83 MHz, clean, PASS    +1.088 func 0.000 +0.115 4        0 (0) cells 0.617 mm2, 63,998 placed
 12_power_analysis_1_3.rst        359e914 power breakdown of 1.3 .           .     .      .        .     150.891 mW, cells 59.513 mW
 13_trial_placement_low_power.rst 6d519d5 1.4, routed            +0.146 func 0.000 +0.052 4        (0)   114.965 mW, cells 45.069 mW
+14_release_1_4.rst               d7076f3 1.4, clean, PASS       +0.521 func 0.000 +0.042 4        0 (0) cells 0.586 mm2, 60,123 placed
 ================================ ======= ====================== =========== ===== ====== ======== ===== ====================================

@@ -4,15 +4,46 @@ Millau-T1 is the JPEG 2000 tier-1 block-coder tile of a digital radiography enco
 32x32 code-blocks of 16-bit sign-magnitude wavelet coefficients on its west edge, codes them with
 three column-parallel bit-plane coders and two-symbol MQ coders, and sends the codewords, tagged by
 block and with their pass lengths, to rate control on its east edge. It is one flat level,
-`millau_t1`, in sky130hd, with nine OpenRAM SRAMs and about 62,000 to 64,000 placed cells. It comes in two
-speed grades with the same outline and pins: the 75 MHz grade (release 1.2.1) and the 83 MHz grade (release
-1.3, a 12.0 ns core clock).
+`millau_t1`, in sky130hd, with nine OpenRAM SRAMs and about 60,000 to 64,000 placed cells. It comes in two
+speed grades with the same outline and pins: the 75 MHz grade (release 1.2.1) and the 83 MHz grade, at a 12.0 ns
+core clock, as release 1.3 and as release 1.4, which gates the clocks of the SRAM ports and of rarely loaded
+registers and takes 24% less power on the workload.
 
 ![The routed 75 MHz tile: logic cells in the central band between the two macro rows](doc/millau_t1_layout.png)
 
 ![The routed 83 MHz tile, on the same outline](doc/millau_t1_83mhz_layout.png)
 
+![The routed 83 MHz tile of release 1.4, with clock gates on the SRAM ports and rarely loaded registers](doc/millau_t1_83mhz_low_power_layout.png)
+
 ## Targets and results
+
+### 83 MHz grade with lower power, release 1.4
+
+Release 1.3 with clock gates on the eighteen SRAM ports and on 87 register groups that load rarely, the same
+function, outline, pins and timing, against its own limits (`signoff/millau_t1_83mhz_low_power.limits.toml`:
+the grade's limits and a goal of at most 128.3 mW on the workload). The figures come from `make signoff-1.4
+SIGNOFF_FLAGS=--record` at commit d7076f3 in a clean checkout with an empty build folder, which built release 1.3's
+database as the frozen start and release 1.4 from synthesis, and gave SIGNOFF PASS for
+`signoff/millau_t1_83mhz_low_power.toml`, and from the project's own checks that it ran on the same final
+database (run record "Release 1.4, lower power at 83 MHz"; the analysis of release 1.3's power in run record
+"Power analysis of release 1.3"; placement, clock tree and gate checks in run record "Trial placement of
+release 1.4").
+
+| target | specification | measured | from |
+|---|---|---|---|
+| Power | at most 128.3 mW on the workload at tt and 12.0 ns (release 1.3: 150.9 mW) | 114.96 mW; the SRAMs' clock pins 15.7 mW against 37.2 mW (an estimate on the views' flat clock-pin energy) | sign-off power, goals |
+| Standard cells' power | at most 53.5 mW (release 1.3: 59.5 mW) | 45.069 mW: registers 18.3, clock tree 4.9, combinational 3.4, wires 18.5 | `make lp-power` |
+| Core clock, setup | 83.3 MHz (12.0 ns) at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | slack +0.521 ns (func, the MQ loop in engine 2, `loop_index2[1]` to `a_reg[11]`); outputs +2.426 ns; +10.069 ns (shift) | sign-off slack |
+| Hold | 50 ps uncertainty, every mode and corner | slack +0.042 ns (shift, ff, `scan_en` to a scan flop); +0.087 ns (func, ff, a state SRAM's write data) | sign-off slack |
+| Clock gates | every gate's enable timed in both modes | 18 SRAM gates and 99 register gates met at ss and ff in func and shift; SRAM clock pins within the registers' spread | `make lp-gate-checks` |
+| Clock skew, insertion | at most 0.7 ns and 4.0 ns (project's targets 0.5 and 3.5 ns) | 0.186 ns skew, 3.590 ns mean insertion at ss | sign-off clocks |
+| Outline and pins | release 1.3's | unchanged (ports, pins, pin order, outline frozen against release 1.3's database); abstract pins equal to release 1.3's | sign-off frozen, `scripts/compare_pins.py` |
+| Input pins | one buffer's pin capacitance at every input | 92 of 92 inputs meet one buffer within 25 um, at most its pin plus 5 fF (release 1.3: 14 fail, `ring_in_data[6]` at 33.9 fF) | `make lp-input-pins`, `make lp-input-pins-before` |
+| Function | the locked bench, unchanged | all 12 runs pass at 12.0 ns with the gates' assertions, and on both netlists; coverage 100% lines, 99.8% branches; 30 of 30 and 20 of 20 sign-off mutants caught; the final netlist proved equal to the RTL | sign-off function and logic checks |
+| Equivalence with release 1.3 | every register that the release leaves alone | 21,166 compare points proved equal; the differing points listed by class (18 SRAM clock pins, 18 new registers, 3,240 flip-flops behind the new gates) | `make lp-rtl-equiv` |
+| Gates' assertions and mutants | each assertion seen to fail on a planted fault; hand-made mutants caught or proved equivalent | 4 port-gate and 13 register-gate planted faults fail the locked bench through their assertions, and every assertion kind is seen to fail; 19 of 19 mutants caught | `tests/faults/83mhz_low_power`, `make lp-mutants` |
+| Throughput | at least 28.9 Msample/s | 29.36 Msample/s (45,898 cycles) | bench run workload |
+| Size, IR drop, DRC, LVS | as the grade | 51,772 synthesized and 60,123 placed cells (ceiling 74,000); IR drop 0.83% (14.9 mV); 0 DRC markers, LVS clean, 0 router violations, no antenna violation | sign-off size, placement, ir, drc, lvs, routing, antenna |
 
 ### 83 MHz grade, release 1.3
 
@@ -76,51 +107,77 @@ the sign-off command's timing is the flat timing of the tile.
 
 ## Status
 
-**Signed off at release 1.3 (83 MHz grade) and release 1.2.1 (75 MHz grade).** From a clean checkout of commit
-359e914 with an empty build folder, `make signoff-1.3 SIGNOFF_FLAGS=--record` rebuilt releases 1.1 and 1.2 to
-the sums of their release notes, built the 83 MHz grade from synthesis and gave SIGNOFF PASS for
-`signoff/millau_t1_83mhz.toml` (32 checks passed, `frozen` against release 1.2's database and all seven
-committed views among them), with every own check of the grade passing, in 4,608 s. In the same checkout
-`signoff run signoff/millau_t1_83mhz.toml --release` gave SIGNOFF PASS with the release bars: 33 checks passed
-(levels had nothing to judge), record 17 of 17 within 2%, exit status 0, in 2,856 s. From a second clean
-checkout, of commit 973de57, `make signoff-1.1` gave SIGNOFF PASS for `signoff/millau_t1.toml` (31 checks) in
-3,350 s from an empty build folder, and `make signoff-1.2` then gave SIGNOFF PASS for
-`signoff/millau_t1_eco1.toml` (32 checks) in 4,626 s, with every own check of both passing and their DEF and GDS
-equal to the sums of their release notes. `make signoff` runs the three one after the other; the three runs
-above shared the machine.
+**Signed off at release 1.4 (83 MHz grade with lower power), release 1.3 (83 MHz grade) and release 1.2.1 (75 MHz
+grade).** From a clean checkout of commit d7076f3 with an empty build folder, `make signoff-1.4
+SIGNOFF_FLAGS=--record` built release 1.3's database as the frozen start and release 1.4 from synthesis, and gave
+SIGNOFF PASS for `signoff/millau_t1_83mhz_low_power.toml` (32 checks passed; frozen, rebuilt 7 of 7, faults 10 of
+10 and the power goal among them) with every own check passing, the cells' 45.069 mW among them, in 4,786 s. In
+the same checkout `signoff run signoff/millau_t1_83mhz_low_power.toml --release` gave SIGNOFF PASS with the
+release bars: 33 checks passed (levels had nothing to judge), record 17 of 17 within 2% of the recorded figures, exit status 0, in 3,050 s. From a second clean checkout, of commit 317d9d0, whose files for releases 1.1 to 1.3
+equal the head's, the databases of releases 1.1, 1.2 and 1.3 came out with the DEF and GDS sums of their release
+notes in 1,032 s; `make signoff-1.1` and `make signoff-1.2` side by side then gave SIGNOFF PASS for
+`signoff/millau_t1.toml` (31 checks) and `signoff/millau_t1_eco1.toml` (32 checks) in 4,142 s, and `make
+signoff-1.3` gave SIGNOFF PASS for `signoff/millau_t1_83mhz.toml` (33 checks) in 3,859 s, every own check of the
+three passing. `make signoff` runs the same parts, the databases first and then two sign-offs at a time. It was
+not run in one piece for this release; from the parts above, which shared the machine with each other and with
+CI, it comes to about 2.8 hours. CI passed at commit 410636b in 697 s.
 
-The 83 MHz grade needed no RTL change: `rtl_83mhz` holds release 1.2's patched RTL as plain sources, and the
-grade met 12.0 ns through synthesis and placement at the new period, with the die and pins of the 75 MHz grade
-set directly and the clock tree's taps balanced (run record "Trial placement of the 83 MHz grade"). Release
-1.2 fixes the mask of the first block after a core reset at one `ring_clk` edge (Millau-T1 interface, First
-block after a core reset); its RTL and bench changes stand as patches in `eco/` on release 1.1, and its layout
-is a scripted ECO on release 1.1's database (`make eco1`). Release 1.2.1 keeps that layout and adds tests of
-the ECO's logic and timing models of both modes.
+Release 1.4 keeps release 1.3's function and timing and recovers its power at the cause (run record "Power
+analysis of release 1.3"): a clock gate on each SRAM port, enabled by the coming edge's select, the edge
+before's and the synchronized reset, so that every access is followed by one deselecting edge; and clock gates
+on the register groups that load on few cycles, in place of their hold multiplexers (Millau-T1 specification,
+Release 1.4, lower power at 83 MHz). The wrappers and gated modules hold assertions that the locked bench runs
+in every run. Every input now meets one buffer at its pin. Release 1.3 needed no RTL change from release 1.2:
+`rtl_83mhz` holds release 1.2's patched RTL as plain sources, met at 12.0 ns on the die and pins of the 75 MHz
+grade. Release 1.2 fixes the mask of the first block after a core reset at one `ring_clk` edge (Millau-T1
+interface, First block after a core reset); its RTL and bench changes stand as patches in `eco/` on release
+1.1, and its layout is a scripted ECO on release 1.1's database (`make eco1`). Release 1.2.1 keeps that layout
+and adds tests of the ECO's logic and timing models of both modes.
 
 Open items, with their figures:
 
-- At a 10 MHz `ring_clk`, `STATUS[8]` first reads 1 up to 397.7 ns (75 MHz grade) and 399.9 ns (83 MHz grade)
-  after E4 of a core reset, against the interface's 250 ns, which holds for a `ring_clk` of 16 MHz or faster.
-  The first-mask bench's 10 MHz run fails on that check alone in both grades and stands in
-  `tests/first_mask/misses` (`make eco1-first-mask`, `make 83mhz-first-mask`).
+- The SRAMs' share of the saving, 37.2 to 15.7 mW of clock-pin power, is an estimate: the views charge the same
+  energy to every clock edge in every state, and the kit has no characterized SRAM power. Without it the tile
+  would take 136.4 mW, over the 128.3 mW goal; the cells' own saving, 59.5 to 45.1 mW, is characterized.
+- Hold in release 1.4 has +0.042 ns at ff in shift mode, from `scan_en` to a scan flop, and +0.087 ns in
+  functional mode, at a state SRAM's write data, which the port gate's delay on the macro's clock pin shortens and
+  whose view is typical-only (release 1.3: +0.115 and +0.121 ns).
+- The clock tree of release 1.4 is 3.590 ns deep on average at ss, over the project's own target of 3.5 ns and
+  under the limit of 4.0 ns, since the gated registers sit one gate deeper (release 1.3: 3.302 ns).
+- The assertions have no disable before the first reset, and the first_mask run performs no reads, so the
+  read ports' assertions judge nothing in that run.
+- The placer still puts part of engine 1's MQ coder into the rows below engine 1's state SRAM, as in release
+  1.3. Blockages there cost 0.38 mW against 0.06 mW that the coder's longer nets cost, so the rows stay open
+  (run record "Trial placement of release 1.4").
+- At a 10 MHz `ring_clk`, `STATUS[8]` first reads 1 up to 397.7 ns (75 MHz grade) and 399.9 ns (83 MHz grade,
+  both releases) after E4 of a core reset, against the interface's 250 ns, which holds for a `ring_clk` of
+  16 MHz or faster. The first-mask bench's 10 MHz run fails on that check alone and stands in
+  `tests/first_mask/misses` (`make eco1-first-mask`, `make 83mhz-first-mask`, `make lp-first-mask`).
 - In the 83 MHz grade the core's 16-cycle wait is 192 ns. It still covers a 10 MHz `ring_clk`, with less
   margin (worst case 9.3 MHz by the specification's derivation, against 8.3 MHz at 75 MHz); the 10 MHz run's
   latest stale mark came in cycle 9 of the wait, short of that worst case.
 - At 12.0 ns the sign-off bench's first_mask run no longer catches the planted fault that drops a `CONTROL`
-  write at the fixing edge, since no point of its sweep then has the write complete at that edge. The grade's
-  configuration has the first-mask bench at 12.0 ns judge that fault, and the bench cannot change.
+  write at the fixing edge, since no point of its sweep then has the write complete at that edge. Both 83 MHz
+  configurations have the first-mask bench at 12.0 ns judge that fault, and the bench cannot change.
 - Four of the fifteen hand-made mutants of the ECO's logic are caught only by the white-box benches, which are
   the project's own checks, and not by the sign-off bench (`make eco1-mutants`).
 - FIFO stalls at Laplacian mean 1000 miss the aim of under 1%: 728 of 69,632 coding cycles (1.05%) at the
   unit bench's seed, 0.97% to 1.39% over seeds 1 to 8 (`make -C tests/unit/coder stalls`). The workload at
-  mean 400 meets its throughput target in both grades. It stands in `signoff/pending`.
+  mean 400 meets its throughput target in every release. It stands in `signoff/pending`.
 - The SRAM address pins are listed under `[[timing.macro_pin]]`: the macro views limit their slew to 40 ps and
   are characterized at tt only. They see 28.8 to 31.8 ps at tt and 43.2 to 48.1 ps at ss (`make sram-slew` in
   both grades), which no kit cell betters at ss.
-- In the 83 MHz grade timing repair replaced the input buffer of `ring_in_data[6]` by one 240 um from its pin,
-  which presents 33.9 fF (6.1 to 6.9 fF on the other ring inputs).
 - SRAM timing, power and IR drop are estimates, because the macro views are typical-only and carry no power.
 - DRC did not check density, and DRC and LVS treat the SRAMs as black boxes.
+- CI runs each release's jobs as a group and the groups side by side. It leaves out the runs of the frozen
+  releases' sources against the locked bench, which no shared file can change: release 1.1's bench, coverage
+  and mutants (`make mutants`), release 1.2's bench (`make eco1-bench`) and release 1.3's bench
+  (`make 83mhz-bench`). `make signoff` runs them all.
+
+Closed in release 1.4: the power goal (at most 128.3 mW) and the cells' own target (at most 53.5 mW) are met
+with the same function and timing; every input presents one buffer's pin capacitance (release 1.3's
+`ring_in_data[6]` had 33.9 fF and thirteen `in_*` pins up to 66.9 fF); the logic that release 1.3 placed in
+the south row's gaps is named and measured; the review findings P1 to P3 are covered (Millau-T1 design review).
 
 Closed in release 1.3: the 83 MHz grade (12.0 ns) is signed off on the 75 MHz grade's outline and pins, with
 its scan outputs' functional budget, its interface bounds at 12.0 ns and its floorplan ceiling stated in the
@@ -138,24 +195,35 @@ an RTL change needs a reason from a report, a review or a failing test.
 
 ## Building and checking
 
-The test command, which CI runs, is `make test`. It runs the model's tests, regenerates and compares
-the bench cases, runs the unit benches and the four-state reset simulation of the RTL, runs the
-testbench with coverage and mutants under the sign-off command, takes the
-layout flow through global placement and scan stitching, proves that netlist equal to the RTL, runs
-the early sign-off on the placed database and checks the placed design against the floorplan and scan
-targets. For release 1.2 on it also applies the patches in `eco/` to a copy, which fails if a patch does not
-apply, and runs on that copy the patched bench under the sign-off command, the four-state reset simulation,
-the unit bench of the patched ring node, the white-box bench of the first block's mask and the fifteen
-hand-made mutants of the ECO's logic. For the 83 MHz grade of release 1.3 it runs the sign-off bench at 12.0 ns,
-the four-state reset simulation, the patched ring node's unit bench and the first-mask bench on the grade's
-sources, proves the grade's RTL equal to release 1.2's patched RTL register by register, takes the grade's flow
-through scan stitching, proves that netlist equal to the grade's RTL, runs the early sign-off on it and checks its
-floorplan (outline, pins and the 44.5% ceiling of starting utilization).
+The test command, which CI runs, is `make test`. It first runs the model's tests, regenerates and compares
+the bench cases, and builds the source copies and netlists that several releases read; it then runs one group
+of jobs for each release, the groups side by side (`make -j` over `ci-1.1`, `ci-1.2`, `ci-1.3`, `ci-1.4-bench`,
+`ci-1.4-proof`, `ci-1.4-flow`), each group's jobs one after the other. For release 1.1 it runs the unit benches
+and the four-state reset simulation of the RTL, takes the layout flow through global placement and scan
+stitching, proves that netlist equal to the RTL, runs the early sign-off on the placed database and checks the
+floorplan. For release 1.2 it applies the patches in `eco/` to a copy, which fails if a patch does not apply,
+and runs on it the four-state reset simulation, the white-box bench of the first block's mask and the fifteen
+hand-made mutants of the ECO's logic. For release 1.3 it runs the four-state reset simulation, the patched ring
+node's unit bench and the first-mask bench on the grade's sources, proves the grade's RTL equal to release
+1.2's, takes the grade's flow through scan stitching, proves that netlist equal to the RTL, runs the early
+sign-off and checks the floorplan. For release 1.4 it runs the sign-off bench at 12.0 ns with the gates'
+assertions, the reset simulation, the unit and first-mask benches, lists the source files that differ from
+release 1.3's and proves the rest of the RTL equal to release 1.3's, runs the nineteen hand-made mutants of
+the gates, and takes the release's flow through scan stitching with its equivalence, early sign-off and
+floorplan check. The runs of the frozen releases' sources against the locked bench are left to `make
+mutants`, `make eco1-bench` and `make 83mhz-bench`.
 
 | target | what it does |
 |---|---|
 | `make test` | the CI checks above |
-| `make signoff` | all three releases, one after the other: `make signoff-1.1` (release 1.1's flow to GDS and views, its sign-off run and own checks), `make signoff-1.2` (the ECO of release 1.2 on it, likewise) and `make signoff-1.3` (the 83 MHz grade, likewise); `SIGNOFF_FLAGS=--record` records the figures |
+| `make signoff` | all four releases: the databases first, then `make signoff-1.3` and `make signoff-1.4` side by side, then `make signoff-1.1` and `make signoff-1.2` side by side; each runs its sign-off configuration and its own checks, and `SIGNOFF_FLAGS=--record` records the figures |
+| `make lp-finish`, `make lp-views`, `make lp-copy-views` | release 1.4's flow from synthesis to GDS in `build/83mhz_low_power/flow`, its views, and their copy to `views/83mhz_low_power` |
+| `make lp-place`, `make lp-timing`, `make lp-routed-timing` | release 1.4's flow to detailed placement, its placed timing at ss by path class, and the same on the routed database |
+| `make lp-bench`, `make lp-first-mask`, `make lp-unit`, `make lp-mutants` | the sign-off bench at 12.0 ns with the gates' assertions, the first-mask and ring node unit benches on release 1.4's sources, and the nineteen hand-made mutants of its gates |
+| `make lp-rtl-equiv`, `make lp-equiv` | release 1.4's RTL against release 1.3's, with the differing compare points listed by class, and its netlists against its RTL |
+| `make lp-power`, `make lp-power-before` | the power breakdown of release 1.4's sign-off power run, which fails over 53.5 mW of standard cells, and that of release 1.3 |
+| `make lp-gate-checks`, `make lp-input-pins`, `make lp-input-pins-before`, `make lp-clocks` | the clock gates' enable checks in both modes at ss and ff, the input pins on release 1.4 and on release 1.3 (which must fail), and insertion and skew |
+| `make lp-signoff-checks` | the project's own checks on release 1.4's final database |
 | `make 83mhz-finish`, `make 83mhz-views`, `make 83mhz-copy-views` | the 83 MHz grade's flow from synthesis to GDS in `build/83mhz/flow`, its views, and their copy to `views/83mhz` |
 | `make 83mhz-place`, `make 83mhz-timing` | the grade's flow to detailed placement, and its placed timing at ss with the port, loop, scan-output and SRAM paths |
 | `make 83mhz-bench`, `make 83mhz-first-mask`, `make 83mhz-unit` | the sign-off bench at 12.0 ns, and the first-mask and ring node unit benches on the grade's sources |
@@ -188,16 +256,17 @@ every generated file and is never committed.
 |---|---|
 | `rtl/` | the SystemVerilog RTL of release 1.1, one module a file |
 | `rtl_83mhz/` | the RTL of the 83 MHz grade (release 1.3): release 1.2's patched RTL as plain sources |
+| `rtl_83mhz_low_power/` | the RTL of release 1.4: release 1.3's with the clock gates and their assertions |
 | `tb/` | the self-checking testbench `millau_t1_tb` and the SRAM models for simulation |
 | `model/` | the Python reference model, its own decoder and the case generator |
-| `tests/` | generated cases, model tests, unit benches, the reset and scan simulations, the first-mask bench and its listed misses, planted faults |
-| `constraints/` | one SDC for each mode, `func` and `shift`, and the 83 MHz grade's pair in `constraints/83mhz` |
-| `flow/` | one Tcl script for each layout stage, with the flow's settings and the 83 MHz grade's (`settings_83mhz.tcl`, `grade_83mhz.mk`) |
+| `tests/` | generated cases, model tests, unit benches, the reset and scan simulations, the first-mask bench and its listed misses, planted faults, and release 1.4's hand-made mutants (`tests/mutants_low_power`) |
+| `constraints/` | one SDC for each mode, `func` and `shift`, and the 83 MHz grade's pair in `constraints/83mhz`, which release 1.4 uses too |
+| `flow/` | one Tcl script for each layout stage, with the flow's settings, the 83 MHz grade's (`settings_83mhz.tcl`, `grade_83mhz.mk`) and release 1.4's (`settings_83mhz_low_power.tcl`, `low_power.mk`) |
 | `scripts/` | the project's own checks and small utilities |
-| `design.json`, `design_83mhz.json` | the design descriptions of release 1.1 and of the 83 MHz grade (release 1.2's is `eco/design.json`) |
-| `signoff/` | the sign-off configurations of release 1.1, of the ECO and of the 83 MHz grade, the locked limits of both grades and the pending list |
+| `design.json`, `design_83mhz.json`, `design_83mhz_low_power.json` | the design descriptions of release 1.1, of release 1.3 and of release 1.4 (release 1.2's is `eco/design.json`) |
+| `signoff/` | the sign-off configurations of release 1.1, of the ECO, of the 83 MHz grade and of release 1.4, their locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review and release notes |
-| `views/` | the committed small views of release 1.2.1: abstract LEF, Liberty of each mode at ss and ff, SDC of each mode; release 1.1's under `views/release_1_1`, release 1.2's models under `views/release_1_2`, the 83 MHz grade's under `views/83mhz` |
+| `views/` | the committed small views of release 1.2.1: abstract LEF, Liberty of each mode at ss and ff, SDC of each mode; release 1.1's under `views/release_1_1`, release 1.2's models under `views/release_1_2`, the 83 MHz grade's under `views/83mhz`, release 1.4's under `views/83mhz_low_power` |
 | `eco/` | the RTL and bench patches of release 1.2 on, the ECO's design file and the hand-made mutants of its logic (`eco/mutants`) |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | the tool layer |
