@@ -29,7 +29,8 @@ recorded the figures that ``runs/signoff.csv`` already held. ``make signoff-1.3`
 other and with CI, so their times are longer than a run alone.
 
 CI (``.ci/run`` in a clean clone with an empty HOME) passed at commit 410636b in 697 s, with its jobs in six
-groups side by side, while two sign-off runs shared the machine.
+groups side by side, while two sign-off runs shared the machine, and again at commit 2aeb972 in 383 s on an idle
+machine.
 
 What was built
 --------------

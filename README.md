@@ -120,7 +120,8 @@ notes in 1,032 s; `make signoff-1.1` and `make signoff-1.2` side by side then ga
 signoff-1.3` gave SIGNOFF PASS for `signoff/millau_t1_83mhz.toml` (33 checks) in 3,859 s, every own check of the
 three passing. `make signoff` runs the same parts, the databases first and then two sign-offs at a time. It was
 not run in one piece for this release; from the parts above, which shared the machine with each other and with
-CI, it comes to about 2.8 hours. CI passed at commit 410636b in 697 s.
+CI, it comes to about 2.8 hours. CI passed at commit 2aeb972 in 383 s on an idle machine, and at 410636b in 697 s
+while two sign-off runs shared the machine.
 
 Release 1.4 keeps release 1.3's function and timing and recovers its power at the cause (run record "Power
 analysis of release 1.3"): a clock gate on each SRAM port, enabled by the coming edge's select, the edge
