@@ -686,3 +686,232 @@ Open items of release 1.0
 - A capture cycle across the ``clk`` and ``ring_clk`` domains with both clock
   pins on the tester's clock is not timed for hold.
 - DRC did not check density, and DRC and LVS treat the SRAMs as black boxes.
+
+Targets tables of the earlier releases
+======================================
+
+For releases 1.4, 1.3 and 1.2.1 the tables below give every target with its
+specification, the measured figure and the check that gave it.
+
+83 MHz grade with lower power, release 1.4
+------------------------------------------
+
+Release 1.3 with clock gates on the eighteen SRAM ports and on 87 register
+groups that load rarely, the same function, outline, pins and timing, against
+its own limits (``signoff/millau_t1_83mhz_low_power.limits.toml``: the grade's
+limits and a goal of at most 128.3 mW on the workload). The figures come from
+``make signoff-1.4 SIGNOFF_FLAGS=--record`` at commit d7076f3 in a clean
+checkout with an empty build folder, which built release 1.3's database as the
+frozen start and release 1.4 from synthesis, and gave SIGNOFF PASS for
+``signoff/millau_t1_83mhz_low_power.toml``, and from the project's own checks
+that it ran on the same final database (run record "Release 1.4, lower power at
+83 MHz"; the analysis of release 1.3's power in run record "Power analysis of
+release 1.3"; placement, clock tree and gate checks in run record "Trial
+placement of release 1.4").
+
+============================== ================================ ========================================== ==================================
+target                         specification                    measured                                   from
+============================== ================================ ========================================== ==================================
+Power                          at most 128.3 mW on the workload 114.96 mW; the SRAMs' clock pins 15.7 mW   sign-off power, goals
+                               at tt and 12.0 ns (release 1.3:  against 37.2 mW (an estimate on the views'
+                               150.9 mW)                        flat clock-pin energy)
+Standard cells' power          at most 53.5 mW (release 1.3:    45.069 mW: registers 18.3, clock tree 4.9, ``make lp-power``
+                               59.5 mW)                         combinational 3.4, wires 18.5
+Core clock, setup              83.3 MHz (12.0 ns) at ss 1.60 V  slack +0.521 ns (func, the MQ loop in      sign-off slack
+                               100 C, 5% OCV, 0.4 ns            engine 2, ``loop_index2[1]`` to
+                               uncertainty                      ``a_reg[11]``); outputs +2.426 ns;
+                                                                +10.069 ns (shift)
+Hold                           50 ps uncertainty, every mode    slack +0.042 ns (shift, ff, ``scan_en`` to sign-off slack
+                               and corner                       a scan flop); +0.087 ns (func, ff, a state
+                                                                SRAM's write data)
+Clock gates                    every gate's enable timed in     18 SRAM gates and 99 register gates met at ``make lp-gate-checks``
+                               both modes                       ss and ff in func and shift; SRAM clock
+                                                                pins within the registers' spread
+Clock skew, insertion          at most 0.7 ns and 4.0 ns        0.186 ns skew, 3.590 ns mean insertion at  sign-off clocks
+                               (project's targets 0.5 and       ss
+                               3.5 ns)
+Outline and pins               release 1.3's                    unchanged (ports, pins, pin order, outline sign-off frozen,
+                                                                frozen against release 1.3's database);    ``scripts/compare_pins.py``
+                                                                abstract pins equal to release 1.3's
+Input pins                     one buffer's pin capacitance at  92 of 92 inputs meet one buffer within     ``make lp-input-pins``,
+                               every input                      25 um, at most its pin plus 5 fF (release  ``make lp-input-pins-before``
+                                                                1.3: 14 fail, ``ring_in_data[6]`` at
+                                                                33.9 fF)
+Function                       the locked bench, unchanged      all 12 runs pass at 12.0 ns with the       sign-off function and logic checks
+                                                                gates' assertions, and on both netlists;
+                                                                coverage 100% lines, 99.8% branches; 30 of
+                                                                30 and 20 of 20 sign-off mutants caught;
+                                                                the final netlist proved equal to the RTL
+Equivalence with release 1.3   every register that the release  21,166 compare points proved equal; the    ``make lp-rtl-equiv``
+                               leaves alone                     differing points listed by class (18 SRAM
+                                                                clock pins, 18 new registers, 3,240
+                                                                flip-flops behind the new gates)
+Gates' assertions and mutants  each assertion seen to fail on a 4 port-gate and 13 register-gate planted   ``tests/faults/83mhz_low_power``,
+                               planted fault; hand-made mutants faults fail the locked bench through their ``make lp-mutants``
+                               caught or proved equivalent      assertions, and every assertion kind is
+                                                                seen to fail; 19 of 19 mutants caught
+Throughput                     at least 28.9 Msample/s          29.36 Msample/s (45,898 cycles)            bench run workload
+Size, IR drop, DRC, LVS        as the grade                     51,772 synthesized and 60,123 placed cells sign-off size, placement, ir, drc,
+                                                                (ceiling 74,000); IR drop 0.83% (14.9 mV); lvs, routing, antenna
+                                                                0 DRC markers, LVS clean, 0 router
+                                                                violations, no antenna violation
+============================== ================================ ========================================== ==================================
+
+83 MHz grade, release 1.3
+-------------------------
+
+Release 1.2's function built anew at a 12.0 ns core clock on release 1.2's
+outline and pins, against its own limits
+(``signoff/millau_t1_83mhz.limits.toml``). The figures come from
+``make signoff-1.3 SIGNOFF_FLAGS=--record`` at commit 359e914 in a clean
+checkout with an empty build folder, which built the grade from synthesis and
+gave SIGNOFF PASS for ``signoff/millau_t1_83mhz.toml``, and from the project's
+own checks that it ran on the same final database (run record "Release 1.3, the
+83 MHz grade"; placement and the clock tree in run record "Trial placement of
+the 83 MHz grade").
+
+============================== ================================ ========================================== ==================================
+target                         specification                    measured                                   from
+============================== ================================ ========================================== ==================================
+Core clock, setup              83.3 MHz (12.0 ns) at ss 1.60 V  slack +1.088 ns (func, the MQ coder's      sign-off slack
+                               100 C, 5% OCV, 0.4 ns            byte-out in engine 0, ``phase[1]`` to
+                               uncertainty                      ``hold[0]``); outputs +2.302 ns;
+                                                                +10.561 ns (shift)
+Hold                           50 ps uncertainty, every mode    slack +0.115 ns (shift, ff); +0.121 ns     sign-off slack
+                               and corner                       (func, ff)
+Ring clock and crossings       20 MHz, asynchronous; crossings  115 crossings listed by scheme and bounded sign-off crossings, constrained,
+                               and reset inputs bounded by one  at 12.0 ns                                 slack
+                               core period
+Port budgets                   outside delays as the 75 MHz     met in both modes at ss, tt and ff; port   sign-off sdc, slack, clocks
+                               grade's: 6.3 ns inside after     registers within 0.104 ns of the mean at
+                               ``in_*``, 5.6 ns before          ss (limit 0.5)
+                               ``out_*`` and ``in_ready`` and
+                               after ``out_ready``;
+                               ``scan_out`` 6.0 ns in func,
+                               10 ns in shift
+Clock skew                     at most 0.7 ns (project's target 0.267 ns at ss; 0.256 ns from earliest to  sign-off clocks, ``make clocks``
+                               0.5 ns)                          latest register
+Insertion delay                at most 4.0 ns (project's target 3.302 ns mean at ss, 3.394 ns to the       sign-off clocks, ``make clocks``
+                               3.5 ns)                          latest register
+Static IR drop                 at most 3% per rail              1.02% (18.4 mV)                            sign-off ir
+Outline and pins               release 1.2's                    4,416.22 x 1,486.08 um, die 6,562,856 um2  sign-off frozen and goals,
+                                                                (goal at most 6,563,000); ports, pins and  ``scripts/compare_pins.py``
+                                                                pin order unchanged; abstract pins equal
+                                                                to the 75 MHz abstract's
+Starting utilization           at most 44.5%                    44.21%                                     ``make 83mhz-check-floorplan``
+Manufacturability rules        as the 75 MHz grade              25,874 padded cells and 0 violations; 0    ``make check-rules``,
+                                                                clock wires off met3 and met4; 0 shapes on ``make escapes`` on the grade
+                                                                the 960 reserved tracks; every SRAM edge
+                                                                pin reached
+Throughput                     at least 28.9 Msample/s          29.36 Msample/s (45,898 cycles, as at      bench run workload at 12.0 ns
+                                                                75 MHz)
+Size                           ceiling 74,000 cells             55,875 synthesized, 63,998 placed          sign-off size, placement
+DRC, LVS, routing, antennas    clean                            0 DRC markers, LVS clean, 0 router         sign-off drc, lvs, routing,
+                                                                violations, no antenna violation           antenna
+Function                       bench, gate simulation,          all 12 runs pass at 12.0 ns, and on both   sign-off function and logic
+                               coverage, mutants, equivalence   netlists; coverage 100% lines, 99.8%       checks, ``make 83mhz-rtl-equiv``,
+                                                                branches; 30 of 30 and 20 of 20 sign-off   ``make 83mhz-equiv``
+                                                                mutants caught; the RTL equal to release
+                                                                1.2's patched RTL file for file and proved
+                                                                so register by register; the final netlist
+                                                                proved equal to the RTL
+Hand-off timing models         not optimistic on any pin        four models within 0.0038 ns of flat       ``make check-model`` on the grade
+                                                                timing, at most 0.0013 ns optimistic;
+                                                                reset pins within 0.0009 ns, pessimistic
+                                                                side
+Power                          workload activity                150.9 mW, 91.4 mW of it in the SRAMs       sign-off power
+                                                                (estimate)
+============================== ================================ ========================================== ==================================
+
+75 MHz grade, release 1.2.1
+---------------------------
+
+Release 1.2.1: release 1.2's layout, a functional ECO on release 1.1's, with
+tests of the ECO's logic and timing models of both modes. The figures come from
+``make signoff SIGNOFF_FLAGS=--record`` at commit 2229cd8 in a clean checkout
+with an empty build folder, which rebuilt and signed off release 1.1 and then
+the ECO with its own configuration (``signoff/millau_t1_eco1.toml``), in both
+modes at ss, tt and ff, and from the project's own checks that it runs on the
+same final databases (run record "Tests of the ECO's logic, power-on order and
+models of both modes, release 1.2.1"). The layout's figures equal those of
+release 1.2. The level is flat, so the sign-off command's timing is the flat
+timing of the tile.
+
+============================== ================================ ========================================== ==================================
+target                         specification                    measured                                   from
+============================== ================================ ========================================== ==================================
+Core clock, setup              75 MHz (13.333 ns) at ss 1.60 V  slack +0.935 ns (func, at ``scan_out[5]``  sign-off slack,
+                               100 C, 5% OCV, 0.4 ns            on its 10 ns output budget); +1.099 ns on  ``scripts/worst_paths.py`` on its
+                               uncertainty                      the worst path among the functional ports  setup reports
+                                                                and registers (the MQ coder's byte-out in
+                                                                engine 2, ``ct[1]`` to ``pending[2]``);
+                                                                +10.844 ns (shift)
+Hold                           50 ps uncertainty, every mode    slack +0.125 ns (func and shift, ff)       sign-off slack
+                               and corner
+Ring clock and crossings       20 MHz, asynchronous; crossings  every crossing listed by scheme (115) and  sign-off crossings, constrained,
+                               bounded by one core period       bounded at 13.3 ns; the new                slack
+                                                                ``control_first`` to ``control_valid``
+                                                                path has +8.554 ns at ss
+Scan test                      25 MHz on eight chains, full     eight chains of 1,284 to 1,285 flops; a    ``make check-scan``, sign-off
+                               scan                             pattern shifts through every chain of the  slack, ``make shift-timing``
+                                                                final netlist; in shift mode ``scan_en``
+                                                                (10,287 pins), the clock gates' test
+                                                                enables and the capture paths across
+                                                                ``clk`` and ``ring_clk`` are timed; hold
+                                                                +0.324 ns on ``scan_en`` and +0.501 ns on
+                                                                the capture paths from ``ring_clk`` into
+                                                                ``clk``, at ff
+Port budgets                   in 5.3 ns, out 6.0 ns, ring      met in both modes at ss, tt and ff; port   sign-off sdc, slack, clocks
+                               25 ns each way                   registers within 0.140 ns of the mean at
+                                                                ss in func (limit 0.5), and all registers
+                                                                within 0.203 ns in shift, where
+                                                                ``scan_en`` reaches every one (limit 1.2)
+Clock skew                     at most 0.7 ns                   0.351 ns at ss (the project's own target   sign-off clocks; ``make clocks``
+                                                                0.5 ns)                                    gives 0.330 ns from earliest to
+                                                                                                           latest
+Insertion delay                at most 4.0 ns                   3.108 ns mean at ss; 3.246 ns to the       sign-off clocks, ``make clocks``,
+                                                                latest register (the project's own target  ``make clock-segments``
+                                                                3.5 ns)
+Static IR drop                 at most 3% per rail              0.98% (17.6 mV), fed at the west and east  sign-off ir
+                                                                ends of the met5 straps, 6 mW in each SRAM
+Starting utilization           44%                              44.09%, core 4395.76 x 1463.36 um; die     ``make utilization``, sign-off
+                                                                6,562,856 um2 (goal at most 6,563,000)     goals
+Padding rule                   every cell with five or more     26,268 cells checked, 0 violations         ``make check-rules``
+                               signal pins padded one site each
+                               side
+Clock layers                   no clock net above the leaf      0 violations; 1,143 jogs of at most 2 um   ``make check-rules``
+                               buffers off met3 and met4        inside pin via stacks, the longest 1.53 um
+Reserved met4 tracks           no shape on one met4 track in    0 shapes on 960 tracks; all 159 SRAM pins  ``make check-rules``,
+                               five outside the SRAMs           on or beside a track reached by a via3 on  ``make escapes``
+                                                                the pin
+Throughput                     at least 26.0 Msample/s,         26.42 Msample/s over 15 blocks of 12       bench run workload
+                               sustained                        planes
+Size                           about 37,000 cells, ceiling      53,394 synthesized from the patched RTL    sign-off size, placement
+                               74,000                           (54,728 at release 1.1, whose netlist the
+                                                                layout keeps outside the ECO's cones),
+                                                                62,299 placed, three engines
+DRC, LVS, routing, antennas    clean                            0 DRC markers, LVS clean, 0 router         sign-off drc, lvs, routing,
+                                                                violations, no antenna violation           antenna
+Function                       bench, gate simulation,          all 12 runs pass on the patched RTL and on sign-off function and logic
+                               coverage, mutants, equivalence   both netlists, every run powering up in    checks, ``make eco1-mutants``,
+                                                                the interface's order; coverage 100%       ``make eco1-first-mask``,
+                                                                lines, 99.8% branches; 100% of sign-off's  ``make unit``, ``make eco1-equiv``
+                                                                mutants caught; of 15 hand-made mutants of
+                                                                the ECO's logic 14 caught and 1 proved
+                                                                equivalent; the ECO netlist proved equal
+                                                                to the patched RTL's
+Hand-off timing models         not optimistic on any pin        four models (functional and shift mode, ss ``make check-model``,
+                                                                and ff) within 0.0066 ns of flat timing on ``make eco1-model-before``
+                                                                every clocked port, at most 0.0024 ns
+                                                                optimistic (limit 0.020), and within
+                                                                0.0009 ns on the reset pins, on the
+                                                                pessimistic side; release 1.2's models
+                                                                fail the same check by up to 2.82 ns on
+                                                                ``rst_n``
+Power                          workload activity                141.0 mW, 87.7 mW of it in the SRAMs       sign-off power
+                                                                (estimate: typical-only SRAM views)
+ECO                            start from release 1.1's final   99 cells added, 28 removed, 0 moved, 0     sign-off frozen and goals
+                               database; no start cell moved    resized, 234 nets rerouted (targets at
+                                                                most 120, 40, 0 and 300); ports, pins, pin
+                                                                order, outline and placement frozen
+============================== ================================ ========================================== ==================================
