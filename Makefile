@@ -18,6 +18,7 @@ include flow/grade_83mhz.mk
 include tools/grade_83mhz.mk
 include flow/low_power.mk
 include tools/low_power.mk
+include flow/compact.mk
 
 .PHONY: all test ci model-test cases cases-check unit bench mutants signoff signoff-checks clean
 

@@ -34,6 +34,13 @@ $(CTS_DB): $(FLOW_DIR)/6_place_detail.odb flow/cts.tcl $(FLOW_SCRIPTS) $(CONSTRA
 $(ROUTE_DB): $(CTS_DB) flow/route.tcl
 	$(call timed,route,$(PLACE) flow/route.tcl)
 
+# The global route alone, for trials: the route stage stops before detailed routing and leaves its database and
+# congestion report in the route folder.
+.PHONY: global-route
+global-route: $(CTS_DB) flow/route.tcl
+	$(call timed,global_route,GLOBAL_ROUTE_ONLY=1 $(PLACE) flow/route.tcl)
+	grep 'global route only' $(FLOW_DIR)/global_route.log
+
 $(ECO_DB): $(ROUTE_DB) flow/eco.tcl
 	$(call timed,eco,$(PLACE) flow/eco.tcl)
 

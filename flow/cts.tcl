@@ -196,8 +196,11 @@ dict for {region place} $taps {
   set tap [clock_cell $trunk_master clock_${region}_tap $net $x $y]
   dict set tap_nets $region $tap
   foreach iterm [dict get $sinks $region] {
+    set kept [[$iterm getInst] isDoNotTouch]
+    [$iterm getInst] setDoNotTouch 0
     $iterm disconnect
     $iterm connect $tap
+    [$iterm getInst] setDoNotTouch $kept
   }
 }
 

@@ -49,7 +49,27 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {[$site_master getWidth] / double($dbu)}]
 set row_height [expr {[$site_master getHeight] / double($dbu)}]
-if {[info exists die_size]} {
+if {[info exists die_area_max]} {
+  # An outline set by an area goal: the core margins are whole sites and rows, and the die is the most whole rows
+  # whose die, three times as wide as high and cut down to whole sites, stays within the goal. Its starting
+  # utilization is a result, not a setting.
+  set margin_x [expr {ceil($core_margin / $site_width - 1e-9) * $site_width}]
+  set margin_y [expr {ceil($core_margin / $row_height - 1e-9) * $row_height}]
+  set rows [expr {int(ceil(sqrt($die_area_max / $aspect_ratio) / $row_height))}]
+  while {1} {
+    set die_height [expr {2 * $margin_y + $rows * $row_height}]
+    set sites [expr {int(floor(($aspect_ratio * $die_height - 2 * $margin_x) / $site_width + 1e-9))}]
+    set die_width [expr {2 * $margin_x + $sites * $site_width}]
+    if {$die_width * $die_height <= $die_area_max} break
+    incr rows -1
+  }
+  set core_width [expr {$sites * $site_width}]
+  set core_height [expr {$rows * $row_height}]
+  set core_margin_x $margin_x
+  set core_margin_y $margin_y
+  puts [format "outline: %d rows of %d sites, die %.2f x %.2f um, %.0f um2, aspect %.5f" \
+    $rows $sites $die_width $die_height [expr {$die_width * $die_height}] [expr {$die_width / $die_height}]]
+} elseif {[info exists die_size]} {
   # A grade with a fixed outline sets the die directly; its starting utilization is a result, not a setting.
   lassign $die_size die_width die_height
   set core_width [expr {$die_width - 2 * $core_margin}]
@@ -65,8 +85,9 @@ puts [format "starting area %.0f um2 (cells and macros), core %.2f x %.2f um, %.
   $cell_area $core_width $core_height [expr {100 * $cell_area / ($core_width * $core_height)}]]
 
 # DIE AND ROWS
+if {![info exists core_margin_x]} { set core_margin_x $core_margin; set core_margin_y $core_margin }
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+  -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
 make_tracks
 set core [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / double($dbu)}]
@@ -297,6 +318,81 @@ if {[info exists pin_source]} {
   set ports [llength [$block getBTerms]]
   if {$placed != $ports} { error "$pin_source places $placed pins; the netlist has $ports ports" }
   puts "pins placed from $pin_source: $placed"
+} elseif {[info exists pin_order_source]} {
+  # A new outline whose pins keep the side, layer, shape and order of an earlier abstract. On each side the pins
+  # stand on the pin layer's tracks; the clock pin, and on the east side the pin nearest the clock pin's old
+  # height, take the track at the band's middle, and the gaps beyond the minimum pitch shrink by one factor,
+  # in steps of 0.05, until every pin lies within the band less its margin.
+  set source [open $pin_order_source]
+  set pins {}
+  set pin {}
+  while {[gets $source line] >= 0} {
+    regexp {^\s+SIZE (\S+) BY (\S+) ;} $line -> source_width source_height
+    if {[regexp {^  PIN (\S+)} $line -> name]} { set pin $name; set layer {}; set use SIGNAL }
+    if {$pin eq ""} continue
+    regexp {^\s+USE (\S+) ;} $line -> use
+    regexp {^\s+LAYER (\S+) ;} $line -> layer
+    if {[regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1] && $use eq "SIGNAL"} {
+      set side [expr {($x0 + $x1) / 2.0 < $source_width / 2.0 ? "west" : "east"}]
+      dict lappend pins $side [list $pin $layer $x0 $y0 $x1 $y1]
+      set pin {}
+    }
+  }
+  close $source
+  set clock_y {}
+  foreach entry [dict get $pins west] {
+    if {[lindex $entry 0] eq "clk"} { set clock_y [expr {([lindex $entry 3] + [lindex $entry 5]) / 2.0}] }
+  }
+  if {$clock_y eq ""} { error "$pin_order_source has no clk pin on the west edge" }
+  set middle [expr {($band_low + $band_high) / 2}]
+  set pin_log [open $build_dir/pins.txt w]
+  set placed 0
+  foreach side {west east} {
+    set entries [lsort -command [list apply {{a b} {
+      set ya [expr {[lindex $a 3] + [lindex $a 5]}]
+      set yb [expr {[lindex $b 3] + [lindex $b 5]}]
+      expr {$ya < $yb ? -1 : ($ya > $yb ? 1 : 0)} }}] [dict get $pins $side]]
+    set layer [[$db getTech] findLayer [lindex $entries 0 1]]
+    set pitch [expr {[$layer getPitchY] / double($dbu)}]
+    set offset [expr {[$layer getOffsetY] / double($dbu)}]
+    set centers [lmap entry $entries { expr {([lindex $entry 3] + [lindex $entry 5]) / 2.0} }]
+    set gaps [lmap low [lrange $centers 0 end-1] high [lrange $centers 1 end] { expr {round(($high - $low) / $pitch)} }]
+    set anchor 0
+    for {set i 0} {$i < [llength $centers]} {incr i} {
+      if {abs([lindex $centers $i] - $clock_y) < abs([lindex $centers $anchor] - $clock_y)} { set anchor $i }
+    }
+    set middle_track [expr {round(($middle - $offset) / $pitch)}]
+    for {set factor 1.0} {$factor > 0} {set factor [expr {$factor - 0.05}]} {
+      set tracks [lrepeat [llength $centers] 0]
+      lset tracks $anchor $middle_track
+      for {set i [expr {$anchor + 1}]} {$i < [llength $tracks]} {incr i} {
+        set gap [lindex $gaps [expr {$i - 1}]]
+        lset tracks $i [expr {[lindex $tracks $i-1] + $pin_pitch_tracks + round(($gap - $pin_pitch_tracks) * $factor)}]
+      }
+      for {set i [expr {$anchor - 1}]} {$i >= 0} {incr i -1} {
+        set gap [lindex $gaps $i]
+        lset tracks $i [expr {[lindex $tracks $i+1] - $pin_pitch_tracks - round(($gap - $pin_pitch_tracks) * $factor)}]
+      }
+      set low [expr {$offset + [lindex $tracks 0] * $pitch}]
+      set high [expr {$offset + [lindex $tracks end] * $pitch}]
+      if {$low >= $band_low + $pin_band_margin && $high <= $band_high - $pin_band_margin} break
+    }
+    if {$factor <= 0} { error "the $side pins do not fit the band" }
+    puts $pin_log [format "%s: %d pins, gap factor %.2f, from %.2f to %.2f um, anchor %s at %.2f um" $side \
+      [llength $entries] $factor $low $high [lindex $entries $anchor 0] [expr {$offset + $middle_track * $pitch}]]
+    foreach entry $entries track $tracks {
+      lassign $entry name layer_name x0 y0 x1 y1
+      set y [expr {$offset + $track * $pitch}]
+      set x [expr {$side eq "west" ? ($x0 + $x1) / 2.0 : $die_width - ($source_width - ($x0 + $x1) / 2.0)}]
+      place_pin -pin_name $name -layer $layer_name -location [list $x $y] -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+      puts $pin_log [format "  %-24s %-4s %s y %9.3f" $name $side $layer_name $y]
+      incr placed
+    }
+  }
+  close $pin_log
+  set ports [llength [$block getBTerms]]
+  if {$placed != $ports} { error "$pin_order_source places $placed pins; the netlist has $ports ports" }
+  puts "pins placed in the order of $pin_order_source: $placed"
 } else {
   place_pin -pin_name clk -layer $pin_layer -location [list 0 [expr {($band_low + $band_high) / 2}]] -force_to_die_boundary
   set_io_pin_constraint -pin_names [lmap port $west_ports { get_name $port }] -region left:$band_low-$band_high
@@ -401,6 +497,176 @@ foreach inst $drivers {
     place_fixed $inst $x $y [dict get $row_orient $y]
     place_fixed $predriver [expr {$x + $inverter_width}] $y [dict get $row_orient $y]
   }
+}
+
+# SPARE CELLS
+# Clusters of one mix are spread so that every row site outside the macros' channels lies within spare_reach of
+# one. The row area is sampled every 20 um along every fourth row, and a cluster may stand wherever its two rows
+# are clear of the channels. Its cells stand two padding widths apart, fixed and kept from repair. The flip-flops'
+# clock pins join the core clock net, so that the tree clocks each from a leaf near it. Every input is tied low
+# through the cluster's tie cell, and every output is left open.
+if {[info exists spare_prefix]} {
+  set step [expr {round(20.0 * $dbu)}]
+  set reach [expr {$spare_reach * $dbu}]
+  set channels [lmap blockage [$block getBlockages] { $blockage getBBox }]
+  proc in_channel {x y} {
+    foreach box $::channels {
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { return 1 }
+    }
+    return 0
+  }
+  set row_ys [lsort -integer [dict keys $row_spans]]
+  set points {}
+  set candidates {}
+  for {set index 0} {$index < [llength $row_ys] - 1} {incr index 4} {
+    set y [lindex $row_ys $index]
+    set above [lindex $row_ys [expr {$index + 1}]]
+    foreach span [dict get $row_spans $y] {
+      lassign $span x0 x1
+      for {set x [expr {$x0 + $step / 2}]} {$x < $x1} {incr x $step} {
+        if {[in_channel $x [expr {$y + $row_dbu / 2}]]} continue
+        lappend points [list $x $y]
+        if {$x + 60 * $dbu > $x1 || ![in_row $row_spans $x $above [expr {round(30 * $dbu)}]]} continue
+        if {[in_channel $x [expr {$y + $row_dbu / 2}]] || [in_channel [expr {$x + round(60 * $dbu)}] [expr {$above + $row_dbu}]]} continue
+        lappend candidates [expr {[llength $points] - 1}]
+      }
+    }
+  }
+  # The points within reach of each candidate, found through buckets of the reach's size.
+  set bucket_size [expr {round($reach)}]
+  set buckets {}
+  set index 0
+  foreach point $points {
+    dict lappend buckets [list [expr {[lindex $point 0] / $bucket_size}] [expr {[lindex $point 1] / $bucket_size}]] $index
+    incr index
+  }
+  set reached {}
+  foreach candidate $candidates {
+    lassign [lindex $points $candidate] cx cy
+    set near {}
+    set bx [expr {$cx / $bucket_size}]
+    set by [expr {$cy / $bucket_size}]
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set key [list [expr {$bx + $dx}] [expr {$by + $dy}]]
+        if {![dict exists $buckets $key]} continue
+        foreach other [dict get $buckets $key] {
+          lassign [lindex $points $other] ox oy
+          if {hypot($ox - $cx, $oy - $cy) <= $reach} { lappend near $other }
+        }
+      }
+    }
+    dict set reached $candidate $near
+  }
+  # The point that the fewest clusters can reach goes first and gets, among those, the cluster that brings the most
+  # points into reach; a cluster whose points all lie within reach of another is then taken out again, the last
+  # chosen first.
+  set near_points {}
+  dict for {candidate near} $reached {
+    foreach point $near { dict lappend near_points $point $candidate }
+  }
+  set keys {}
+  set index 0
+  foreach point $points {
+    set count [expr {[dict exists $near_points $index] ? [llength [dict get $near_points $index]] : 0}]
+    lappend keys [list $count {*}$point $index]
+    incr index
+  }
+  set order [lmap key [lsort -integer -index 0 [lsort -integer -index 2 [lsort -integer -index 1 $keys]]] { lindex $key 3 }]
+  set covered [lrepeat [llength $points] 0]
+  set left [llength $points]
+  set chosen {}
+  foreach point $order {
+    if {[lindex $covered $point] || ![dict exists $near_points $point]} continue
+    set best {}
+    set best_gain 0
+    foreach candidate [dict get $near_points $point] {
+      set gain 0
+      foreach other [dict get $reached $candidate] { if {![lindex $covered $other]} { incr gain } }
+      if {$gain > $best_gain} { set best $candidate; set best_gain $gain }
+    }
+    foreach other [dict get $reached $best] {
+      if {![lindex $covered $other]} { lset covered $other 1; incr left -1 }
+    }
+    lappend chosen $best
+  }
+  set times [lrepeat [llength $points] 0]
+  foreach candidate $chosen {
+    foreach point [dict get $reached $candidate] { lset times $point [expr {[lindex $times $point] + 1}] }
+  }
+  foreach candidate [lreverse $chosen] {
+    set needed 0
+    foreach point [dict get $reached $candidate] { if {[lindex $times $point] < 2} { set needed 1; break } }
+    if {$needed} continue
+    foreach point [dict get $reached $candidate] { lset times $point [expr {[lindex $times $point] - 1}] }
+    set chosen [lsearch -all -inline -not -exact $chosen $candidate]
+  }
+  if {$left > 0} {
+    set far {}
+    foreach point $points flag $covered {
+      if {!$flag} { lappend far [format "(%.0f, %.0f)" [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu)}]] }
+    }
+    error "spare cells: $left of [llength $points] row points out of reach of any cluster: [lrange $far 0 19]"
+  }
+
+  # A trial may keep only the first clusters.
+  if {[info exists spare_cluster_limit]} { set chosen [lrange $chosen 0 [expr {$spare_cluster_limit - 1}]] }
+
+  # Each cluster packs its cells from its point eastward: the logic row, then the flip-flop row above it.
+  set db_tie [$db findMaster $spare_tie]
+  set clock_net [[$block findBTerm clk] getNet]
+  set spare_log [open $build_dir/spares.txt w]
+  set cluster 0
+  foreach candidate [lsort -command [list apply {{points a b} {
+    lassign [lindex $points $a] ax ay
+    lassign [lindex $points $b] bx by
+    expr {$ay != $by ? ($ay < $by ? -1 : 1) : ($ax < $bx ? -1 : ($ax > $bx ? 1 : 0))} }} $points] $chosen] {
+    lassign [lindex $points $candidate] x y
+    set above [expr {$y + $row_dbu}]
+    set prefix [format "%sc%02d_" $spare_prefix $cluster]
+    set tie_net [odb::dbNet_create $block ${prefix}tie_lo]
+    set cells {}
+    foreach {row list} [list $y [concat [list tie $spare_tie] $spare_row_cells] $above $spare_flop_cells] {
+      set cursor [expr {$x - ($x - [$core xMin]) % $site_dbu}]
+      foreach {role master_name} $list {
+        set master [$db findMaster $master_name]
+        set width [$master getWidth]
+        while {[overlaps $occupied [expr {$cursor - $site_dbu}] $row [expr {$width + 2 * $site_dbu}]]
+               || ![in_row $row_spans $cursor $row $width]} {
+          incr cursor $site_dbu
+          if {$cursor > [$core xMax]} { error "spare cluster $cluster does not fit at [expr {$x / double($dbu)}] um" }
+        }
+        set inst [odb::dbInst_create $block $master $prefix$role]
+        $inst setOrient [dict get $row_orient $row]
+        $inst setLocation $cursor $row
+        $inst setPlacementStatus FIRM
+        dict lappend occupied $row [list $cursor [expr {$cursor + $width}]]
+        lappend cells $inst
+        set cursor [expr {$cursor + $width + 2 * $padding_sites * $site_dbu}]
+      }
+    }
+    foreach inst $cells {
+      if {[$inst getMaster] eq $db_tie} {
+        [$inst findITerm LO] connect $tie_net
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+          $iterm connect $clock_net
+        } else {
+          $iterm connect $tie_net
+        }
+      }
+    }
+    foreach inst $cells { $inst setDoNotTouch 1 }
+    $tie_net setDoNotTouch 1
+    puts $spare_log [format "%s %9.2f %9.2f %d" [string trimright $prefix _] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $cells]]
+    incr cluster
+  }
+  close $spare_log
+  global_connect
+  puts "spare cells: $cluster clusters of [expr {[llength $spare_row_cells] / 2 + [llength $spare_flop_cells] / 2 + 1}] cells over [llength $points] row points"
 }
 
 save_checkpoint 1_floorplan

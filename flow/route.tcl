@@ -99,6 +99,10 @@ if {[file exists $stage_dir/reports/congestion.rpt]} {
 }
 with_output_to_variable slack { report_worst_slack -max -digits 3 }
 regexp {(-?[0-9.]+)\s*$} [string trim $slack] -> worst
+if {[info exists ::env(GLOBAL_ROUTE_ONLY)] && $::env(GLOBAL_ROUTE_ONLY) ne ""} {
+  puts "global route only: $overflow overflowing gcell edges, worst setup slack $worst ns"
+  exit 0
+}
 if {$overflow > 0 || $worst < -0.13} {
   error "global route: $overflow overflowing gcell edges, worst setup slack $worst ns; detailed routing not started"
 }

@@ -28,8 +28,10 @@ proc source_of {net} {
 # SCAN FLOPS
 # Each flop's domain is the clock port that its clock pin traces back to. A synchronizer's first stage is a
 # flop whose data comes from a port or from a flop of the other domain, and no chain may end on one.
+# Spare flip-flops, where the settings name their prefix, stay out of the chains.
 set domain {}
 foreach inst [$block getInsts] {
+  if {[info exists spare_prefix] && [string match $spare_prefix* [$inst getName]]} continue
   if {[regexp {__sdfxtp_} [[$inst getMaster] getName]]} {
     dict set domain $inst [source_of [[$inst findITerm CLK] getNet]]
   }

@@ -6,7 +6,7 @@ proc expect {condition text} {
 }
 
 # FLOW SETTINGS
-if {![info exists die_size]} {
+if {![info exists die_size] && ![info exists die_area_max]} {
   expect {abs($utilization - 0.44) < 0.001} "utilization setting $utilization, not 0.44"
 }
 expect {$macro_channel >= 40.0} "macro channel setting $macro_channel um, under 40"
@@ -18,7 +18,7 @@ expect {$clock_layers eq "met3-met4"} "clock layers $clock_layers, not met3-met4
 # Measured by the project's own script on the floorplan after the scan swap.
 set measured [exec [info nameofexecutable] -exit -no_splash scripts/utilization.tcl 2>@1]
 if {[regexp {starting utilization ([0-9.]+) %} $measured -> percent]} {
-  if {[info exists die_size]} {
+  if {[info exists die_size] || [info exists die_area_max]} {
     # A grade with a fixed outline records its starting utilization under the ceiling of its specification.
     expect {$percent <= 100 * $utilization_ceiling} "starting utilization $percent %, over the ceiling of [expr {100 * $utilization_ceiling}] %"
     puts "starting utilization $percent % (ceiling [expr {100 * $utilization_ceiling}] %)"
@@ -40,6 +40,15 @@ set core [$block getCoreArea]
 set channel [expr {round(40.0 * $dbu)}]
 
 # OUTLINE
+# An outline from an area goal stays within it, at three times as wide as high within the tolerance.
+if {[info exists die_area_max]} {
+  set width [expr {[$die dx] / double($dbu)}]
+  set height [expr {[$die dy] / double($dbu)}]
+  expect {$width * $height <= $die_area_max} "die $width x $height um, over $die_area_max um2"
+  expect {abs($width / $height / $aspect_ratio - 1) <= $aspect_tolerance} \
+    "die $width x $height um, aspect [format %.4f [expr {$width / $height}]], not $aspect_ratio within $aspect_tolerance"
+  puts [format "outline %.2f x %.2f um, %.0f um2, aspect %.4f" $width $height [expr {$width * $height}] [expr {$width / $height}]]
+}
 if {[info exists die_size]} {
   lassign $die_size width height
   expect {[$die xMin] == 0 && [$die yMin] == 0 && [$die xMax] == round($width * $dbu) && [$die yMax] == round($height * $dbu)} \
@@ -178,7 +187,15 @@ for {set chain 0} {$chain < 8} {incr chain} {
   expect {![first_stage $last]} "chain $chain ends on a synchronizer's first stage [$last getName]"
   lappend lengths $length
 }
-set flops [llength [lmap inst [$block getInsts] { if {[regexp {__sdfxtp_} [[$inst getMaster] getName]]} { set inst } else continue }]]
+set flops [llength [lmap inst [$block getInsts] {
+  if {[info exists spare_prefix] && [string match $spare_prefix* [$inst getName]]} continue
+  if {[regexp {__sdfxtp_} [[$inst getMaster] getName]]} { set inst } else continue }]]
+# A spare flip-flop on a chain is counted by name.
+if {[info exists spare_prefix]} {
+  dict for {inst chain} $on_chain {
+    expect {![string match $spare_prefix* [$inst getName]]} "spare [$inst getName] on chain $chain"
+  }
+}
 expect {[dict size $on_chain] == $flops} "[dict size $on_chain] of $flops scan flops on the chains"
 expect {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 2} "chain lengths $lengths differ by more than 2"
 

@@ -1,0 +1,38 @@
+# COMPACT OUTLINE WITH SPARE CELLS (RELEASE 2.0)
+# Read after flow/settings.tcl where GRADE_SETTINGS names this file: release 1.4's settings, with an outline derived
+# from the die-area goal, the pins of release 1.4's abstract in their order at new positions, and spare cells.
+source flow/settings_83mhz_low_power.tcl
+unset die_size pin_source
+
+# OUTLINE
+# The die is the tallest one of whole rows, three times as wide as it is high and cut down to whole sites, whose
+# area stays within the goal (Millau-T1 specification, release 2.0, compact outline).
+set die_area_max 5250000.0
+set aspect_tolerance 0.02
+
+# The starting utilization is a recorded figure; its ceiling comes from the trial global route of this floorplan
+# with the spare cells and the padding in.
+set utilization_ceiling 0.57
+
+# PINS
+# Every signal pin keeps the side, layer, shape and order that release 1.4's abstract gives it. On each side the
+# pins stand on the pin layer's tracks, the clock pin and the east pin nearest its height at the band's middle,
+# and the gaps beyond the two-track pitch shrink by one factor until the pins fit the band with pin_band_margin.
+set pin_order_source views/83mhz_low_power/millau_t1.lef
+set pin_pitch_tracks 2
+set pin_band_margin 5.0
+
+# SPARE CELLS
+# Clusters of one mix, placed fixed and kept from repair, so that every row site lies within spare_reach of a
+# cluster. The first list fills one row and the second the row above it. Every input is tied low by the cluster's
+# tie cell; the flip-flops' clock pins join the core clock before the tree is built, so that each is clocked from
+# a nearby leaf net, and their scan enable is tied low. The scan stitcher and the chain count leave them out by name.
+set spare_prefix spare_
+set spare_reach 138.0
+set spare_tie sky130_fd_sc_hd__conb_1
+set spare_row_cells {
+  nand2 sky130_fd_sc_hd__nand2_2 nor2 sky130_fd_sc_hd__nor2_2 inv0 sky130_fd_sc_hd__inv_2
+  inv1 sky130_fd_sc_hd__inv_2 mux2 sky130_fd_sc_hd__mux2_2 xor2 sky130_fd_sc_hd__xor2_2
+  a21oi sky130_fd_sc_hd__a21oi_2 clkbuf sky130_fd_sc_hd__clkbuf_4
+}
+set spare_flop_cells { flop0 sky130_fd_sc_hd__sdfxtp_1 flop1 sky130_fd_sc_hd__sdfxtp_1 }
