@@ -226,8 +226,10 @@ foreach inst [$block getInsts] {
 }
 set ring_net [[$block findBTerm ring_clk] getNet]
 set tree_options {-apply_ndr none -no_tree_balance -max_skew 0.3}
-clock_tree_synthesis {*}$tree_options -clk_nets [lmap net $gated_nets { $net getName }]
-clock_tree_synthesis {*}$tree_options -clk_nets [lmap net [concat [dict values $tap_nets] [list $ring_net]] { $net getName }]
+set gated_options [expr {[info exists gated_tree_options] ? $gated_tree_options : {}}]
+set tap_options [expr {[info exists tap_tree_options] ? $tap_tree_options : {}}]
+clock_tree_synthesis {*}$tree_options {*}$gated_options -clk_nets [lmap net $gated_nets { $net getName }]
+clock_tree_synthesis {*}$tree_options {*}$tap_options -clk_nets [lmap net [concat [dict values $tap_nets] [list $ring_net]] { $net getName }]
 estimate_parasitics -placement
 
 # TAP BALANCE

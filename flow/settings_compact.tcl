@@ -12,7 +12,7 @@ set aspect_tolerance 0.02
 
 # The starting utilization is a recorded figure; its ceiling comes from the trial global route of this floorplan
 # with the spare cells and the padding in.
-set utilization_ceiling 0.57
+set utilization_ceiling 0.56
 
 # PINS
 # Every signal pin keeps the side, layer, shape and order that release 1.4's abstract gives it. On each side the
