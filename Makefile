@@ -103,7 +103,7 @@ eco1-signoff-checks: eco1-views eco1-equiv eco1-reset-rtl eco1-first-mask eco1-m
 # the copies and netlists that several of them read are built. Every tool keeps its own thread count. CI keeps, for
 # the earlier releases, the jobs that a change to a shared script or bench can break; the runs of their frozen
 # sources against the locked bench are left to make mutants, eco1-bench and 83mhz-bench.
-CI_GROUPS := ci-1.1 ci-1.2 ci-1.3 ci-1.4-bench ci-1.4-proof ci-1.4-flow
+CI_GROUPS := ci-1.1 ci-1.2 ci-1.3 ci-1.4-bench ci-1.4-proof ci-1.4-flow ci-2.0
 
 .PHONY: ci-shared $(CI_GROUPS)
 
@@ -133,20 +133,24 @@ ci-1.4-proof:
 ci-1.4-flow:
 	$(MAKE) -j1 lp-early lp-equiv lp-check-floorplan
 
+# Release 2.0 has release 1.4's RTL, which the groups above cover; its own flow runs through scan stitching.
+ci-2.0:
+	$(MAKE) -j1 cp-early cp-equiv cp-check-floorplan
+
 # SIGN-OFF
-# Release 1.1's database, the ECO of release 1.2 on it, the 83 MHz grade of release 1.3 and its lower-power release
-# 1.4, each with its own sign-off configuration and own checks. The databases are built first, one after the other,
-# and two sign-off runs then go side by side, each at SIGNOFF_CORES threads: the two 83 MHz releases, then the two
-# 75 MHz releases.
-.PHONY: signoff-databases signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4
+# Release 1.1's database, the ECO of release 1.2 on it, the 83 MHz grade of release 1.3, its lower-power release
+# 1.4 and the compact release 2.0, each with its own sign-off configuration and own checks. The databases are built
+# first, one after the other, and two sign-off runs then go side by side, each at SIGNOFF_CORES threads.
+.PHONY: signoff-databases signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-2.0
 
 signoff:
 	$(MAKE) -j1 signoff-databases
-	$(MAKE) -j2 signoff-1.3 signoff-1.4
-	$(MAKE) -j2 signoff-1.1 signoff-1.2
+	$(MAKE) -j2 signoff-2.0 signoff-1.4
+	$(MAKE) -j2 signoff-1.3 signoff-1.2
+	$(MAKE) -j1 signoff-1.1
 
 signoff-databases:
-	$(MAKE) -j1 finish views eco1-views eco1-synth 83mhz-views 83mhz-synth lp-views lp-synth
+	$(MAKE) -j1 finish views eco1-views eco1-synth 83mhz-views 83mhz-synth lp-views lp-synth cp-views cp-synth
 
 signoff-1.1: finish views
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
@@ -159,6 +163,8 @@ signoff-1.2: eco1-views
 signoff-1.3: 83mhz-signoff
 
 signoff-1.4: lp-signoff
+
+signoff-2.0: cp-signoff
 
 signoff-checks: utilization clocks clock-segments sram-slew check-reset check-scan check-rules escapes check-abstract \
   check-model shift-timing

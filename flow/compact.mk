@@ -85,3 +85,66 @@ cp-spare-trial: eco1-src
 	printf 'source flow/settings_compact.tcl\nset spare_cluster_limit 1\n' > $(CP_TRIAL_FLOW)/settings.tcl
 	$(CP_MAKE) FLOW_DIR=$(CP_TRIAL_FLOW) GRADE_SETTINGS=$(CP_TRIAL_FLOW)/settings.tcl ci-flow
 	-$(SIGNOFF) run $(CP_CONFIG) --early $(CP_TRIAL_FLOW)/5_scan_stitch.def --out build/signoff/cp_spare_trial
+
+# OWN CHECKS ON THE FINAL DATABASE
+CP_KIT_SS := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+CP_CELLS_MAX_MW := 53.5
+CP_SPARE_REACH := 150
+
+.PHONY: cp-spares cp-sram-hold cp-gate-checks cp-input-pins cp-power cp-own-targets cp-pin-order cp-signoff-checks \
+  cp-signoff
+
+# Every spare cluster complete, fixed and unchanged since the floorplan, tied, clocked from a leaf net, off the
+# chains, and every logic cell within reach of one.
+cp-spares:
+	$(PYTHON) scripts/check_spares.py --def $(CP_FINAL)/millau_t1.def --floorplan-def $(CP_FLOW)/1_floorplan.def \
+	  --settings $(CP_SETTINGS) --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef --reach $(CP_SPARE_REACH) \
+	  --report $(CP_DIR)/spares.txt
+
+# Hold at every SRAM input pin at ff in functional mode, at least 0.10 ns, since the macros' views are typical only.
+cp-sram-hold:
+	DEF=$(CP_FINAL)/millau_t1.def SPEF=$(CP_FINAL)/millau_t1_ff.spef CORNER=ff MODE_SDC=constraints/83mhz/func.sdc LIMIT=0.10 \
+	  REPORT=$(CP_DIR)/sram_pin_hold.txt $(OPENROAD) -exit -no_splash scripts/sram_pin_hold.tcl > $(CP_DIR)/sram_pin_hold.log 2>&1; \
+	  status=$$?; grep -v '^\[' $(CP_DIR)/sram_pin_hold.log | tail -3; exit $$status
+
+# Setup and hold at the enable of every clock gate, in both modes at ss and ff, with the SRAM clock pins' latency.
+cp-gate-checks:
+	test -s $(CP_FINAL)/millau_t1.def
+	mkdir -p $(CP_FINAL)/reports
+	for mode in func shift; do for corner in ss ff; do \
+	  DEF=$(CP_FINAL)/millau_t1.def SPEF=$(CP_FINAL)/millau_t1_$$corner.spef CORNER=$$corner MODE=$$mode \
+	    MODE_SDC=constraints/83mhz/$$mode.sdc $(PLACE) scripts/gate_checks.tcl > $(CP_FINAL)/reports/gate_checks_$${mode}_$$corner.log 2>&1; \
+	  status=$$?; grep -v '^\[' $(CP_FINAL)/reports/gate_checks_$${mode}_$$corner.log | grep -E 'GATE CHECKS|FAIL|skew|drive'; \
+	  [ $$status -eq 0 ] || exit $$status; done; done
+
+cp-input-pins:
+	set -o pipefail; $(PYTHON) scripts/check_input_pins.py --def $(CP_FINAL)/millau_t1.def --model $(CP_FLOW)/views/millau_t1_func_ss.lib \
+	  --cells $(CP_KIT_SS) | tee $(CP_DIR)/input_pins.txt
+
+cp-power:
+	$(PYTHON) scripts/power_breakdown.py --power-dir build/signoff/millau_t1_compact --netlist $(CP_FINAL)/millau_t1.v \
+	  --limits signoff/millau_t1_compact.limits.toml --max-cells-mw $(CP_CELLS_MAX_MW) --out $(CP_DIR)/power_breakdown.txt
+
+# The abstract keeps release 1.4's sides, layers and pin order on the new outline.
+cp-pin-order:
+	$(PYTHON) scripts/compare_pins.py --order --lef $(CP_FLOW)/views/millau_t1.lef --reference views/83mhz_low_power/millau_t1.lef
+
+# The release's own targets, read from the reports above and the routed timing.
+CP_ALLOWED_MISSES ?=
+cp-own-targets:
+	$(PYTHON) scripts/own_targets.py --loops $(CP_FINAL)/reports/paths --loop-min 0.52 \
+	  --sram-hold $(CP_DIR)/sram_pin_hold.txt --sram-hold-min 0.10 --clocks $(CP_FINAL)/clock_ss.log \
+	  --insertion-max 3.5 --skew-max 0.5 --input-pins $(CP_DIR)/input_pins.txt --power $(CP_DIR)/power_breakdown.txt \
+	  --cells-max-mw $(CP_CELLS_MAX_MW) $(addprefix --allow-miss ,$(CP_ALLOWED_MISSES)) --out $(CP_DIR)/own_targets.txt
+
+cp-signoff-checks: cp-views lp-reset-rtl lp-first-mask lp-unit
+	$(CP_MAKE) check-floorplan clocks clock-segments sram-slew check-reset check-scan check-rules escapes check-abstract \
+	  check-model shift-timing routed-timing
+	$(MAKE) -j1 cp-spares cp-sram-hold cp-gate-checks cp-input-pins cp-power cp-pin-order
+	$(CP_MAKE) equiv EQUIV_NETLIST=$(CP_FINAL)/millau_t1.v
+	$(MAKE) -j1 cp-own-targets
+
+# SIGN-OFF
+cp-signoff: cp-views
+	$(SIGNOFF) run $(CP_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(MAKE) -j1 cp-signoff-checks

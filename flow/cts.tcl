@@ -304,6 +304,7 @@ foreach scene {func_ss func_ff} {
 set ::clock_tree_built 1
 read_sdc -mode func $func_sdc
 read_sdc -mode shift $shift_sdc
+apply_sram_hold_uncertainty
 estimate_parasitics -placement
 
 # REPAIR

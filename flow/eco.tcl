@@ -13,6 +13,7 @@ read_db $build_dir/route/9_route.odb
 set ::clock_tree_built 1
 read_sdc -mode func $func_sdc
 read_sdc -mode shift $shift_sdc
+apply_sram_hold_uncertainty
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

@@ -500,9 +500,8 @@ foreach inst $drivers {
 }
 
 # SPARE CELLS
-# Clusters of one mix are spread so that every row site outside the macros' channels lies within spare_reach of
-# one. The row area is sampled every 20 um along every fourth row, and a cluster may stand wherever its two rows
-# are clear of the channels. Its cells stand two padding widths apart, fixed and kept from repair. The flip-flops'
+# Clusters of one mix are spread so that every row site lies within spare_reach of one. The row area is sampled
+# every 20 um along every fourth row. Its cells stand two padding widths apart, fixed and kept from repair. The flip-flops'
 # clock pins join the core clock net, so that the tree clocks each from a leaf near it. Every input is tied low
 # through the cluster's tie cell, and every output is left open.
 if {[info exists spare_prefix]} {
@@ -515,20 +514,41 @@ if {[info exists spare_prefix]} {
     }
     return 0
   }
+  proc span_end {x y} {
+    if {![dict exists $::row_spans $y]} { return -1 }
+    foreach span [dict get $::row_spans $y] {
+      if {$x >= [lindex $span 0] && $x < [lindex $span 1]} { return [lindex $span 1] }
+    }
+    return -1
+  }
+  set width [expr {round($spare_width * $dbu)}]
   set row_ys [lsort -integer [dict keys $row_spans]]
   set points {}
+  set channel_points {}
   set candidates {}
-  for {set index 0} {$index < [llength $row_ys] - 1} {incr index 4} {
+  set open_candidates {}
+  for {set index 0} {$index < [llength $row_ys] - 2} {incr index 4} {
     set y [lindex $row_ys $index]
-    set above [lindex $row_ys [expr {$index + 1}]]
+    set top [lindex $row_ys [expr {$index + 2}]]
     foreach span [dict get $row_spans $y] {
       lassign $span x0 x1
       for {set x [expr {$x0 + $step / 2}]} {$x < $x1} {incr x $step} {
-        if {[in_channel $x [expr {$y + $row_dbu / 2}]]} continue
+        if {[in_channel $x [expr {$y + $row_dbu / 2}]]} { dict set channel_points [llength $points] 1 }
         lappend points [list $x $y]
-        if {$x + 60 * $dbu > $x1 || ![in_row $row_spans $x $above [expr {round(30 * $dbu)}]]} continue
-        if {[in_channel $x [expr {$y + $row_dbu / 2}]] || [in_channel [expr {$x + round(60 * $dbu)}] [expr {$above + $row_dbu}]]} continue
-        lappend candidates [expr {[llength $points] - 1}]
+        # A cluster stands at the point, or further west where its span ends within the cluster's width.
+        set anchor [expr {min($x, $x1 - $width)}]
+        set anchor [expr {$anchor - ($anchor - [$core xMin]) % $site_dbu}]
+        if {$anchor < $x0} continue
+        set fits 1
+        foreach row [lrange $row_ys $index [expr {$index + 2}]] {
+          if {[span_end $anchor $row] < $anchor + $width} { set fits 0 }
+        }
+        if {!$fits} continue
+        if {[llength $candidates] && [lindex $candidates end] eq [list $anchor $y]} continue
+        if {![in_channel $anchor [expr {$y + $row_dbu / 2}]] && ![in_channel [expr {$anchor + $width}] [expr {$top + $row_dbu}]]} {
+          dict set open_candidates [llength $candidates] 1
+        }
+        lappend candidates [list $anchor $y]
       }
     }
   }
@@ -541,8 +561,10 @@ if {[info exists spare_prefix]} {
     incr index
   }
   set reached {}
-  foreach candidate $candidates {
-    lassign [lindex $points $candidate] cx cy
+  set candidate -1
+  foreach anchor $candidates {
+    incr candidate
+    lassign $anchor cx cy
     set near {}
     set bx [expr {$cx / $bucket_size}]
     set by [expr {$cy / $bucket_size}]
@@ -558,37 +580,45 @@ if {[info exists spare_prefix]} {
     }
     dict set reached $candidate $near
   }
-  # The point that the fewest clusters can reach goes first and gets, among those, the cluster that brings the most
-  # points into reach; a cluster whose points all lie within reach of another is then taken out again, the last
-  # chosen first.
+  # The rows outside the channels are covered first, from clusters outside the channels, and the channels' rows
+  # then, from clusters in them where none outside reaches. In each round the point that the fewest clusters can
+  # reach goes first and gets, among those, the cluster that brings the most points into reach; a cluster whose
+  # points all lie within reach of another is then taken out again, the last chosen first.
   set near_points {}
   dict for {candidate near} $reached {
     foreach point $near { dict lappend near_points $point $candidate }
   }
-  set keys {}
-  set index 0
-  foreach point $points {
-    set count [expr {[dict exists $near_points $index] ? [llength [dict get $near_points $index]] : 0}]
-    lappend keys [list $count {*}$point $index]
-    incr index
-  }
-  set order [lmap key [lsort -integer -index 0 [lsort -integer -index 2 [lsort -integer -index 1 $keys]]] { lindex $key 3 }]
   set covered [lrepeat [llength $points] 0]
   set left [llength $points]
   set chosen {}
-  foreach point $order {
-    if {[lindex $covered $point] || ![dict exists $near_points $point]} continue
-    set best {}
-    set best_gain 0
-    foreach candidate [dict get $near_points $point] {
-      set gain 0
-      foreach other [dict get $reached $candidate] { if {![lindex $covered $other]} { incr gain } }
-      if {$gain > $best_gain} { set best $candidate; set best_gain $gain }
+  foreach round {open channel} {
+    set keys {}
+    set index 0
+    foreach point $points {
+      set allowed {}
+      if {[dict exists $near_points $index] && ($round eq "channel" || ![dict exists $channel_points $index])} {
+        foreach candidate [dict get $near_points $index] {
+          if {$round eq "channel" || [dict exists $open_candidates $candidate]} { lappend allowed $candidate }
+        }
+      }
+      if {[llength $allowed]} { lappend keys [list [llength $allowed] {*}$point $index $allowed] }
+      incr index
     }
-    foreach other [dict get $reached $best] {
-      if {![lindex $covered $other]} { lset covered $other 1; incr left -1 }
+    foreach key [lsort -integer -index 0 [lsort -integer -index 2 [lsort -integer -index 1 $keys]]] {
+      set point [lindex $key 3]
+      if {[lindex $covered $point]} continue
+      set best {}
+      set best_gain 0
+      foreach candidate [lindex $key 4] {
+        set gain 0
+        foreach other [dict get $reached $candidate] { if {![lindex $covered $other]} { incr gain } }
+        if {$gain > $best_gain} { set best $candidate; set best_gain $gain }
+      }
+      foreach other [dict get $reached $best] {
+        if {![lindex $covered $other]} { lset covered $other 1; incr left -1 }
+      }
+      lappend chosen $best
     }
-    lappend chosen $best
   }
   set times [lrepeat [llength $points] 0]
   foreach candidate $chosen {
@@ -612,38 +642,48 @@ if {[info exists spare_prefix]} {
   # A trial may keep only the first clusters.
   if {[info exists spare_cluster_limit]} { set chosen [lrange $chosen 0 [expr {$spare_cluster_limit - 1}]] }
 
-  # Each cluster packs its cells from its point eastward: the logic row, then the flip-flop row above it.
+  # Each cluster packs its cells eastward from its anchor, row after row, the flip-flops last.
   set db_tie [$db findMaster $spare_tie]
   set clock_net [[$block findBTerm clk] getNet]
   set spare_log [open $build_dir/spares.txt w]
   set cluster 0
-  foreach candidate [lsort -command [list apply {{points a b} {
-    lassign [lindex $points $a] ax ay
-    lassign [lindex $points $b] bx by
-    expr {$ay != $by ? ($ay < $by ? -1 : 1) : ($ax < $bx ? -1 : ($ax > $bx ? 1 : 0))} }} $points] $chosen] {
-    lassign [lindex $points $candidate] x y
-    set above [expr {$y + $row_dbu}]
+  foreach anchor [lsort -command {apply {{a b} {
+    expr {[lindex $a 1] != [lindex $b 1] ? ([lindex $a 1] < [lindex $b 1] ? -1 : 1) : ([lindex $a 0] < [lindex $b 0] ? -1 : ([lindex $a 0] > [lindex $b 0] ? 1 : 0))} }}} \
+    [lmap candidate $chosen { lindex $candidates $candidate }]] {
+    lassign $anchor x y
     set prefix [format "%sc%02d_" $spare_prefix $cluster]
     set tie_net [odb::dbNet_create $block ${prefix}tie_lo]
     set cells {}
-    foreach {row list} [list $y [concat [list tie $spare_tie] $spare_row_cells] $above $spare_flop_cells] {
-      set cursor [expr {$x - ($x - [$core xMin]) % $site_dbu}]
-      foreach {role master_name} $list {
-        set master [$db findMaster $master_name]
-        set width [$master getWidth]
-        while {[overlaps $occupied [expr {$cursor - $site_dbu}] $row [expr {$width + 2 * $site_dbu}]]
-               || ![in_row $row_spans $cursor $row $width]} {
-          incr cursor $site_dbu
-          if {$cursor > [$core xMax]} { error "spare cluster $cluster does not fit at [expr {$x / double($dbu)}] um" }
+    set row $y
+    set cursor $x
+    foreach {role master_name} [concat [list tie $spare_tie] $spare_row_cells $spare_flop_cells] {
+      set master [$db findMaster $master_name]
+      set cell_width [$master getWidth]
+      while {[overlaps $occupied [expr {$cursor - 2 * $padding_sites * $site_dbu}] $row [expr {$cell_width + 4 * $padding_sites * $site_dbu}]]
+             || ![in_row $row_spans $cursor $row $cell_width]} {
+        incr cursor $site_dbu
+        if {$cursor + $cell_width > [span_end $x $row]} {
+          set row [expr {$row + $row_dbu}]
+          set cursor $x
+          if {$row > $y + 2 * $row_dbu} { error "spare cluster $cluster does not fit at [expr {$x / double($dbu)}] um" }
         }
-        set inst [odb::dbInst_create $block $master $prefix$role]
-        $inst setOrient [dict get $row_orient $row]
-        $inst setLocation $cursor $row
-        $inst setPlacementStatus FIRM
-        dict lappend occupied $row [list $cursor [expr {$cursor + $width}]]
-        lappend cells $inst
-        set cursor [expr {$cursor + $width + 2 * $padding_sites * $site_dbu}]
       }
+      set inst [odb::dbInst_create $block $master $prefix$role]
+      $inst setOrient [dict get $row_orient $row]
+      $inst setLocation $cursor $row
+      $inst setPlacementStatus FIRM
+      dict lappend occupied $row [list $cursor [expr {$cursor + $cell_width}]]
+      lappend cells $inst
+      set cursor [expr {$cursor + $cell_width + 2 * $padding_sites * $site_dbu}]
+    }
+
+    # The legalizer does not keep a fixed cell's padding free, so the padding sites of each cell are placement
+    # blockages.
+    foreach inst $cells {
+      set box [$inst getBBox]
+      set pad [expr {$padding_sites * $site_dbu}]
+      odb::dbBlockage_create $block [expr {[$box xMin] - $pad}] [$box yMin] [$box xMin] [$box yMax]
+      odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $pad}] [$box yMax]
     }
     foreach inst $cells {
       if {[$inst getMaster] eq $db_tie} {

@@ -13,6 +13,7 @@ read_db $build_dir/cts/7_cts.odb
 set ::clock_tree_built 1
 read_sdc -mode func $func_sdc
 read_sdc -mode shift $shift_sdc
+apply_sram_hold_uncertainty
 foreach mode {func shift} {
   define_scene ${mode}_ss -mode $mode -liberty [list $slow_lib {*}$sram_libs]
   define_scene ${mode}_ff -mode $mode -liberty [list $fast_lib {*}$sram_libs]

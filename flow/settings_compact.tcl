@@ -24,11 +24,12 @@ set pin_band_margin 5.0
 
 # SPARE CELLS
 # Clusters of one mix, placed fixed and kept from repair, so that every row site lies within spare_reach of a
-# cluster. The first list fills one row and the second the row above it. Every input is tied low by the cluster's
+# cluster. A cluster's cells fill up to three rows of at least spare_width from its anchor, the flip-flops last. Every input is tied low by the cluster's
 # tie cell; the flip-flops' clock pins join the core clock before the tree is built, so that each is clocked from
 # a nearby leaf net, and their scan enable is tied low. The scan stitcher and the chain count leave them out by name.
 set spare_prefix spare_
 set spare_reach 138.0
+set spare_width 30.0
 set spare_tie sky130_fd_sc_hd__conb_1
 set spare_row_cells {
   nand2 sky130_fd_sc_hd__nand2_2 nor2 sky130_fd_sc_hd__nor2_2 inv0 sky130_fd_sc_hd__inv_2
@@ -36,3 +37,14 @@ set spare_row_cells {
   a21oi sky130_fd_sc_hd__a21oi_2 clkbuf sky130_fd_sc_hd__clkbuf_4
 }
 set spare_flop_cells { flop0 sky130_fd_sc_hd__sdfxtp_1 flop1 sky130_fd_sc_hd__sdfxtp_1 }
+
+# REPAIR
+# The SRAM views are typical only, so hold repair in the flow's stages sees 0.15 ns of hold uncertainty at the
+# macros' clock pins, against the constraints' 0.05 ns, and leaves at least 0.10 ns at their inputs.
+set sram_hold_uncertainty 0.15
+
+# CLOCK TREE
+# The trees behind the clock gates and below the taps are built of clkbuf_16 cells. With the tool's own choice the
+# taps' means spread over 0.5 ns and the tap balance lifted the mean insertion to about 3.9 ns at ss.
+set gated_tree_options {-tree_buf sky130_fd_sc_hd__clkbuf_16}
+set tap_tree_options {-tree_buf sky130_fd_sc_hd__clkbuf_16}

@@ -38,3 +38,14 @@ proc apply_padding {} {
   lappend masters sky130_fd_sc_hd__conb_1
   set_placement_padding -masters [lsort -unique $masters] -left $::padding_sites -right $::padding_sites
 }
+
+# A grade that sets sram_hold_uncertainty gives the SRAM clock pins that hold uncertainty in both modes, in the
+# repair stages only, so that hold repair leaves a margin at the macro inputs whose views are typical only.
+proc apply_sram_hold_uncertainty {} {
+  if {![info exists ::sram_hold_uncertainty]} return
+  set clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sky130_sram_*" *] -filter "name =~ clk*"]
+  foreach mode {shift func} {
+    set_mode $mode
+    set_clock_uncertainty -hold $::sram_hold_uncertainty $clock_pins
+  }
+}
