@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""Compare the outline and the pins of two abstracts: size, and each pin's direction, use, layers and shapes."""
+"""Compare the outline and the pins of two abstracts: size, and each pin's direction, use, layers and shapes. With
+--order, an abstract of another outline is compared by each pin's side, layers, shape size, direction and use, and
+by the order of the signal pins along each side."""
 import argparse
 import sys
 
@@ -36,10 +38,67 @@ def read_abstract(path):
     return size, pins
 
 
+def side_of(size, shapes):
+    width, height = float(size[0]), float(size[1])
+    sides = set()
+    for _, (x0, y0, x1, y1) in shapes:
+        if x0 <= 0.0:
+            sides.add("west")
+        elif x1 >= width:
+            sides.add("east")
+        elif y0 <= 0.0:
+            sides.add("south")
+        elif y1 >= height:
+            sides.add("north")
+        else:
+            sides.add("inside")
+    return "+".join(sorted(sides))
+
+
+def placement(size, pins):
+    """Each pin's side, layers, shape sizes, direction and use, and the signal pins' order along each side."""
+    fields = {}
+    sides = {}
+    for name, pin in pins.items():
+        side = side_of(size, pin["shapes"])
+        layers = sorted({layer for layer, _ in pin["shapes"]})
+        shapes = sorted((layer, round(x1 - x0, 3), round(y1 - y0, 3)) for layer, (x0, y0, x1, y1) in pin["shapes"])
+        fields[name] = {"side": side, "layers": layers, "shapes": shapes, "direction": pin["direction"], "use": pin["use"]}
+        if pin["use"] in (None, "SIGNAL", "CLOCK"):
+            x0, y0, _, _ = pin["shapes"][0][1]
+            sides.setdefault(side, []).append((y0 if side in ("west", "east") else x0, name))
+    order = {side: [name for _, name in sorted(entries)] for side, entries in sides.items()}
+    return fields, order
+
+
+def compare_order(args, size, pins, reference_size, reference_pins):
+    fields, order = placement(size, pins)
+    reference_fields, reference_order = placement(reference_size, reference_pins)
+    failures = []
+    for name in sorted(set(fields) | set(reference_fields)):
+        if name not in fields:
+            failures.append(f"{name}: missing")
+        elif name not in reference_fields:
+            failures.append(f"{name}: not in the reference")
+        elif fields[name] != reference_fields[name]:
+            failures.append(f"{name}: {fields[name]} against {reference_fields[name]}")
+    for side in sorted(set(order) | set(reference_order)):
+        if order.get(side) != reference_order.get(side):
+            failures.append(f"{side} side: the order differs from the reference")
+    for failure in failures[:20]:
+        print(f"  {failure}")
+    counts = ", ".join(f"{side} {len(names)}" for side, names in sorted(order.items()))
+    verdict = "FAIL" if failures else "PASS"
+    print(f"PIN ORDER {verdict}: {len(pins)} pins of {args.lef} ({size[0]} x {size[1]}; signal pins {counts}) against "
+          f"{len(reference_pins)} of {args.reference} ({reference_size[0]} x {reference_size[1]}), {len(failures)} differ")
+    return 1 if failures else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--reference", required=True)
+    parser.add_argument("--order", action="store_true", help="compare sides, layers and order, not positions")
     args = parser.parse_args()
     try:
         size, pins = read_abstract(args.lef)
@@ -47,6 +106,9 @@ def main():
     except (OSError, ValueError, IndexError) as error:
         print(f"FAIL pins: {error}")
         return 1
+
+    if args.order:
+        return compare_order(args, size, pins, reference_size, reference_pins)
 
     failures = []
     if size != reference_size:
