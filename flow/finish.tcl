@@ -22,11 +22,23 @@ write_verilog -remove_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgn
 write_verilog -include_pwr_gnd -remove_cells {sky130_fd_sc_hd__fill_*} $final_dir/millau_t1_power.v
 
 # PARASITICS
-# The kit's rules: maximum for the slow corner, minimum for the fast one.
+# The kit's rules: maximum for the slow corner, minimum for the fast one. A grade that sets signoff_parasitics takes
+# them from the open extractor with the kit's via resistances, as in the timing ECO stage.
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-foreach {corner model} {ss max tt nom ff min} {
-  extract_parasitics -ext_model_file $rules.$model.calibre
-  write_spef $final_dir/millau_t1_$corner.spef
+if {[info exists signoff_parasitics]} {
+  foreach step {layout extract_ss extract_tt extract_ff} {
+    exec env ROUTED_STEP=$step ROUTED_DEF=$final_dir/millau_t1.def REPORTS=$final_dir/open \
+      $signoff_parasitics -exit -no_splash -threads $threads flow/report_timing.tcl >& $final_dir/open_$step.log
+  }
+  foreach corner {ss tt ff} {
+    file rename -force $final_dir/open/sessions/millau_t1_$corner.spef $final_dir/millau_t1_$corner.spef
+  }
+  file delete -force $final_dir/open
+} else {
+  foreach {corner model} {ss max tt nom ff min} {
+    extract_parasitics -ext_model_file $rules.$model.calibre
+    write_spef $final_dir/millau_t1_$corner.spef
+  }
 }
 
 # TIMING
@@ -35,6 +47,10 @@ read_spef -name ff $final_dir/millau_t1_ff.spef
 foreach mode {func shift} {
   define_scene ${mode}_ss -mode $mode -liberty [list $slow_lib {*}$sram_libs] -spef ss
   define_scene ${mode}_ff -mode $mode -liberty [list $fast_lib {*}$sram_libs] -spef ff
+}
+if {[info exists signoff_parasitics]} {
+  read_sdc -mode func $func_sdc
+  read_sdc -mode shift $shift_sdc
 }
 foreach scene {func_ss func_ff shift_ss shift_ff} {
   report_checks -scenes $scene -path_delay max -group_path_count 5 -format end > $final_dir/reports/setup_$scene.txt

@@ -49,10 +49,8 @@ puts "clock nets above the leaf buffers: [llength $upper_clock_nets]"
 # and met2 for pin access among the padded flops. With more held back, one or two gcell edges in the busiest part
 # of the band (engine 0, near x = 690 um) stayed over their adjusted capacity, while the detailed route had room.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment met1 0.2
-set_global_routing_layer_adjustment met2 0.1
-set_global_routing_layer_adjustment met3 0.05
-set_global_routing_layer_adjustment met4 0.05
+if {![info exists global_route_adjustments]} { set global_route_adjustments {met1 0.2 met2 0.1 met3 0.05 met4 0.05} }
+foreach {layer adjustment} $global_route_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
 
 # GLOBAL ROUTE
 # The router writes its congestion report only where edges overflow, so an old one must not stand.

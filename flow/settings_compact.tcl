@@ -48,3 +48,16 @@ set sram_hold_uncertainty 0.15
 # taps' means spread over 0.5 ns and the tap balance lifted the mean insertion to about 3.9 ns at ss.
 set gated_tree_options {-tree_buf sky130_fd_sc_hd__clkbuf_16}
 set tap_tree_options {-tree_buf sky130_fd_sc_hd__clkbuf_16}
+# The tap balance adds a buffer only where a tap's mean is 0.15 ns early. At 0.1 ns the smallest buffer that fit
+# overshot the latest tap by more than the gap it closed.
+set tap_balance_ns 0.15
+
+# GLOBAL ROUTE
+# The band is a third lower than in the earlier releases. With release 1.4's 0.05 on met3, one gcell edge of
+# engine 1's slice of the band stayed one track over after the router's extra iterations.
+set global_route_adjustments {met1 0.2 met2 0.1 met3 0.0 met4 0.05}
+
+# PARASITICS
+# The timing ECO stage and the final views take the open extractor's parasitics, with the kit's via resistances,
+# from this command. The flow's own extraction left the MQ loop 0.375 ns below sign-off on release 1.4.
+set signoff_parasitics openroad

@@ -28,6 +28,7 @@ SHAPE_STATEMENTS = {"LAYER", "RECT", "POLYGON", "PATH", "VIA", "WIDTH", "CLASS",
 CLOCK_DRIVER = re.compile(r"__(clkbuf|clkinv|clkinvlp|buf|inv|bufinv)_\d+$")
 CLOCK_CHAIN = re.compile(r"__(clkbuf|clkinv|clkinvlp|buf|inv|bufinv|clkdlybuf4s\d+)_\d+$")
 SCAN_PORTS = ("scan_in", "scan_out")
+LEAF_TOLERANCE = 1.0
 LIST_LIMIT = 20
 
 
@@ -539,6 +540,23 @@ def check_clocks(checks, netlist, clusters, flop_roles, reach, prefix):
     clocks = {}
     scan_flops = {name for name, component in design.components.items()
                   if not name.startswith(prefix) and "SCD" in netlist.masters[component.master].pins}
+
+    # LEAF NETS
+    # A leaf net of the free tree reaches the clock pin of a flop that is no spare and leads back to clk through
+    # buffers and inverters alone; its registers stand at the centres of their cells.
+    leaf_pins = defaultdict(list)
+    for net, terminals in design.nets.items():
+        sinks = [component for component, pin in terminals
+                 if component in scan_flops and netlist.masters[design.components[component].master].pins[pin][1] == "CLOCK"]
+        if not sinks or clock_source(netlist, net)[1] is not None:
+            continue
+        leaf_pins[net] = [netlist.centre(component) for component in sinks if netlist.centre(component) is not None]
+    if not leaf_pins:
+        checks.fail("no leaf clock net found")
+
+    def nearest(point, points):
+        return min(math.hypot(point[0] - x, point[1] - y) for x, y in points) if points else None
+
     for cluster, cells in sorted(clusters.items()):
         for role in flop_roles:
             name = cells.get(role)
@@ -555,21 +573,21 @@ def check_clocks(checks, netlist, clusters, flop_roles, reach, prefix):
                 clocks[name] = ("-", None)
                 continue
             driver, problem = clock_source(netlist, net)
-            # The tree clusters a spare flop with the sinks near it, so its leaf net's nearest pin, the driver's
-            # or another sink's, lies within reach.
-            members = [component for component, _ in design.nets[net] if component not in ("PIN", name)]
-            distances = [d for d in (netlist.distance(name, member) for member in members) if d is not None]
-            distance = min(distances) if distances else None
+            # The flop's own leaf net must be the nearest leaf net, by its nearest register.
+            here = netlist.centre(name)
+            distance = nearest(here, leaf_pins.get(net, []))
+            others = [nearest(here, points) for other, points in leaf_pins.items() if other != net]
+            closest = min(others) if others else None
             clocks[name] = (driver[0] if driver else "-", distance)
             if problem:
                 checks.fail(f"{name} {clock_pins[0]}: {problem}")
             if driver and driver[0].startswith(prefix):
                 checks.fail(f"{name} {clock_pins[0]} is clocked by the spare {driver[0]}")
             if distance is None:
-                checks.fail(f"{name} {clock_pins[0]}: no other placed pin on {net}")
-            elif distance > reach:
-                checks.fail(f"{name} {clock_pins[0]}: the nearest pin of its leaf net {net} is {distance:.1f} um away, "
-                            f"over {reach:g} um")
+                checks.fail(f"{name} {clock_pins[0]}: {net} is no leaf net of the free tree")
+            elif closest is not None and distance > closest + LEAF_TOLERANCE:
+                checks.fail(f"{name} {clock_pins[0]}: its leaf net {net} is {distance:.1f} um away, another "
+                            f"{closest:.1f} um")
 
             # SCAN CHAIN
             for pin in ("SCD", "Q"):
