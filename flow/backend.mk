@@ -41,6 +41,21 @@ global-route: $(CTS_DB) flow/route.tcl
 	$(call timed,global_route,GLOBAL_ROUTE_ONLY=1 $(PLACE) flow/route.tcl)
 	grep 'global route only' $(FLOW_DIR)/global_route.log
 
+# Global-route usage by region and layer: the stored global route against the tracks left once the blocked share is
+# known, from a route of one net within a gcell on the clock tree's database.
+CONGESTION_DIR = $(FLOW_DIR)/congestion
+CONGESTION_PICTURE ?= $(CONGESTION_DIR)/congestion.png
+.PHONY: congestion
+congestion:
+	mkdir -p $(CONGESTION_DIR)
+	CONGESTION_MODE=stored CONGESTION_DB=$(FLOW_DIR)/route/8_global_route.odb CONGESTION_DUMP=$(CONGESTION_DIR)/stored_route.txt \
+	  $(PLACE) scripts/congestion_dump.tcl > $(CONGESTION_DIR)/stored.log 2>&1 || { tail -5 $(CONGESTION_DIR)/stored.log; exit 1; }
+	CONGESTION_MODE=blockage CONGESTION_DB=$(CTS_DB) CONGESTION_DUMP=$(CONGESTION_DIR)/cts_blockage.txt \
+	  $(PLACE) scripts/congestion_dump.tcl > $(CONGESTION_DIR)/blockage.log 2>&1 || { tail -5 $(CONGESTION_DIR)/blockage.log; exit 1; }
+	$(PYTHON) scripts/congestion_regions.py --usage $(CONGESTION_DIR)/stored_route.txt --blockage $(CONGESTION_DIR)/cts_blockage.txt \
+	  --log $(FLOW_DIR)/route.log --picture $(CONGESTION_PICTURE) > $(CONGESTION_DIR)/congestion.txt
+	sed -n '/^region/,/^$$/p' $(CONGESTION_DIR)/congestion.txt | grep -E '^(region|[a-z].*all|\s+all)'
+
 $(ECO_DB): $(ROUTE_DB) flow/eco.tcl
 	$(call timed,eco,$(PLACE) flow/eco.tcl)
 

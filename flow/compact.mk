@@ -148,3 +148,7 @@ cp-signoff-checks: cp-views lp-reset-rtl lp-first-mask lp-unit
 cp-signoff: cp-views
 	$(SIGNOFF) run $(CP_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) -j1 cp-signoff-checks
+
+# Global-route usage of the band, the pockets, the row ends, the outer strips and the channels, with its picture.
+cp-congestion:
+	$(CP_MAKE) congestion CONGESTION_PICTURE=doc/millau_t1_compact_congestion.png

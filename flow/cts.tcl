@@ -107,10 +107,11 @@ set branch_x [expr {([tcl::mathfunc::min {*}$tap_xs] + [tcl::mathfunc::max {*}$t
 puts "clock branch point at x [expr {$branch_x / double($dbu)}] um, trunk at y [expr {$trunk_y / double($dbu)}] um"
 
 # TRUNK CELLS
-# The stages stand up to 1.2 mm apart, because a clkinv_16's own delay outweighs that of the doubled met3 and met4
-# wire it drives. At ss one stage over 1.1 mm took 0.38 ns, and two stages over 0.55 mm each took 0.49 ns.
+# The stages stand up to 1.2 mm apart (trunk_stage_um where the settings give it), because a clkinv_16's own delay
+# outweighs that of the doubled met3 and met4 wire it drives. At ss one stage over 1.1 mm took 0.38 ns, and two
+# stages over 0.55 mm each took 0.49 ns.
 set trunk_master [$db findMaster sky130_fd_sc_hd__clkinv_16]
-set trunk_stage [expr {1200 * $dbu}]
+set trunk_stage [expr {([info exists trunk_stage_um] ? $trunk_stage_um : 1200) * $dbu}]
 set trunk_cells {}
 set trunk_nets {}
 proc clock_cell {master name input x y} {
@@ -296,59 +297,6 @@ if {[info exists tap_balance_ns]} {
 foreach scene {func_ss func_ff} {
   report_clock_latency -scenes $scene -digits 3 > $stage_dir/reports/latency_$scene.txt
   report_clock_skew -scenes $scene -digits 3 > $stage_dir/reports/skew_$scene.txt
-}
-
-# SPARE FLIP-FLOPS
-# Each spare flip-flop moves to the leaf net of the free tree whose nearest register is nearest to it. Leaves behind
-# a clock gate are passed over, since a spare would then run only while the gate's registers load.
-if {[info exists spare_prefix]} {
-  proc behind_gate {net} {
-    while {1} {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} { return 0 }
-      set master [[$driver getInst] getMaster]
-      if {[string match *__sdlclkp_* [$master getName]]} { return 1 }
-      if {[$master isBlock]} { return 0 }
-      set input [[$driver getInst] findITerm A]
-      if {$input eq "NULL" || [$input getNet] eq "NULL"} { return 0 }
-      set net [$input getNet]
-    }
-  }
-  proc centre {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
-  }
-  set leaf_sinks {}
-  set spare_flops {}
-  foreach inst [$block getInsts] {
-    if {![string match *__sdfxtp_* [[$inst getMaster] getName]]} continue
-    if {[string match $spare_prefix* [$inst getName]]} { lappend spare_flops $inst; continue }
-    set net [[$inst findITerm CLK] getNet]
-    if {$net eq "NULL"} continue
-    if {![dict exists $leaf_sinks [$net getName]]} {
-      if {[behind_gate $net]} { dict set leaf_sinks [$net getName] {}; continue }
-    } elseif {![llength [dict get $leaf_sinks [$net getName]]]} continue
-    dict lappend leaf_sinks [$net getName] [centre $inst]
-  }
-  set moved 0
-  foreach flop $spare_flops {
-    lassign [centre $flop] x y
-    set best {}
-    dict for {name sinks} $leaf_sinks {
-      foreach sink $sinks {
-        set distance [expr {hypot([lindex $sink 0] - $x, [lindex $sink 1] - $y)}]
-        if {$best eq "" || $distance < [lindex $best 1]} { set best [list $name $distance] }
-      }
-    }
-    set clock_pin [$flop findITerm CLK]
-    if {[[$clock_pin getNet] getName] eq [lindex $best 0]} continue
-    $flop setDoNotTouch 0
-    $clock_pin disconnect
-    $clock_pin connect [$block findNet [lindex $best 0]]
-    $flop setDoNotTouch 1
-    incr moved
-  }
-  puts "spare flip-flops moved to their nearest leaf net: $moved of [llength $spare_flops]"
 }
 
 # PORT BUDGETS FROM THE TREE

@@ -63,7 +63,28 @@ set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.0 -skip_cell_moves -skip_buffer_removal -skip_pin_swap
+
+# A grade that sets scan_enable_hold_repair frees the nets of the scan enable tree, not its buffers, for hold repair,
+# since a scan flop whose clock arrives well after the mean can miss hold from the port in shift mode.
+set scan_enable_nets {}
+if {[info exists scan_enable_hold_repair]} {
+  set pending [list [[$block findBTerm scan_en] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {![$net isDoNotTouch]} continue
+    $net setDoNotTouch 0
+    lappend scan_enable_nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![[$iterm getInst] isDoNotTouch]} continue
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+      }
+    }
+  }
+}
 repair_timing -hold -hold_margin 0.02 -skip_cell_moves
+foreach net $scan_enable_nets { $net setDoNotTouch 1 }
 
 set changed {}
 set locked {}

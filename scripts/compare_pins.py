@@ -63,6 +63,9 @@ def placement(size, pins):
         side = side_of(size, pin["shapes"])
         layers = sorted({layer for layer, _ in pin["shapes"]})
         shapes = sorted((layer, round(x1 - x0, 3), round(y1 - y0, 3)) for layer, (x0, y0, x1, y1) in pin["shapes"])
+        if pin["use"] in ("POWER", "GROUND"):
+            # A supply's straps span the die, so only their layers and widths compare.
+            shapes = sorted({(layer, round(y1 - y0, 3)) for layer, (x0, y0, x1, y1) in pin["shapes"]})
         fields[name] = {"side": side, "layers": layers, "shapes": shapes, "direction": pin["direction"], "use": pin["use"]}
         if pin["use"] in (None, "SIGNAL", "CLOCK"):
             x0, y0, _, _ = pin["shapes"][0][1]
