@@ -47,11 +47,13 @@ SCAN_NETLIST ?= $(firstword $(wildcard $(FLOW_DIR)/final/millau_t1.v) $(FLOW_DIR
 SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 FLOP_PATTERN := ^ *sky130_fd_sc_hd__(s|se|e)?df[a-z]+_[0-9]+[ ]
 LOCKUP_PATTERN := ^ *sky130_fd_sc_hd__dlxtn_[0-9]+[ ]
+# Flops that no chain holds by design, such as spare cells; the default matches no flop.
+SCAN_LEFT_OUT ?= ^$$
 
 check-scan:
 	mkdir -p $(CHECK_DIR)
 	test -s $(SCAN_NETLIST) && test -s $(SCAN_CHAINS)
-	flops=$$(grep -cE '$(FLOP_PATTERN)' $(SCAN_NETLIST)); lockups=$$(grep -cE '$(LOCKUP_PATTERN)' $(SCAN_NETLIST)); \
+	flops=$$(grep -E '$(FLOP_PATTERN)' $(SCAN_NETLIST) | grep -cvE '$(SCAN_LEFT_OUT)'); lockups=$$(grep -cE '$(LOCKUP_PATTERN)' $(SCAN_NETLIST)); \
 	$(SIMULATE) --top millau_t1_scan_tb $(SCAN_NETLIST) $(SCAN_BENCH) \
 	  +chains=$(SCAN_CHAINS) +scan_flops=$$flops +lockups=$$lockups > $(CHECK_DIR)/scan.log 2>&1; \
 	  $(call verdict,$(CHECK_DIR)/scan.log,SCAN)
