@@ -54,7 +54,7 @@ congestion:
 	  $(PLACE) scripts/congestion_dump.tcl > $(CONGESTION_DIR)/blockage.log 2>&1 || { tail -5 $(CONGESTION_DIR)/blockage.log; exit 1; }
 	$(PYTHON) scripts/congestion_regions.py --usage $(CONGESTION_DIR)/stored_route.txt --blockage $(CONGESTION_DIR)/cts_blockage.txt \
 	  --log $(FLOW_DIR)/route.log --picture $(CONGESTION_PICTURE) > $(CONGESTION_DIR)/congestion.txt
-	sed -n '/^region/,/^$$/p' $(CONGESTION_DIR)/congestion.txt | grep -E '^(region|[a-z].*all|\s+all)'
+	sed -n '/^part /,/^$$/p' $(CONGESTION_DIR)/congestion.txt
 
 $(ECO_DB): $(ROUTE_DB) flow/eco.tcl
 	$(call timed,eco,$(PLACE) flow/eco.tcl)

@@ -10,7 +10,7 @@ CP_FINAL := $(CP_FLOW)/final
 CP_SETTINGS := flow/settings_compact.tcl
 CP_MAKE = $(MAKE) FLOW_DIR=$(CP_FLOW) RTL="$(LP_RTL)" CONFIG=$(CP_CONFIG) CHECK_DIR=$(CP_DIR)/checks \
   FUNC_SDC=constraints/83mhz/func.sdc SHIFT_SDC=constraints/83mhz/shift.sdc \
-  GRADE_SETTINGS=$(CP_SETTINGS) RESET_RTL="$(LP_RTL)" \
+  GRADE_SETTINGS=$(CP_SETTINGS) RESET_RTL="$(LP_RTL)" SCAN_LEFT_OUT='[ ]spare_' \
   RESET_BENCH=$(ECO1_SRC)/tests/reset/millau_t1_reset_tb.sv SCAN_BENCH=$(ECO1_SRC)/tests/scan/millau_t1_scan_tb.sv
 
 .PHONY: cp-synth cp-floorplan cp-place-global cp-place cp-timing cp-routed-timing cp-finish cp-views cp-copy-views \
@@ -152,3 +152,7 @@ cp-signoff: cp-views
 # Global-route usage of the band, the pockets, the row ends, the outer strips and the channels, with its picture.
 cp-congestion:
 	$(CP_MAKE) congestion CONGESTION_PICTURE=doc/millau_t1_compact_congestion.png
+
+# One of the shared checks on the release's databases, by name.
+cp-generic: eco1-src
+	$(CP_MAKE) $(CP_TARGET)

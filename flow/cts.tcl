@@ -107,11 +107,10 @@ set branch_x [expr {([tcl::mathfunc::min {*}$tap_xs] + [tcl::mathfunc::max {*}$t
 puts "clock branch point at x [expr {$branch_x / double($dbu)}] um, trunk at y [expr {$trunk_y / double($dbu)}] um"
 
 # TRUNK CELLS
-# The stages stand up to 1.2 mm apart (trunk_stage_um where the settings give it), because a clkinv_16's own delay
-# outweighs that of the doubled met3 and met4 wire it drives. At ss one stage over 1.1 mm took 0.38 ns, and two
-# stages over 0.55 mm each took 0.49 ns.
+# The stages stand up to 1.2 mm apart, because a clkinv_16's own delay outweighs that of the doubled met3 and met4
+# wire it drives. At ss one stage over 1.1 mm took 0.38 ns, and two stages over 0.55 mm each took 0.49 ns.
 set trunk_master [$db findMaster sky130_fd_sc_hd__clkinv_16]
-set trunk_stage [expr {([info exists trunk_stage_um] ? $trunk_stage_um : 1200) * $dbu}]
+set trunk_stage [expr {1200 * $dbu}]
 set trunk_cells {}
 set trunk_nets {}
 proc clock_cell {master name input x y} {

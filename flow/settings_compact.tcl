@@ -48,10 +48,6 @@ set sram_hold_uncertainty 0.15
 # taps' means spread over 0.5 ns and the tap balance lifted the mean insertion to about 3.9 ns at ss.
 set gated_tree_options {-tree_buf sky130_fd_sc_hd__clkbuf_16}
 set tap_tree_options {-tree_buf sky130_fd_sc_hd__clkbuf_16}
-# The trunk's stages may stand 1.3 mm apart. The arms from the branch point to the outer taps are 1.26 mm long, so
-# at 1.2 mm each arm took two stages and the trunk a third for the inversion count, six inverters from the pin to
-# an outer tap against release 1.4's four.
-set trunk_stage_um 1300
 # The tap balance adds a buffer only where a tap's mean is 0.15 ns early. At 0.1 ns the smallest buffer that fit
 # overshot the latest tap by more than the gap it closed.
 set tap_balance_ns 0.15

@@ -163,7 +163,7 @@ needs = ["build/compact/flow/final/millau_t1.def"]
 [[fault]]
 name = "swapped_scan_in"
 build = "python3 tests/faults/swapped_scan_in.py build/compact/flow/final/millau_t1.v"
-command = "make check-scan SCAN_NETLIST=build/compact/flow/final/millau_t1.v SCAN_CHAINS=build/compact/flow/scan_chains.txt CHECK_DIR=build/compact/checks SCAN_BENCH=build/eco1/src/tests/scan/millau_t1_scan_tb.sv"
+command = "make check-scan SCAN_LEFT_OUT='[ ]spare_' SCAN_NETLIST=build/compact/flow/final/millau_t1.v SCAN_CHAINS=build/compact/flow/scan_chains.txt CHECK_DIR=build/compact/checks SCAN_BENCH=build/eco1/src/tests/scan/millau_t1_scan_tb.sv"
 says = "chains do not shift as described"
 needs = ["build/compact/flow/final/millau_t1.v", "build/compact/flow/scan_chains.txt", "build/eco1/src/tests/scan/millau_t1_scan_tb.sv"]
 
