@@ -448,3 +448,76 @@ The rows are the faults shown.
      - the planted faults (gate_without_trailing_edge, gate_blocks_in_reset,
        gate_enable_late, gate_always_open), the run record of the release's
        trial placement (``make lp-gate-checks``), and ``make lp-rtl-equiv``
+
+Release 2.0
+===========
+
+The plan of release 2.0 (Millau-T1 specification, Release 2.0, compact outline)
+was reviewed against the requirements, the plan, release 1.4's limits, flow
+scripts, abstract and run records, the macros' views and the sign-off command's
+documentation. The outline's arithmetic, the band's height, the logic space and
+its density, the pins on the band's met3, the power grid's pitches against the
+reserved tracks, the spares' count and spread, the loops' and ports' timing
+targets and the raised hold target were found consistent. The rows are the
+faults shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - About 110 spare flip-flops with their clocks on a tie cell are
+       unclocked registers to the timer. Their D, SCD and SCE pins become
+       unconstrained endpoints, which fails the sign-off constraint check and
+       CI's early run, and the scan stitcher stops on flops on neither clock.
+     - high
+     - Each spare flip-flop joins the core clock and hangs on a leaf of the
+       tree, with D and SCD tied low and SCE tied low, so it is a timed sink
+       with constant data. The stitcher and the chain count leave ``spare_*``
+       out by name. One cluster is tried with the early sign-off run first.
+     - the early run on the one-cluster trial database (``make
+       cp-spare-trial``), CI's early run (``make cp-early``), the floorplan
+       check, ``make cp-spares`` and the full sign-off run
+   * - C2
+     - The compact outline puts the starting utilization near 55%, where the
+       44% figure, the placement density and the channels were proven.
+     - medium
+     - The 44% fixed the outline of releases 1.0 to 1.4 and stays with them.
+       Release 2.0's outline is set by its goal, its utilization is a recorded
+       figure, and its ceiling of 56% comes from a trial global route of the
+       floorplan with the spares and the padding in. The floorplan check holds
+       it.
+     - the run record "Trial placement of release 2.0" (``make
+       cp-congestion``) and the floorplan check (``make cp-check-floorplan``)
+   * - C3
+     - If a later change legalizes a used spare one site over or resizes it,
+       the masks below metal change, and an exception for the spares on the
+       base-layer check would let that pass.
+     - medium
+     - The spares are placed fixed and kept from repair and resizing. A
+       metal-only change keeps the base layers with no exception and lists the
+       spares only on the netlist and logic items.
+     - ``make cp-spares`` (fixed, same master and place as at the floorplan,
+       seen to fail on a spare moved by one site), and the base-layer item of
+       the next metal-only change
+   * - C4
+     - The slices keep their pitch, so only the unloaded run from the pin to the
+       branch point shortens, by about 0.2 mm, and insertion does not return
+       under the project's 3.5 ns by itself.
+     - low
+     - The delay is recovered below the taps, where the gate level added it,
+       or the 3.5 ns target is listed as a miss with its cause.
+     - the clock report (``make cp-clocks``) and the clock attempts in the run
+       record "Trial placement of release 2.0"
+   * - C5
+     - A pin check written from the plan's count of 102 west-edge signal pins
+       fails on the abstract's 100.
+     - low
+     - The plan uses 100 west and 74 east.
+     - the abstract's pin comparison with release 1.4's for sides, layers and
+       order (``make cp-pin-order``)

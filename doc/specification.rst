@@ -12,7 +12,8 @@ contains three code-block engines and nine SRAM macros. The tile comes in two
 speed grades with the same outline and pins, the 75 MHz grade (releases 1.1 and
 1.2) and the 83 MHz grade (release 1.3, see 83 MHz speed grade below). Release 1.4
 is the 83 MHz grade with its power recovered (see Release 1.4, lower power at
-83 MHz below).
+83 MHz below), and release 2.0 puts release 1.4 on a compact outline with spare
+cells (see Release 2.0, compact outline below).
 
 The ports and registers are specified in the Millau-T1 interface.
 
@@ -1747,3 +1748,241 @@ Differences from release 1.3
   there, which the sign-off crossings check fails.
 - Everything else, from the outline, pins and macro placement to the power grid,
   the clock tree and its tap balance, as in release 1.3.
+
+Release 2.0, compact outline
+============================
+
+Release 2.0 puts release 1.4 on an outline of at most 5.25 mm2, 20% below the
+6.563 mm2 of every earlier release, for a chip whose tile strip is smaller. The
+RTL, function, clocks, port budgets, power goal and manufacturability rules are
+release 1.4's, so the locked bench passes unchanged. The pins keep their sides,
+layers and order at new positions, so the release ships a new abstract and is
+not a drop-in part. It also carries spare cells for later metal-only changes.
+Its limits are release 1.4's with the die-area goal at 5,250,000 um2. The rest of
+this specification, release 1.4's section included, applies except where this
+section says otherwise.
+
+Outline
+-------
+
+The macro row sets the outline, not the cells. Each slice is a data SRAM, a 40 um
+channel and a state SRAM, and the slices stand 40 um apart:
+
+::
+
+   span   3 x (683.10 + 40 + 479.78) + 2 x 40      = 3,688.64 um
+   ends   40 um channel + the west or east region at each end of the rows
+
+The rows keep the kit's 2.72 um height and 0.46 um site, with a margin of 4 rows
+(10.88 um) at the north and south and 22 sites (10.12 um) at the west and east.
+The die is the tallest one of whole rows whose width, three times its height cut
+down to whole sites, keeps the area within the goal:
+
+::
+
+   478 rows   height  2 x 10.88 + 478 x 2.72          = 1,321.92 um
+              width   2 x 10.12 + 8,577 x 0.46         = 3,965.66 um
+              area    3,965.66 x 1,321.92              = 5,242,285 um2
+   479 rows   height 1,324.64 um, width 3,973.48 um    = 5,263,332 um2, over the goal
+
+The aspect ratio is 2.9999, and the floorplan check holds it within 2% of 3:1.
+The plan's estimate of 478 rows of 8,583 sites counted the margins differently;
+the figures above are those of the flow.
+
+The core is 3,945.42 by 1,300.16 um. The south row's data SRAMs stand 40.8 um
+above the core's south edge (y = 51.68 to 468.22 um) and the north row's macros
+hang 40.8 um below its north edge (data SRAMs from y = 853.70 um, state SRAMs from
+872.74 um, tops at 1,270.24 um). The central band between the rows' 40 um channels
+runs from y = 508.22 to 813.70 um, 305.48 um high (release 1.4: 471.40 um). The
+slices are centred and then each macro moves by up to one track period for the
+reserved met4 tracks, so the rows run from x = 140.41 to 3,839.83 um. Past the end
+channels, the west region is 90.29 um wide and the east region 75.71 um.
+
+Utilization
+-----------
+
+The 44% of the requirements fixed the outline of releases 1.0 to 1.4 and stays
+with them. Here the outline is set by its goal, so the starting utilization is a
+recorded figure under a ceiling. With release 1.4's netlist, the scan flops and
+the spare cells it is 55.16% (2,829,363 um2 of instances over the core, ``make
+cp-utilization``). The placement density of 0.55 and the 40 um channels were
+proven at 44%, so the ceiling comes from a trial global route of this floorplan
+with the spares and the padding in. That route ended without overflow, with the
+band's gcells at 32% of their adjusted capacity on average and 0.3% of the band's
+and the pockets' edges full (run record "Trial placement of release 2.0"). The
+ceiling is 56%, which leaves about 24,000 um2 (1.5% of the cells' area) for
+growth. A netlist beyond it needs a new trial route. The floorplan check holds
+the starting utilization under the ceiling.
+
+Pins
+----
+
+The pins stay on met3 within the band's height, 100 signal pins on the west edge
+and 74 on the east, with the supplies on met5. Each pin keeps the side, layer,
+shape and order of release 1.4's abstract. On each side the pins stand on met3
+tracks (0.68 um pitch). ``clk``, and on the east side the pin nearest its old
+height (``out_pass_length[12]``), take the track at the band's middle (y =
+661.30 um). The gaps beyond the two-track minimum pitch then shrink by one factor,
+in steps of 0.05, until every pin lies at least 5 um inside the band:
+
+========== ====== ============= ==================== ======================
+side       pins   gap factor    span (um)            release 1.4 span (um)
+========== ====== ============= ==================== ======================
+west       100    0.45          521.90 to 753.10     508.98 to 858.50
+east       74     0.75          517.82 to 676.26     578.34 to 757.86
+========== ====== ============= ==================== ======================
+
+``scripts/compare_pins.py --order`` compares the abstract with release 1.4's for
+every pin's side, layers, shape size, direction and use, and for the order of the
+signal pins along each side.
+
+Clock trunk
+-----------
+
+The trunk keeps its structure: a chain of ``clkinv_16`` stages from the pin to a
+branch point midway between the outermost taps, and two arms of equal stage
+count. The slices keep their pitch, so only the unloaded run from the pin gets
+shorter:
+
+================================ ============== ==============
+part                             release 2.0    release 1.4
+================================ ============== ==============
+pin to branch point              1,996 um       2,161 um
+west arm (branch to engine 0)    1,266 um       1,188 um
+east arm (branch to engine 2)    1,258 um       1,184 um
+inverters, pin to an outer tap   6              4
+================================ ============== ==============
+
+The taps stand at their sinks' centroids, which lie further out in the lower
+band, so the arms come to just over the 1.2 mm stage length. Each arm then takes
+two stages and the trunk a third for the count of inversions. With stages up to
+1.3 mm the trunk had release 1.4's four inverters, but engine 0's tap came 0.22 ns
+early, and its balance buffer lifted the mean to 3.508 ns at ss. The release
+keeps 1.2 mm stages.
+
+The shorter run from the pin saves under 0.1 ns at ss. Release 1.4's insertion
+rose from 3.39 to 3.59 ns below the taps, where the gate level was added. The
+trees behind the clock gates and below the taps are therefore built of
+``clkbuf_16`` cells, which cut the depth below the taps. On this floorplan the
+taps' means came to 3.55, 3.53 and 3.65 ns at ss in the clock tree stage, against
+3.70, 3.33 and 3.84 ns with the tool's own choice of cells, whose tap balance
+lifted the mean to about 3.9 ns. The tap balance acts only where a tap is 0.15 ns
+early, since at 0.1 ns its smallest fitting buffer overshot the latest tap. The
+expected mean insertion is 3.5 ns at ss, with a skew of about 0.45 ns.
+
+Power grid
+----------
+
+The grid is release 1.4's on the new outline: met1 rails, 1.6 um met4 stripes at a
+92 um pitch midway between reserved tracks, and 3.2 um met5 straps at a 60 um
+pitch that run east-west over the die and the macros and are the grid's pins.
+The supply sources are the power-source description of the earlier releases,
+applied to the new outline.
+
+Spare cells
+-----------
+
+Each cluster holds one mix: a tie cell (``conb_1``), a two-input NAND and NOR
+(``nand2_2``, ``nor2_2``), two inverters (``inv_2``), a 2:1 multiplexer
+(``mux2_2``), an XOR (``xor2_2``), an AND-OR-invert (``a21oi_2``), a clock buffer
+(``clkbuf_4``) and two scan flip-flops (``sdfxtp_1``), 11 cells.
+
+- Spread. The floorplan samples the row area every 20 um along every fourth row
+  and places clusters until every sample is within 137.6 um of one. The sample
+  spacing adds at most 11.4 um and the cluster's own extent 1.5 um, so every row
+  site lies within 150 um of a spare cell. The rows outside the channels are
+  covered first, from clusters outside the channels. The outer strips and the
+  channels are covered after that, from clusters in them where no other reaches.
+  In each round the sample that the fewest clusters can reach is taken first,
+  and it gets the cluster that reaches the most samples still uncovered. A
+  cluster whose samples all lie within reach of another is then removed.
+- Count. This gives 123 clusters, 1,353 cells, 2.2% of the placed cells. The plan
+  estimated about 1%, about 55 clusters. The compact outline's logic space is a
+  305 um band, three pockets, two row ends and the outer strips along the north
+  and south edges, whose address drivers and write-data logic lie about 480 um
+  from the band. Covered with the same 150 um reach, they need about twice the
+  estimate, so the count follows the reach.
+- Placement. A cluster stands in up to three rows from its anchor, the
+  flip-flops last, with its cells two padding widths apart. The cells are
+  placed fixed (``FIXED`` in the DEF) and kept from repair and resizing. The
+  padding sites beside each cell are placement blockages, since the legalizer
+  does not keep a fixed cell's padding free.
+- Ties. Every input is tied low through the cluster's tie cell (net
+  ``spare_cNN_tie_lo``), and every output is left open.
+- Clocks. A flip-flop with a tied clock is an unclocked register to the timer and
+  fails the constraint checks. Each spare flip-flop therefore joins the core
+  clock at the floorplan, and once the tree stands it moves to the leaf net of
+  the free tree whose nearest register is nearest to it. Leaves behind a clock
+  gate are passed over. D and SCD are tied low and SCE is tied low, so each is a
+  timed sink with constant data.
+- Names. Every spare's name begins with ``spare_`` (``spare_c07_xor2``). The scan
+  stitcher and the chain count leave them out by name.
+- Use. A metal-only change rewires a spare where it stands. Its frozen table
+  keeps the base layers with no exception, since a used spare stays the same
+  cell in the same place, and lists the spares only on the netlist and logic
+  items.
+
+``make cp-spares`` checks the final database: every cluster complete, fixed and
+unchanged since the floorplan, its inputs on its tie net and its outputs open,
+each flip-flop on its nearest leaf net of the free tree, no spare on a scan
+chain, and every logic cell within 150 um of a complete cluster. The integration
+notes list the clusters and their locations.
+
+Targets of the release
+----------------------
+
+The release's own targets, each measured by a script on the final database
+(``make cp-own-targets`` reads their reports):
+
+============================== ============================== ===================================
+target                         aim                            measured by
+============================== ============================== ===================================
+the two one-cycle loops        setup slack +0.52 ns or more,  routed timing by class
+                               release 1.4's, or the cause
+                               of the loss named
+SRAM input pins                hold slack 0.10 ns or more at  ``scripts/sram_pin_hold.tcl``
+                               ff in func
+clock insertion                mean 3.5 ns or less at ss      ``scripts/clock_report.tcl``
+clock skew                     0.5 ns or less at ss           ``scripts/clock_report.tcl``
+input pins                     one buffer at each pin         ``scripts/check_input_pins.py``
+standard cells' power          53.5 mW or less                ``scripts/power_breakdown.py``
+flow against sign-off          within 0.1 ns on the worst     ``scripts/timing_correlation.py``
+                               path of each class
+============================== ============================== ===================================
+
+The SRAM views are typical only, so hold at their inputs gets 0.05 ns more than
+release 1.4's target. The repair stages see 0.15 ns of hold uncertainty at the
+macros' clock pins, against the constraints' 0.05 ns.
+
+Timing of the flow
+------------------
+
+On release 1.4 the flow's routed report gave +0.146 ns on the MQ loop where
+sign-off gave +0.521 ns. The cause is the parasitics. With the same rules the
+place-and-route tool's extraction put 574.5 pF on the routed nets against 531.5 pF
+from the open extractor that sign-off runs, and the platform's technology LEF
+gives the vias no resistance. The timing ECO stage and the final SPEF of this
+release therefore take the open extractor's parasitics, with the kit's via
+resistances, and read the constraints after them. The routed timing report times
+every mode and corner in a session of its own, as sign-off does. The place-and-
+route tool's timer still counts an output's budget from the early clock arrival
+at the reference pin, which leaves the repair stages about 0.27 ns pessimistic
+on output setup. The run record "Timing correlation" has the figures.
+
+Differences from release 1.4
+----------------------------
+
+- Outline, 3,965.66 by 1,321.92 um, with the central band 305.48 um high.
+- Pins at new positions, in release 1.4's sides, layers and order, so the
+  release ships its own abstract (``views/compact``).
+- Spare cells, 123 clusters.
+- Clock trees behind the gates and below the taps of ``clkbuf_16`` cells, and the
+  tap balance at 0.15 ns.
+- The global route's met3 adjustment at 0 (release 1.4: 0.05). With 0.05, one
+  gcell edge in engine 1's slice of the band stayed one track over.
+- Hold uncertainty of 0.15 ns at the SRAM clock pins in the repair stages, and
+  hold repair on the scan enable tree's nets in the timing ECO stage.
+- Parasitics of the timing ECO stage and of the final SPEF from the open
+  extractor.
+- RTL, constraints, the manufacturability rules, the power grid's pitches and
+  the trunk's structure are release 1.4's.
