@@ -20,8 +20,8 @@ set measured [exec [info nameofexecutable] -exit -no_splash scripts/utilization.
 if {[regexp {starting utilization ([0-9.]+) %} $measured -> percent]} {
   if {[info exists die_size] || [info exists die_area_max]} {
     # A grade with a fixed outline records its starting utilization under the ceiling of its specification.
-    expect {$percent <= 100 * $utilization_ceiling} "starting utilization $percent %, over the ceiling of [expr {100 * $utilization_ceiling}] %"
-    puts "starting utilization $percent % (ceiling [expr {100 * $utilization_ceiling}] %)"
+    expect {$percent <= 100 * $utilization_ceiling} [format "starting utilization %s %%, over the ceiling of %.1f %%" $percent [expr {100 * $utilization_ceiling}]]
+    puts [format "starting utilization %s %% (ceiling %.1f %%)" $percent [expr {100 * $utilization_ceiling}]]
   } else {
     expect {abs($percent - 44.0) <= 0.5} "starting utilization $percent %, not 44 % within 0.5"
   }

@@ -223,7 +223,7 @@ name = "die_over_goal"
 build = "python3 tests/faults/die_over_goal.py build/compact/flow/5_scan_stitch.def"
 command = "BUILD_DIR=build/compact/flow GRADE_SETTINGS=flow/settings_compact.tcl openroad -exit -no_splash scripts/check_floorplan.tcl"
 says = "over 5250000.0 um2"
-needs = ["build/compact/flow/5_scan_stitch.def", "build/compact/flow/3_scan_swap.def"]
+needs = ["build/compact/flow/5_scan_stitch.def", "build/compact/flow/3_scan_swap.def", "build/compact/flow/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef", "build/compact/flow/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"]
 
 # HAND-OFF VIEWS
 # The release's views stand in views/compact: the abstract, the constraints of both modes and the timing models of
