@@ -119,6 +119,17 @@ detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $s
 check_antennas -report_file $stage_dir/reports/antenna.txt
 
 # FILL
+# A grade with spare cells frees their padding sites for the filler cells once the last legalization is done, so
+# that the wells and implants run on between the spares and their neighbours.
+if {[info exists spare_prefix]} {
+  set site [[lindex [$block getRows] 0] getSite]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [$box dx] == [$site getWidth] && [$box dy] == [$site getHeight]} {
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+}
 filler_placement sky130_fd_sc_hd__fill_*
 global_connect
 check_placement -verbose
