@@ -156,3 +156,7 @@ cp-congestion:
 # One of the shared checks on the release's databases, by name.
 cp-generic: eco1-src
 	$(CP_MAKE) $(CP_TARGET)
+
+# The supply feed points of the release's sign-off configuration: the west and east ends of its met5 straps.
+cp-power-sources:
+	$(PYTHON) scripts/power_sources.py $(CP_FINAL)/millau_t1.def signoff/power_sources_compact.toml

@@ -1,6 +1,6 @@
 # Millau-T1 tile, release 2.0: release 1.4's function, grade and power goal on a compact outline with spare cells,
 # judged against its own locked limits.
-include = ["signoff/millau_t1_compact.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/millau_t1_compact.limits.toml", "signoff/power_sources_compact.toml"]
 design = "design_83mhz_low_power.json"
 
 [vars]
