@@ -1876,8 +1876,9 @@ Power grid
 The grid is release 1.4's on the new outline: met1 rails, 1.6 um met4 stripes at a
 92 um pitch midway between reserved tracks, and 3.2 um met5 straps at a 60 um
 pitch that run east-west over the die and the macros and are the grid's pins.
-The supply sources are the power-source description of the earlier releases,
-applied to the new outline.
+The drop is analysed with the supply fed at the west and east ends of the met5
+straps, as in the earlier releases, at the feed points of the new outline (``make
+cp-power-sources``).
 
 Spare cells
 -----------

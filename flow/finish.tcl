@@ -30,8 +30,16 @@ if {[info exists signoff_parasitics]} {
     exec env ROUTED_STEP=$step ROUTED_DEF=$final_dir/millau_t1.def REPORTS=$final_dir/open \
       $signoff_parasitics -exit -no_splash -threads $threads flow/report_timing.tcl >& $final_dir/open_$step.log
   }
+  # The open extractor stamps the hour into the SPEF header, which would give every build new sums.
   foreach corner {ss tt ff} {
-    file rename -force $final_dir/open/sessions/millau_t1_$corner.spef $final_dir/millau_t1_$corner.spef
+    set source [open $final_dir/open/sessions/millau_t1_$corner.spef]
+    set target [open $final_dir/millau_t1_$corner.spef w]
+    while {[gets $source line] >= 0} {
+      if {[string match {\*DATE *} $line]} { set line {*DATE ""} }
+      puts $target $line
+    }
+    close $source
+    close $target
   }
   file delete -force $final_dir/open
 } else {
