@@ -834,8 +834,9 @@ def breakdown(arguments, lines):
             duty, mux = 1.0, "-"
         else:
             duty, mux = hold_structure(design, name) or (None, "?")
-        output = "Q" if "Q" in pins else next(pin for pin in pins if library["pins"][pin]["direction"] == "output")
-        toggle = design.pin_activity(name, output)[0] / 2.0 / root_rate
+        # A spare flip-flop's output is left open, and its data is constant.
+        output = "Q" if "Q" in pins else next((pin for pin in pins if library["pins"][pin]["direction"] == "output"), None)
+        toggle = design.pin_activity(name, output)[0] / 2.0 / root_rate if output else 0.0
         if duty is not None and duty < toggle - 1e-3:
             below += 1
 
