@@ -823,6 +823,507 @@ port gates block. The standard cells' saving of 14.4 mW (24.3%) comes from
 characterized views. Without the macro-pin saving the tile would take 136.4 mW,
 over the goal.
 
+Release 2.0, compact outline
+============================
+
+Release 2.0 is release 1.4 on a smaller outline, with spare cells for later
+metal-only changes (Millau-T1 specification, Release 2.0, compact outline). Its
+RTL, function, 12.0 ns core clock, port budgets, resets and scan protocol are
+release 1.4's. The pins keep their sides, layers, shapes and order, but they
+stand at new positions on the new outline. Release 2.0 is therefore not a
+drop-in part for release 1.4. The chip must take the release's own abstract and
+give the tile a slot of the new size. The views stand in ``views/compact`` under
+the names of the other releases' views.
+
+The figures of this section come from the release's final database under
+``build/compact/flow/final`` (DEF, SPEF at ss, tt and ff, netlist) and from the
+views in ``views/compact``, through the commands named beside them. The sign-off
+figures stand in the release notes, Release 2.0.
+
+What differs from release 1.4 for the chip:
+
+- The die is 3,965.66 um by 1,321.92 um, against 4,416.22 um by 1,486.08 um.
+  The central band between the macro rows is 305.48 um high instead of
+  471.40 um.
+- Every signal pin keeps its side, its met3 shape and its place in the order
+  along its edge, at a new position within the band. ``make cp-pin-order``
+  compares the abstract with release 1.4's and finds none of the 176 pins
+  different in side, layers, shape, direction, use or order (PIN ORDER PASS).
+- The grid keeps its pitches, so the smaller outline has 22 ``VDD`` and 21
+  ``VSS`` straps and 862 reserved tracks.
+- The tile carries 123 clusters of 11 spare cells, 1,353 cells in all. Their
+  names begin with ``spare_c`` and the cluster number, from ``spare_c00_tie``
+  to ``spare_c122_flop1``. They are placed fixed, every input is tied low
+  through the cluster's tie cell, and every output is left open.
+- The two spare flip-flops of each cluster sit on leaf nets of the free ``clk``
+  tree, outside the clock gates, with D, SCD and SCE tied low. The ``clk`` pin
+  therefore clocks 10,350 registers, release 1.4's 10,104 and the 246 spare
+  flip-flops.
+- The spare flip-flops stay outside the scan chains, and the chains keep
+  release 1.4's lengths, 1,287 flops on chains 0 to 4 and 1,286 on chains 5 to
+  7 (``build/compact/flow/scan_chains.txt``, equal to release 1.4's chain list).
+  A full load still takes 1,287 shift cycles.
+- The clock latency and the port timing differ a little, and the chip must time
+  the tile with the release's own models.
+
+Everything else is as in release 1.4, including the supply pair and its
+connection at both strap ends, the resets, the codeword receiver, the scan
+protocol and the SRAM views.
+
+The shift simulation of the release's final netlist shifts a pattern through
+all eight chains with no mismatch. It leaves the spare flip-flops out of its
+count of scan flops by name (``make cp-generic CP_TARGET=check-scan``, SCAN
+PASS).
+
+Outline and pins of release 2.0
+-------------------------------
+
+The die is 3,965.66 um by 1,321.92 um (5,242,285 um2), with its origin at the
+south-west corner. The abstract has the same outline as the layout (``make
+cp-generic CP_TARGET=check-abstract``, outline PASS). The macros stand in two
+rows (``build/compact/flow/macros.txt``):
+
+====== ==================== ==================== ====================
+engine data SRAMs, x (um)   state SRAM, x (um)   pocket, x (um)
+====== ==================== ==================== ====================
+0      140.41 to 823.51     866.84 to 1,346.62   863.51 to 1,347.00
+1      1,387.00 to 2,070.10 2,113.45 to 2,593.23 2,110.10 to 2,593.61
+2      2,633.61 to 3,316.71 3,360.05 to 3,839.83 3,356.71 to 3,879.83
+====== ==================== ==================== ====================
+
+Each engine has one data SRAM in each row and its state SRAM in the north row.
+The south row's data SRAMs run from y = 51.68 to 468.22 um. In the north row the
+data SRAMs start at y = 853.70 um and the state SRAMs at 872.74 um, and both end
+at 1,270.24 um. The central band runs from y = 508.22 to 813.70 um, between the
+40 um channels above the south row and below the north row. The pocket of each
+engine is the south row's space under its state SRAM, from the core's south
+edge up to the band. The row ends lie west of x = 100.41 um and east of
+x = 3,879.83 um, outside the end channels (Millau-T1 specification, Release 2.0,
+compact outline, Outline).
+
+All 174 signal pins are met3 rectangles of 0.8 um by 0.3 um at the die edge, 100
+on the west edge and 74 on the east edge, at least 1.36 um apart, as in release
+1.4. They lie in the band, from y = 521.90 to 753.10 um on the west edge and from
+517.82 to 676.26 um on the east edge, at least 5 um inside it. ``clk`` stands at
+the band's middle, y = 661.30 um. The bits of each bus keep release 1.4's order,
+which is not the bit index, so the chip takes the position of each bit from the
+abstract. The tables give each bus's span and each single pin's centre, from
+south to north (``scripts/integration_tables.py pins --lef
+views/compact/millau_t1.lef``).
+
+West edge, 100 pins:
+
+================= ====== ==== ================
+pin               dir    bits y (um)
+================= ====== ==== ================
+scan_in[7:0]      input  8    521.90 to 531.42
+ring_clk          input  1    558.62
+ring_in_data[7:0] input  8    559.98 to 571.54
+ring_in_frame     input  1    575.62
+ring_rst_n        input  1    582.42
+scan_out[7:0]     output 8    606.90 to 753.10
+rst_n             input  1    632.74
+scan_en           input  1    635.46
+in_valid          input  1    636.82
+in_ready          output 1    638.18
+in_last           input  1    639.54
+in_first          input  1    640.90
+in_data[63:0]     input  64   642.26 to 732.02
+in_band[1:0]      input  2    643.62 to 646.34
+clk               input  1    661.30
+================= ====== ==== ================
+
+East edge, 74 pins:
+
+===================== ====== ==== ================
+pin                   dir    bits y (um)
+===================== ====== ==== ================
+ring_out_data[7:0]    output 8    517.82 to 535.50
+ring_out_frame        output 1    538.90
+out_valid             output 1    589.22
+out_tag[7:0]          output 8    590.58 to 676.26
+out_last              output 1    591.94
+out_keep[3:0]         output 4    593.30 to 600.10
+out_ready             input  1    594.66
+out_pass_valid        output 1    596.02
+out_pass_length[15:0] output 16   601.46 to 666.74
+out_first             output 1    605.54
+out_data[31:0]        output 32   606.90 to 658.58
+===================== ====== ==== ================
+
+Seven bits of ``scan_out`` lie between 606.90 and 615.06 um, and ``scan_out[1]``
+stands alone at 753.10 um.
+
+The supply straps keep their width and pitch and run over the whole width, x = 0
+to 3,965.66 um. They are the abstract's supply pins (``make cp-generic
+CP_TARGET=check-abstract``, supply pins PASS with 22 and 21 straps):
+
+====== ====== ============================== ==========
+net    straps strap centres, y (um)          width (um)
+====== ====== ============================== ==========
+VDD    22     25.88 + 60 k, k = 0 to 21      3.2
+VSS    21     55.88 + 60 k, k = 0 to 20      3.2
+====== ====== ============================== ==========
+
+The reserved met4 tracks keep their rule, x = 0.46 + 4.6 k um from the tile's
+west die edge, now with k = 0 to 861. The tile goes on the chip's grid as
+described in Placement and reserved tracks, unmirrored. A north-south flip would
+move every pin and strap to 1,321.92 - y, and only R0 has been built and
+checked. The abstract leaves every track open outside the nine SRAM outlines
+(``make cp-generic CP_TARGET=check-abstract``, reserved tracks PASS). The table
+comes from ``scripts/integration_tables.py tracks --lef
+views/compact/millau_t1.lef``:
+
+================== ====== ===================================================
+x (um)             tracks open in y (um)
+================== ====== ===================================================
+0.46 to 138.46     31     whole height
+143.06 to 819.26   148    0.00 to 51.68, 468.22 to 853.70, 1270.24 to 1321.92
+823.86 to 865.26   10     whole height
+869.86 to 1343.66  104    0.00 to 872.74, 1270.24 to 1321.92
+1348.26 to 1385.06 9      whole height
+1389.66 to 2065.86 148    0.00 to 51.68, 468.22 to 853.70, 1270.24 to 1321.92
+2070.46 to 2111.86 10     whole height
+2116.46 to 2590.26 104    0.00 to 872.74, 1270.24 to 1321.92
+2594.86 to 2631.66 9      whole height
+2636.26 to 3312.46 148    0.00 to 51.68, 468.22 to 853.70, 1270.24 to 1321.92
+3317.06 to 3358.46 10     whole height
+3363.06 to 3836.86 104    0.00 to 872.74, 1270.24 to 1321.92
+3841.46 to 3961.06 27     whole height
+================== ====== ===================================================
+
+Clocks of release 2.0
+---------------------
+
+Insertion delay from the pin to every register, with the routed parasitics of
+each corner (``make cp-clocks`` on the release's final database):
+
+======== ====== ====== ======== ========= ======== ========= ==============
+clock    corner sinks  min (ns) mean (ns) max (ns) skew (ns) port regs (ns)
+======== ====== ====== ======== ========= ======== ========= ==============
+clk      ss     10,350 3.279    3.496     3.720    0.441     0.146
+clk      tt     10,350 1.890    2.009     2.128    0.239     0.102
+clk      ff     10,350 1.284    1.373     1.445    0.161     0.067
+ring_clk ss     189    2.173    2.184     2.197    0.024     0.013
+ring_clk tt     189    1.254    1.262     1.268    0.014     0.008
+ring_clk ff     189    0.854    0.860     0.863    0.010     0.006
+======== ====== ====== ======== ========= ======== ========= ==============
+
+The ``clk`` sinks include the 246 spare flip-flops. At ss the mean of 3.496 ns
+meets the release's target of 3.5 ns, and the skew of 0.441 ns its target of
+0.5 ns (Millau-T1 specification, Release 2.0, compact outline, Targets of the
+release). The clock report marks the latest register, at 3.720 ns, as over
+3.5 ns, because it compares the latest register with that figure. The release's
+target applies to the mean.
+
+The 18 SRAM clock pins come through their port gates and see the clock at 3.360
+to 3.767 ns at ss and 1.311 to 1.467 ns at ff. With them the skew is 0.488 ns at
+ss and 0.183 ns at ff, within the 0.7 ns limit (``make cp-gate-checks``, GATE
+CHECKS PASS in both modes at ss and ff). Release 1.4 gave 0.327 ns and 0.150 ns.
+
+The chip should balance the ``clk`` pin as a sink whose own latency is the mean
+insertion delay, 3.496 ns at ss (3.534 ns in release 1.4), and the ``ring_clk``
+pin at 2.184 ns (1.995 ns). On the mean register at ss the ``clk`` tree is
+0.038 ns earlier than release 1.4's and the ``ring_clk`` tree 0.189 ns later.
+The models carry the tree and the minimum period (``scripts/integration_tables.py
+timing`` on the release's models, 0.1 ns edge at the pin):
+
+======== ====== ================== ================== ===================
+clock    corner tree path min (ns) tree path max (ns) minimum period (ns)
+======== ====== ================== ================== ===================
+clk      ss     2.895              3.420              11.328
+clk      ff     1.163              1.384              3.868
+ring_clk ss     1.801              2.189              8.329
+ring_clk ff     0.718              0.856              2.942
+======== ====== ================== ================== ===================
+
+The ss model's minimum period of 11.328 ns agrees within 0.002 ns with the
+layout flow's routed slack of +0.674 ns on engine 0's MQ loop (``make
+cp-routed-timing`` on the final database,
+``build/compact/flow/final/reports/paths/mq_loop.txt``).
+
+Port timing of release 2.0
+--------------------------
+
+The tables are read from the release's four models as in Port timing above,
+with the same edges and loads (``scripts/integration_tables.py timing --lib``
+on each pair in ``views/compact``).
+
+Functional mode, inputs, with the largest pin capacitance of the group:
+
+=========== ======== =========== =========== ============= ============= ============ ============
+ports       clock    cap ss (fF) cap ff (fF) setup ss (ns) setup ff (ns) hold ss (ns) hold ff (ns)
+=========== ======== =========== =========== ============= ============= ============ ============
+in_* inputs clk      5.1         4.9         0.437         -0.064        2.427        0.981
+out_ready   clk      3.8         3.7         0.607         -0.030        1.939        0.846
+ring_in_*   ring_clk 4.2         4.1         0.287         0.042         0.649        0.300
+rst_n       clk      3.7         3.6         2.183         0.735         none         none
+ring_rst_n  ring_clk 3.7         3.6         1.722         0.589         none         none
+=========== ======== =========== =========== ============= ============= ============ ============
+
+Functional mode, outputs, clock to output:
+
+============= ======== ========= =========== =========== =========== ===========
+ports         clock    load (fF) max ss (ns) max ff (ns) min ss (ns) min ff (ns)
+============= ======== ========= =========== =========== =========== ===========
+in_ready      clk      10        5.821       2.106       5.513       2.044
+out_* outputs clk      20        6.355       2.319       5.180       1.967
+ring_out_*    ring_clk 10        3.423       1.249       3.211       1.214
+scan_out      clk      10        4.756       1.783       4.384       1.676
+============= ======== ========= =========== =========== =========== ===========
+
+Shift mode adds ``scan_en`` and ``scan_in``. Every other figure of the shift
+models equals the functional one:
+
+============ ======== =========== =========== ============= ============= ============ ============
+ports        clock    cap ss (fF) cap ff (fF) setup ss (ns) setup ff (ns) hold ss (ns) hold ff (ns)
+============ ======== =========== =========== ============= ============= ============ ============
+scan_en      clk      3.8         3.7         6.787         2.414         2.237        0.972
+scan_en      ring_clk 3.8         3.7         6.973         2.423         -1.609       -0.541
+scan_in[7:1] clk      4.4         4.3         -1.334        -0.603        2.313        0.976
+scan_in[0]   ring_clk 3.6         3.7         0.620         0.083         0.193        0.125
+============ ======== =========== =========== ============= ============= ============ ============
+
+Against release 1.4 the largest change at ss is on ``in_ready``, which leaves
+0.473 ns later (5.821 ns). The ``out_*`` outputs arrive up to 0.095 ns later
+(6.355 ns) and ``ring_out_*`` up to 0.130 ns earlier (3.423 ns). The ``in_*``
+setup at ss rises from 0.338 to 0.437 ns.
+
+``make cp-generic CP_TARGET=check-model`` compares the routed tile flat and
+through its four models. The largest difference is 0.0091 ns, on the
+pessimistic side (``out_tag[1]``, at ss in both modes), and no port is more than
+0.0014 ns optimistic. The reset pins differ by 0.0010 ns or less, on the
+pessimistic side (``build/compact/flow/views/model_vs_flat.txt``, MODEL PASS).
+
+Input pin capacitance of release 2.0
+------------------------------------
+
+Every input pin meets exactly one ``sky130_fd_sc_hd__buf_4``, at most 15.5 um
+from the pin (``in_data[27]``), and presents at most that buffer's pin plus
+5 fF (``make cp-input-pins``, INPUT PINS PASS, 92 of 92). The clock pins meet
+the root of their trees. The pin capacitances of the functional models at ss,
+``views/compact/millau_t1_func_ss.lib`` against
+``views/83mhz_low_power/millau_t1_func_ss.lib``, are:
+
+================= ==== ================== ==================
+ports             pins release 2.0 (fF)   release 1.4 (fF)
+================= ==== ================== ==================
+in_* inputs       69   3.7 to 5.1         3.8 to 5.7
+out_ready         1    3.8                3.9
+ring_in_*         9    3.6 to 4.2         3.8 to 4.4
+rst_n             1    3.7                3.8
+ring_rst_n        1    3.7                3.7
+scan_en           1    3.8                3.8
+scan_in           8    3.6 to 4.4         3.8 to 4.7
+clk               1    42.4               42.5
+ring_clk          1    36.4               38.1
+================= ==== ================== ==================
+
+The largest ``in_*`` figure is that of ``in_data[21]``, whose buffer stands
+15.2 um from the pin. No data input presents more than 5.1 fF, against 5.7 fF in
+release 1.4. The release 2.0 column equals the model column of ``make
+cp-input-pins`` (``build/compact/input_pins.txt``).
+
+Power of release 2.0
+--------------------
+
+Release 2.0's power comes from the sign-off power check on the release's final
+database, on the sign-off bench's workload at tt and 12.0 ns, split by the
+project's power breakdown (``scripts/power_breakdown.py``, ``make cp-power``).
+The goal is release 1.4's 128.3 mW, with 53.5 mW for the standard cells. The
+figures are 119.31 mW for the tile and 49.416 mW for the standard cells, against
+114.96 and 45.069 mW in release 1.4, with the SRAMs' 69.9 mW unchanged and an estimate. The 246 spare flip-flops take every ``clk`` edge, so they
+add to the power of the registers and the clock nets.
+
+Spare cells
+-----------
+
+Each cluster holds a tie cell (``conb_1``), a ``nand2_2``, a ``nor2_2``, two
+``inv_2``, a ``mux2_2``, an ``xor2_2``, an ``a21oi_2``, a ``clkbuf_4`` and two
+scan flip-flops (``sdfxtp_1``). The instances are named by cluster and role,
+``spare_cNN_tie``, ``_nand2``, ``_nor2``, ``_inv0``, ``_inv1``, ``_mux2``,
+``_xor2``, ``_a21oi``, ``_clkbuf``, ``_flop0`` and ``_flop1``, and the tie net is
+``spare_cNN_tie_lo``. The cells stand fixed east of the cluster's anchor, in its
+row and up to two rows above it (Millau-T1 specification, Release 2.0, compact
+outline, Spare cells).
+
+``make cp-spares`` finds every cluster complete, fixed and unchanged since the
+floorplan, its inputs on its tie net and its outputs open, every spare
+flip-flop on a leaf net of the free tree and none on a scan chain. Every one of
+the 57,607 logic cells lies within 150 um of a complete cluster
+(``build/compact/spares.txt``, SPARES PASS).
+
+The clusters by region:
+
+================== ========
+region             clusters
+================== ========
+central band       46
+pocket, engine 0   11
+pocket, engine 1   8
+pocket, engine 2   11
+row end, west      7
+row end, east      3
+outer strip, south 9
+outer strip, north 12
+channel            16
+================== ========
+
+The table below gives each cluster's anchor, the point from which the
+floorplan packs its cells eastward, as the floorplan wrote it
+(``build/compact/flow/spares.txt``). The region is that of the anchor on the
+floorplan of Outline and pins of release 2.0. We take the central band first,
+then the row ends, the pockets, and the outer strips below y = 51.68 um and
+above y = 1,270.24 um. Every other anchor lies in the 40 um
+channels around the macros. The regions are those of the release's global-route
+usage table (``make cp-congestion``).
+
+========== ======= ======= ==================
+cluster    x (um)  y (um)  region
+========== ======= ======= ==================
+spare_c00  279.68  10.88   outer strip, south
+spare_c01  540.04  10.88   outer strip, south
+spare_c02  739.68  10.88   outer strip, south
+spare_c03  1279.72 10.88   pocket, engine 0
+spare_c04  1540.08 10.88   outer strip, south
+spare_c05  1799.98 10.88   outer strip, south
+spare_c06  1979.84 10.88   outer strip, south
+spare_c07  2519.88 10.88   pocket, engine 1
+spare_c08  2779.78 10.88   outer strip, south
+spare_c09  3039.68 10.88   outer strip, south
+spare_c10  3220.00 10.88   outer strip, south
+spare_c11  3619.74 10.88   pocket, engine 2
+spare_c12  3448.62 108.80  pocket, engine 2
+spare_c13  3848.82 108.80  pocket, engine 2
+spare_c14  955.42  119.68  pocket, engine 0
+spare_c15  2202.02 119.68  pocket, engine 1
+spare_c16  1075.48 130.56  pocket, engine 0
+spare_c17  3628.48 130.56  pocket, engine 2
+spare_c18  59.80   141.44  row end, west
+spare_c19  99.82   141.44  row end, west
+spare_c20  2081.96 141.44  channel
+spare_c21  2341.86 141.44  pocket, engine 1
+spare_c22  2581.98 141.44  pocket, engine 1
+spare_c23  3688.74 141.44  pocket, engine 2
+spare_c24  3448.62 195.84  pocket, engine 2
+spare_c25  955.42  206.72  pocket, engine 0
+spare_c26  1215.32 228.48  pocket, engine 0
+spare_c27  1335.38 228.48  pocket, engine 0
+spare_c28  1055.70 261.12  pocket, engine 0
+spare_c29  3868.60 315.52  pocket, engine 2
+spare_c30  3448.62 337.28  pocket, engine 2
+spare_c31  955.42  348.16  pocket, engine 0
+spare_c32  2202.02 348.16  pocket, engine 1
+spare_c33  2501.94 348.16  pocket, engine 1
+spare_c34  1235.56 391.68  pocket, engine 0
+spare_c35  3648.72 391.68  pocket, engine 2
+spare_c36  2402.12 402.56  pocket, engine 1
+spare_c37  59.80   413.44  row end, west
+spare_c38  107.64  413.44  channel
+spare_c39  2402.12 424.32  pocket, engine 1
+spare_c40  3668.50 435.20  pocket, engine 2
+spare_c41  139.84  478.72  channel
+spare_c42  580.06  478.72  channel
+spare_c43  1559.86 478.72  channel
+spare_c44  2800.02 478.72  channel
+spare_c45  920.00  489.60  pocket, engine 0
+spare_c46  1339.98 500.48  pocket, engine 0
+spare_c47  3539.70 500.48  pocket, engine 2
+spare_c48  839.96  511.36  central band
+spare_c49  1880.02 511.36  central band
+spare_c50  2040.10 511.36  central band
+spare_c51  2300.00 511.36  central band
+spare_c52  2579.68 511.36  central band
+spare_c53  3119.72 511.36  central band
+spare_c54  3279.80 511.36  central band
+spare_c55  3840.08 511.36  central band
+spare_c56  1080.08 533.12  central band
+spare_c57  1540.08 554.88  central band
+spare_c58  359.72  576.64  central band
+spare_c59  1779.74 576.64  central band
+spare_c60  3019.90 576.64  central band
+spare_c61  599.84  598.40  central band
+spare_c62  139.84  609.28  central band
+spare_c63  1559.86 609.28  central band
+spare_c64  2800.02 609.28  central band
+spare_c65  3880.10 609.28  central band
+spare_c66  839.96  696.32  central band
+spare_c67  1179.90 696.32  central band
+spare_c68  1299.96 696.32  central band
+spare_c69  2080.12 696.32  central band
+spare_c70  2420.06 696.32  central band
+spare_c71  2540.12 696.32  central band
+spare_c72  3319.82 696.32  central band
+spare_c73  3380.08 707.20  central band
+spare_c74  3699.78 707.20  central band
+spare_c75  419.98  718.08  central band
+spare_c76  1719.94 718.08  central band
+spare_c77  2139.92 718.08  central band
+spare_c78  1179.90 739.84  central band
+spare_c79  2420.06 739.84  central band
+spare_c80  3680.00 750.72  central band
+spare_c81  580.06  761.60  central band
+spare_c82  1019.82 761.60  central band
+spare_c83  1880.02 761.60  central band
+spare_c84  2259.98 761.60  central band
+spare_c85  3119.72 761.60  central band
+spare_c86  3499.68 761.60  central band
+spare_c87  319.70  783.36  central band
+spare_c88  1359.76 783.36  central band
+spare_c89  1620.12 783.36  central band
+spare_c90  2599.92 783.36  central band
+spare_c91  2859.82 783.36  central band
+spare_c92  3119.72 783.36  central band
+spare_c93  819.72  805.12  central band
+spare_c94  59.80   816.00  row end, west
+spare_c95  3888.84 859.52  row end, east
+spare_c96  3911.84 903.04  row end, east
+spare_c97  59.80   913.92  row end, west
+spare_c98  2081.04 946.56  channel
+spare_c99  3327.64 946.56  channel
+spare_c100 1354.24 1055.36 channel
+spare_c101 2600.84 1055.36 channel
+spare_c102 834.44  1077.12 channel
+spare_c103 59.80   1164.16 row end, west
+spare_c104 99.82   1164.16 row end, west
+spare_c105 3891.60 1164.16 row end, east
+spare_c106 2081.04 1218.56 channel
+spare_c107 3327.64 1218.56 channel
+spare_c108 2081.04 1229.44 channel
+spare_c109 2600.84 1229.44 channel
+spare_c110 3851.58 1262.08 channel
+spare_c111 279.68  1272.96 outer strip, north
+spare_c112 540.04  1272.96 outer strip, north
+spare_c113 799.94  1272.96 outer strip, north
+spare_c114 1059.84 1272.96 outer strip, north
+spare_c115 1319.74 1272.96 outer strip, north
+spare_c116 1580.10 1272.96 outer strip, north
+spare_c117 1840.00 1272.96 outer strip, north
+spare_c118 2340.02 1272.96 outer strip, north
+spare_c119 2619.70 1272.96 outer strip, north
+spare_c120 2880.06 1272.96 outer strip, north
+spare_c121 3079.70 1272.96 outer strip, north
+spare_c122 3579.72 1272.96 outer strip, north
+========== ======= ======= ==================
+
+A metal-only change uses a spare where it stands. The change takes the inputs
+it needs off the tie net and wires them and the output into the changed logic.
+The cell keeps its place and its type, so the base layers stay as they are and
+the chip keeps its base masks. Only the metal and via layers of the tile
+change. The change's frozen table keeps the base layers with no exception
+(Millau-T1 specification, Release 2.0, compact outline, Spare cells). A used
+spare flip-flop keeps its clock leaf, and unless the change also stitches it
+in, it stays off the scan chains.
+
+Views of release 2.0
+--------------------
+
+``make cp-finish`` builds the release's ``final/`` files under
+``build/compact/flow`` and ``make cp-views`` its small views, with the SHA-256
+sums of the large ones. ``make cp-copy-views`` copies the small views to
+``views/compact``, which the release's sign-off configuration compares with
+fresh builds.
+
 Waivers and open items
 ======================
 

@@ -2,6 +2,130 @@
 Millau-T1 release notes
 ==========================
 
+Release 2.0
+===========
+
+Release 2.0 is release 1.4 on a compact outline of 3,965.66 by 1,321.92 um
+(5,242,285 um2, 20% below the 6.563 mm2 of every earlier release), with spare
+cells for later metal-only changes (Millau-T1 specification, Release 2.0,
+compact outline). The RTL, function, clocks, port budgets, power goal and
+manufacturability rules are release 1.4's, and the locked bench passes
+unchanged. The pins keep their sides, layers, shapes and order at new
+positions, so the release ships a new abstract and is not a drop-in part for
+release 1.4. Releases 1.1 to 1.4 stay as released and rebuild from the same
+repository to the sums of their notes.
+
+What changed and why:
+
+- The outline comes from the macro span and the die-area goal: 478 rows of
+  8,577 sites at 3:1, with the central band 305.48 um high (release 1.4:
+  471.40 um). The starting utilization is 55.16%, under a ceiling of 56% set
+  by a trial global route of this floorplan with the spares in.
+- Every pin keeps release 1.4's side, layer, shape and order. On each side the
+  pins stand on met3 tracks in the band, the gaps beyond the minimum pitch
+  shrunk by one factor (0.45 on the west edge, 0.75 on the east edge).
+- 123 clusters of 11 spare cells (1,353 cells, 2.2% of the placed cells) keep
+  every logic cell within 150 um of one. They are fixed, tied low, with their
+  outputs open, and their flip-flops hang on leaves of the clock tree outside
+  the scan chains.
+- The trees behind the clock gates and below the taps are built of
+  ``clkbuf_16`` cells, which brings the mean insertion from about 3.9 ns with
+  release 1.4's settings on this floorplan to 3.496 ns at ss.
+- The global route's met3 adjustment is 0, since with release 1.4's 0.05 one
+  gcell edge of the band stayed over.
+- Hold repair sees 0.15 ns of hold uncertainty at the SRAM clock pins, and may
+  buffer the scan enable tree's nets in the timing ECO stage.
+- The timing ECO stage and the final SPEF take the open extractor's
+  parasitics, with the kit's via resistances, as sign-off does, and the
+  flow's routed timing report equals sign-off's on every path class (run
+  record "Timing correlation").
+
+In a clean checkout of commit 60d4aa8 with an empty build folder, ``make
+cp-views`` built the release from synthesis to GDS and views (DEF ``d6c0ed15…``,
+GDS ``0c4d1dd0…``, equal to the working tree's build), and ``signoff run
+signoff/millau_t1_compact.toml --record`` passed every check but ``ir`` (30
+checks, faults 12 of 12 and the goals among them), whose supply points lay on
+the earlier outline. The checkout then moved to commit cd65841, which changes
+only the sign-off configuration's supply points, ``ir`` was recorded again, and
+``signoff run signoff/millau_t1_compact.toml --release`` gave SIGNOFF PASS with the release bars (32 checks passed, faults 12 of 12,
+record 17 of 17, in 3,181 s).
+Every own check of the release passed on the same database (run record
+"Release 2.0, compact outline"). Releases 1.1 to 1.4 were signed off again from
+a clean checkout of commit 3ccd862 (SIGNOFF PASS, 32, 33, 33 and 33 checks,
+every own check passing, the DEF and GDS sums of their notes).
+
+Results of release 2.0
+----------------------
+
+=========================== ============================================== ==============================================================
+target                      specification                                  release 2.0
+=========================== ============================================== ==============================================================
+power on the workload, tt   at most 128.3 mW                               119.31 mW (release 1.4: 114.96 mW)
+standard cells' power       at most 53.5 mW                                49.416 mW (release 1.4: 45.069 mW)
+core clock, setup at ss     12.0 ns, 5% OCV, 0.4 ns uncertainty            +0.674 ns (func, MQ loop), +9.810 ns (shift)
+one-cycle loops             +0.52 ns or more (project's own)               MQ loop +0.674 ns, stripe-column loop +1.204 ns
+hold                        every mode and corner                          +0.093 ns (shift, ff)
+SRAM input pins, hold at ff 0.10 ns or more (project's own)                +0.219 ns (func)
+clock tree at ss            4.0 ns insertion, 0.7 ns skew; 3.5 ns mean and 3.496 ns mean, 3.720 ns latest, 0.441 ns skew
+                            0.5 ns skew (project's own)
+input pins                  one buffer at each pin                         92 of 92
+outline                     at most 5,250,000 um2, 3:1 within 2%           3,965.66 x 1,321.92 um, 5,242,285 um2, 2.9999:1
+utilization                 under the ceiling of 56%                       55.16% starting
+pins                        release 1.4's sides, layers and order          176 of 176 (``make cp-pin-order``)
+spare cells                 about 1%, every logic cell within 150 um       123 clusters, 1,353 cells (2.2%); 0 of 57,607 beyond
+flow against sign-off       0.1 ns on each path class                      9 classes, largest difference 0.001 ns
+IR drop                     3%                                             0.71%
+throughput                  28.9 Msample/s                                 29.36 Msample/s
+cells                       74,000                                         51,772 synthesized, 61,123 placed (1,353 spares)
+DRC, LVS, routing, antennas clean                                          clean
+function                    bench, coverage, mutants, equivalence          release 1.4's bench at 12.0 ns on both netlists, coverage and mutants
+=========================== ============================================== ==============================================================
+
+Views of release 2.0
+--------------------
+
+The release's small views stand under ``views/compact`` and equal those of the
+clean build (``rebuilt``, 7 of 7). The ``final/`` files stand under
+``build/compact/flow``. The SPEF sums are those of the final stage from commit
+fa69654 on, which writes the open extractor's date line empty; the same clean
+checkout, moved to 31e2bd1, rebuilt the final stage to these sums and to the
+same DEF, GDS and netlists.
+
+==================================== ================================================================
+file                                 SHA-256
+==================================== ================================================================
+views/compact/millau_t1.lef          c572b4ad9673ed1593d44335a834d22ebc708ca84998b555684123442fb6512f
+views/compact/millau_t1_func_ss.lib  9874803472905ff106257148bd9047c1993c3064760de246a6f85df5cd3c2599
+views/compact/millau_t1_func_ff.lib  44f2170af225b24a02488e9cb1a4b7aa56f52de7a67e5f304c7fcaf2334e96f5
+views/compact/millau_t1_shift_ss.lib 4cb8997d04b2dd22573df19f74e70bf63db552be5aa63c1a5329a13e383e7bd4
+views/compact/millau_t1_shift_ff.lib a63192c749645b65c89cd68cd7e5531b7a4c8db4d4abda4dc950d1397f2babaa
+views/compact/millau_t1_func.sdc     e0fe48d6e8317dd29b991076664922c325c080967f70dd5c9e52a1fc2490aa0d
+views/compact/millau_t1_shift.sdc    cc8a109d97a52e49343cb09794a6d8b22b9d93f993e4e4eb1795162af3378955
+final/millau_t1.gds                  0c4d1dd0721addc0908dfc0330912954f0fa5396ff3437e9e5789bbc3cec759a
+final/millau_t1.v                    60ea34b2b1ae71b2f5ac442e57e29422450d51645d37007bac50fc266cc9c329
+final/millau_t1_power.v              6a4b6881a28dd70468db278c82f166faf84c8682faabe9a92bbf9d356e46ed83
+final/millau_t1_ss.spef              e34490196fd248ad0c98859ae41a678d1a0799add740b3bcd9481faeb00f2609
+final/millau_t1_ff.spef              b6a79c687984856df2dc585c10e7dc8162a237edf4e834ad936fad363297ab1e
+final/millau_t1.def                  d6c0ed15d953098f7e13c0c1f3809b9c7d1ccb15b2d9422a99b1f536ccdf0c4a
+==================================== ================================================================
+
+Open items of release 2.0
+-------------------------
+
+- The spare cells are 2.2% of the placed cells (123 clusters), twice the plan's
+  estimate, because the outer strips and channels of the compact outline hold
+  logic far from the band and every logic cell is kept within 150 um of a
+  cluster.
+- 18 of the 246 spare flip-flops hang on a clock leaf whose nearest register is
+  farther than another leaf's, by up to 131 um, where the tree builder grouped
+  them.
+- The mean insertion of 3.496 ns meets the 3.5 ns target by 4 ps. The
+  utilization ceiling of 56% rests on one trial route at 55.16%.
+- The place-and-route tool's timer stays 0.27 ns pessimistic on output setup in
+  the repair stages.
+- The open items of release 1.4 apply, but the hold of +0.042 ns, the insertion
+  over 3.5 ns and the unexplained flow timing, which are closed here.
+
 Release 1.4
 ===========
 

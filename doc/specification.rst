@@ -1907,7 +1907,9 @@ Each cluster holds one mix: a tie cell (``conb_1``), a two-input NAND and NOR
   flip-flops last, with its cells two padding widths apart. The cells are
   placed fixed (``FIXED`` in the DEF) and kept from repair and resizing. The
   padding sites beside each cell are placement blockages, since the legalizer
-  does not keep a fixed cell's padding free.
+  does not keep a fixed cell's padding free. The timing ECO stage removes them
+  after its last legalization, so that filler cells close the wells and
+  implants beside the spares.
 - Ties. Every input is tied low through the cluster's tie cell (net
   ``spare_cNN_tie_lo``), and every output is left open.
 - Clocks. A flip-flop with a tied clock is an unclocked register to the timer and

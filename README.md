@@ -13,28 +13,28 @@ new pin positions.
 ## Targets of release 2.0
 
 The specification's limits stand in `signoff/millau_t1_compact.limits.toml`, and the project's own targets are
-marked as such. The results come from @@RUN_SENTENCE@@
+marked as such. The results come from the sign-off run of release 2.0 with the release bars in a clean checkout of cd65841 and its own checks on the same database (run record "Release 2.0, compact outline").
 
 | target | specification | release 2.0 result |
 |---|---|---|
-| Core clock, setup | 83.3 MHz (12.0 ns) at ss with 0.4 ns uncertainty, and the project's target of at least +0.52 ns on the MQ coder's loop and the coder's stripe-column loop | @@SETUP@@ |
-| Hold | 50 ps uncertainty in every mode and corner, and the project's target of at least 0.10 ns at the SRAM input pins at ff in func | @@HOLD@@ |
+| Core clock, setup | 83.3 MHz (12.0 ns) at ss with 0.4 ns uncertainty, and the project's target of at least +0.52 ns on the MQ coder's loop and the coder's stripe-column loop | +0.674 ns (MQ loop, engine 0); stripe-column loop +1.204 ns |
+| Hold | 50 ps uncertainty in every mode and corner, and the project's target of at least 0.10 ns at the SRAM input pins at ff in func | +0.093 ns (shift, ff); SRAM inputs +0.219 ns at ff in func (`make cp-sram-hold`) |
 | Ring clock and crossings | `ring_clk` at 20 MHz, asynchronous, with crossings and asynchronous inputs bounded at 12.0 ns | met (crossings, constrained) |
-| Scan test | 25 MHz on both clock pins, with 10 ns outside the tile on `scan_*` each way | @@SHIFT@@ |
-| Port budgets | outside delays of 5.3 ns on `in_*`, 6.0 ns on `out_*` and `in_ready`, 25 ns on the ring | @@PORTS@@ |
+| Scan test | 25 MHz on both clock pins, with 10 ns outside the tile on `scan_*` each way | +9.810 ns setup at ss in shift |
+| Port budgets | outside delays of 5.3 ns on `in_*`, 6.0 ns on `out_*` and `in_ready`, 25 ns on the ring | `in_*` +2.514 ns, outputs +2.217 ns |
 | Clock tree | 4.0 ns insertion and 0.7 ns skew, and the project's targets of at most 3.5 ns mean insertion at ss and 0.5 ns skew | 3.496 ns mean, 3.720 ns latest, 0.441 ns skew at ss (`make cp-clocks`) |
 | Input pins | project's target of one buffer at every input pin | 92 of 92 (`make cp-input-pins`) |
-| Power | at most 128.3 mW on the workload at tt and 12.0 ns | @@POWER@@ |
-| Standard cells' power | project's target of at most 53.5 mW | @@CELLS@@ |
+| Power | at most 128.3 mW on the workload at tt and 12.0 ns | 119.31 mW |
+| Standard cells' power | project's target of at most 53.5 mW | 49.416 mW (`make cp-power`) |
 | Die area and outline | at most 5,250,000 um2, and the project's target of 3:1 within 2% | 3,965.66 x 1,321.92 um, 5,242,285 um2, 2.9999:1 |
 | Utilization | a recorded figure under the project's ceiling of 56% | 55.16% starting (`make cp-utilization`) |
 | Spare cells | project's target of about 1% of placed cells, with every logic cell within about 150 um of a cluster | 123 clusters, 1,353 cells, 2.2% of placed cells; 0 of 57,607 logic cells beyond 150 um (`make cp-spares`) |
-| Flow against sign-off | project's target of the flow's routed timing within 0.1 ns of sign-off's in each path class | @@CORR@@ |
-| Static IR drop | at most 3% per rail, with each SRAM counted at 6 mW | @@IR@@ |
-| Throughput | at least 28.9 Msample/s | @@THROUGHPUT@@ |
-| Size | ceiling 74,000 cells | @@SIZE@@ |
-| DRC, LVS, routing, antennas | signals up to met4, supplies up to met5 | @@DRC@@ |
-| Function | release 1.4's, under the locked bench | @@FUNCTION@@ |
+| Flow against sign-off | project's target of the flow's routed timing within 0.1 ns of sign-off's in each path class | 9 classes, largest difference 0.001 ns (run record "Timing correlation") |
+| Static IR drop | at most 3% per rail, with each SRAM counted at 6 mW | 0.71% |
+| Throughput | at least 28.9 Msample/s | 29.36 Msample/s |
+| Size | ceiling 74,000 cells | 51,772 synthesized, 61,123 placed (1,353 spares) |
+| DRC, LVS, routing, antennas | signals up to met4, supplies up to met5 | clean |
+| Function | release 1.4's, under the locked bench | release 1.4's bench at 12.0 ns on both netlists, coverage, mutants, equivalence |
 
 The targets tables of releases 1.4, 1.3 and 1.2.1 stand in the Millau-T1 release notes, Targets tables of the
 earlier releases.
@@ -43,18 +43,24 @@ earlier releases.
 
 | release | grade | outline | status | signing run |
 |---|---|---|---|---|
-| 1.1 | 75 MHz | 4,416.22 x 1,486.08 um | signed off, again at @@OLD_COMMIT@@ | `make signoff SIGNOFF_FLAGS=--record` at c2eba09 |
-| 1.2 | 75 MHz, functional ECO on 1.1 | 4,416.22 x 1,486.08 um | signed off, again at @@OLD_COMMIT@@ | the ECO half of `make signoff` at 358d601 |
+| 1.1 | 75 MHz | 4,416.22 x 1,486.08 um | signed off, again at 3ccd862 | `make signoff SIGNOFF_FLAGS=--record` at c2eba09 |
+| 1.2 | 75 MHz, functional ECO on 1.1 | 4,416.22 x 1,486.08 um | signed off, again at 3ccd862 | the ECO half of `make signoff` at 358d601 |
 | 1.2.1 | 75 MHz, 1.2's layout | 4,416.22 x 1,486.08 um | signed off | `make signoff SIGNOFF_FLAGS=--record` at 2229cd8 |
 | 1.3 | 83 MHz | 4,416.22 x 1,486.08 um | signed off, again at 3ccd862 | `make signoff-1.3 SIGNOFF_FLAGS=--record` at 359e914 |
 | 1.4 | 83 MHz, lower power | 4,416.22 x 1,486.08 um | signed off, again at 3ccd862 | `make signoff-1.4 SIGNOFF_FLAGS=--record` at d7076f3 |
-| 2.0 | 83 MHz, lower power, spare cells | 3,965.66 x 1,321.92 um | @@STATUS20@@ | @@SIGNING20@@ |
+| 2.0 | 83 MHz, lower power, spare cells | 3,965.66 x 1,321.92 um | signed off | `signoff run signoff/millau_t1_compact.toml --release` at cd65841 |
 
 ## Status
 
 **Release 2.0** takes release 1.4's RTL and function unchanged onto a compact outline, with spare cells for
 metal-only changes (Millau-T1 specification, Release 2.0, compact outline). Its pins keep release 1.4's sides,
-layers and order at new positions, so it is not a drop-in part for release 1.4. @@STATUS20_TEXT@@
+layers and order at new positions, so it is not a drop-in part for release 1.4. From a clean checkout of commit 60d4aa8 with an empty build folder, `make cp-views` built the release and
+`signoff run signoff/millau_t1_compact.toml --record` passed every check but `ir`, whose supply points still lay
+on the earlier outline. With the compact outline's own points (commit cd65841, sign-off configuration only),
+`signoff run signoff/millau_t1_compact.toml --release` gave SIGNOFF PASS in the same checkout (32 checks passed,
+faults 12 of 12, record 17 of 17) in 3,181 s, and every own check passed on the same database, the seven own
+targets among them (`make cp-own-targets`). The release's DEF, GDS and netlists equal the working tree's build
+(sums in the release notes).
 
 **Release 1.4** gates the clock of each SRAM port and of the register groups that load on few cycles (Millau-T1
 specification, Release 1.4, lower power at 83 MHz), and every input now meets one buffer at its pin. From a clean
@@ -67,16 +73,32 @@ in 383 s on an idle machine.
 **Releases 1.1 to 1.3.** Release 1.2 fixes the mask of the first block after a core reset at one `ring_clk`
 edge (Millau-T1 interface, First block after a core reset) as a scripted ECO on release 1.1's database, release
 1.2.1 adds tests of the ECO's logic and timing models of both modes, and release 1.3 meets release 1.2's RTL at
-12.0 ns on the same die and pins. From a clean checkout of commit 317d9d0, `make signoff-1.1` and
-`make signoff-1.2` side by side gave SIGNOFF PASS (31 and 32 checks) in 4,142 s, and `make signoff-1.3` gave
-SIGNOFF PASS (33 checks) in 3,859 s, every own check passing, on databases with the DEF and GDS sums of their
-release notes.
+12.0 ns on the same die and pins.
+
+**Releases 1.1 to 1.4 again.** From a clean checkout of commit 3ccd862, whose files for those releases act as the
+head's (every later change to a shared file acts only where release 2.0's settings ask for it), the four databases
+came out with the DEF and GDS sums of their release notes, as they did again from a clean checkout of fa69654,
+the flow's last change. `make signoff-1.3` and `make signoff-1.4` side by side
+gave SIGNOFF PASS (33 checks each), and `make signoff-1.1` and `make signoff-1.2` side by side SIGNOFF PASS (32
+and 33 checks), every own check passing (run record "Release 2.0, compact outline").
 
 The RTL of release 1.1 is frozen at commit 3c4f6f2, and an RTL change needs a reason from a report, a review or
 a failing test.
 
 ## Open items
 
+- Release 2.0's spare cells are 2.2% of the placed cells (123 clusters), against the plan's estimate of about 1%.
+  The compact outline's outer strips and channels hold address drivers and write-data logic far from the band,
+  and keeping every logic cell within 150 um of a cluster takes that count (`make cp-spares`).
+- 18 of release 2.0's 246 spare flip-flops hang on a clock leaf whose nearest register is farther than another
+  leaf's, by up to 131 um, where the tree builder grouped them. Moved to the nearest leaf after the tree, they
+  raised the latest clock arrival from 3.72 to 4.50 ns, over the 4.0 ns limit (run record "Trial placement of
+  release 2.0").
+- Release 2.0's mean insertion of 3.496 ns meets the 3.5 ns target by 4 ps, and its latest register sees 3.720 ns
+  at ss (`make cp-clocks`). The utilization ceiling of 56% rests on one trial route at 55.16%.
+- The place-and-route tool's timer counts an output's budget from the early clock arrival, which leaves its repair
+  stages about 0.27 ns pessimistic on output setup. The routed report and release 2.0's SPEF use the open tools
+  (run record "Timing correlation").
 - The SRAMs' share of release 1.4's saving, 15.7 mW of clock-pin power in the sign-off power run at d7076f3
   against release 1.3's 37.2 mW, is an estimate on the views' flat clock-pin energy. Without it the tile would take 136.4 mW, over the
   128.3 mW goal.
