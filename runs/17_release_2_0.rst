@@ -38,7 +38,9 @@ same DEF and GDS sums.
 
 CI (``.ci/run`` in a clean clone with an empty HOME) passed at commit 60556e7 in 721 s, with its jobs in seven
 groups side by side while three sign-off streams and a layout flow shared the machine, and at commit 60d4aa8 in
-646 s while two sign-off runs did.
+646 s while two sign-off runs did. At commit 68fb953 it passed in 638 s on an otherwise idle machine, against release
+1.4's 383 s: the release 2.0 group (synthesis, the flow to scan stitching, the early run, the equivalence proof and
+the floorplan check) shares the cores with the mutant groups, which stay the longest.
 
 What was built
 --------------

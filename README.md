@@ -96,6 +96,8 @@ a failing test.
   release 2.0").
 - Release 2.0's mean insertion of 3.496 ns meets the 3.5 ns target by 4 ps, and its latest register sees 3.720 ns
   at ss (`make cp-clocks`). The utilization ceiling of 56% rests on one trial route at 55.16%.
+- CI takes 638 s on an idle machine at commit 68fb953, over release 1.4's 383 s, since release 2.0's flow group
+  shares the cores with the mutant groups (run record "Release 2.0, compact outline").
 - The place-and-route tool's timer counts an output's budget from the early clock arrival, which leaves its repair
   stages about 0.27 ns pessimistic on output setup. The routed report and release 2.0's SPEF use the open tools
   (run record "Timing correlation").
