@@ -113,11 +113,13 @@ Engines and tags
 Blocks are numbered in start order from 0 after a core reset, modulo 256, and
 the number is the block's tag. Each block goes to the next enabled engine after
 the one that took the previous block, and the first block after a core reset goes
-to the lowest-numbered enabled engine. The engine mask (``CONTROL[2:0]``) is
-sampled on the block's first beat, and a change does not affect an open block. The
-tile waits, with ``in_ready`` low, until that engine can take the block. With no
-engine enabled no block starts, and ``in_ready`` is low whenever no block is
-open.
+to the lowest-numbered enabled engine. A block starts when its first beat is
+passed on to its engine, which can be some cycles after the beat was taken (after
+a cut, or while the engine bus is busy). The engine mask (``CONTROL[2:0]``) is
+sampled and ``BLOCKS_IN`` counts the block at that start, and a change of the mask
+does not affect an open block. The tile waits, with ``in_ready`` low, until that
+engine can take the block. With no engine enabled no block starts, and
+``in_ready`` is low whenever no block is open.
 
 ``in_ready`` is low:
 
@@ -163,9 +165,9 @@ trailer     0000       1          0              trailer    0
 
 On a data beat the first codeword byte is in bits 31:24. Each data beat of a
 block except its last has ``out_keep`` = 1111, and the last has 1000, 1100, 1110
-or 1111. ``out_first`` is high on the first beat of the block, whatever its kind.
-A block with P = 0 has the trailer as its only beat, with ``out_first`` and
-``out_last`` both high.
+or 1111. Bytes of ``out_data`` outside ``out_keep`` are free. ``out_first`` is
+high on the first beat of the block, whatever its kind. A block with P = 0 has
+the trailer as its only beat, with ``out_first`` and ``out_last`` both high.
 
 A receiver must drop any unfinished codeword and pass records that it holds
 under a tag when a beat with ``out_first`` arrives under that tag. After a core
@@ -274,10 +276,14 @@ address name         access reset        meaning
                                          [4] ring frame error
 ======= ============ ====== ============ ==============================================================
 
-An engine is busy while it holds a block that is loaded, being coded or being
-sent. ``BLOCKS_IN`` counts blocks at their first beat, ``BLOCKS_OUT`` counts
+An engine is busy from the first beat of a block that reaches it until that
+block's trailer has left it for the merger, where the trailer can still wait.
+``BLOCKS_IN`` counts each block at its start, ``BLOCKS_OUT`` counts
 trailer beats taken, and ``BYTES_OUT`` counts codeword bytes taken (the ones in
-``out_keep``). The counters wrap at 2^32. Writing 1 to a bit of ``ERRORS``
+``out_keep``). The counters wrap at 2^32. The table shows ``ENGINES`` = 3.
+``CONTROL`` and ``STATUS`` hold one enable and one busy bit for each of the
+``ENGINES`` engines, ``CONTROL`` resets with every engine enabled (0x00000003 with
+two engines), and the bits above read 0. Writing 1 to a bit of ``ERRORS``
 clears it. ``STATUS[9]`` is set after a ring reset, because the reset value of
 ``CONTROL`` is then sent to the core. ``STATUS[8]`` follows the rule of First
 block after a core reset. The reset value of ``STATUS`` is the one read after a
@@ -293,8 +299,10 @@ Control and status crossings
 ----------------------------
 
 ``CONTROL`` is held in the ring domain and copied into the core by a four-phase
-request and acknowledge, with the value held while the request is up. A transfer
-takes about 0.5 us. A transfer starts, once no other is in flight:
+request and acknowledge, with the value held while the request is up. The core
+takes a transfer's value within seven ``ring_clk`` cycles of the edge at which the
+transfer starts (0.35 us at 20 MHz), and uses it from the next block start. A
+transfer starts, once no other is in flight:
 
 - after a write to ``CONTROL``
 - at the fixing edge after a core reset or a ring reset (First block after a core
@@ -305,8 +313,7 @@ starts, so a write that completes at that edge travels with it. A write to
 ``CONTROL`` during a transfer marks it pending, and the latest value is sent
 after the acknowledge. ``STATUS[9]`` is high from the write until the request of
 the transfer that carries it is acknowledged, and while the request of any
-transfer is up, the marked one after a reset included. The core uses a new mask from the
-next block start after the transfer.
+transfer is up, the marked one after a reset included.
 
 Status comes back the other way. The core side takes a snapshot of the busy bits,
 the counters and the error events since the last snapshot, and transfers it with
@@ -379,8 +386,10 @@ the value that ``CONTROL`` holds after the edge, marked as the first block's
 mask, and ``STATUS[8]`` falls. The marked transfer also carries a pending value
 and clears the pending mark. The core raises ``in_ready`` only after it has
 taken a marked transfer while ready, and uses that mask for the first block.
-From the release to ``in_ready`` takes about 0.5 us, and about 0.5 us more when a
-transfer is in flight at the release.
+From the first ``clk`` edge that samples ``rst_n`` high to ``in_ready`` takes 21 to
+23 ``clk`` cycles and two or three ``ring_clk`` cycles (0.35 to 0.43 us at 12.0 ns
+and 20 MHz). A transfer in flight at the release must end before the fixing
+edge, which adds at most seven ``ring_clk`` cycles (0.35 us at 20 MHz).
 
 - A write that completes before the fixing edge, or at it, is carried by the
   marked transfer and applies from the first block after the reset. One that
@@ -474,8 +483,8 @@ a ring read during a core reset                        STATUS[8] reads 1 from at
                                                        the release.
 a ring write to CONTROL during a core reset            the value reaches the first block after the reset, and in_ready
                                                        stays low until it has arrived.
-a new mask arriving in the cycle in which a block      the block is dealt by the old mask, and the next block by the new
-starts                                                 one.
+a new mask arriving in the cycle of a block's start    the block is dealt by the old mask, and the next block by the new
+                                                       one.
 core and ring reset at the same time                   each domain behaves as for its reset alone, and after power-on the
                                                        order of the releases is free. The core waits, with in_ready low,
                                                        for the mask fixed after both releases: the reset value of

@@ -982,6 +982,9 @@ is release 1.2's. Throughput therefore scales with the clock, and the goal is
 
    26.0 Msample/s x 13.333 ns / 12.0 ns = 28.9 Msample/s
 
+The bench measures the sustained figure on the workload run, over the blocks
+after the third, from the third block's trailer to the last.
+
 A block of 12 planes still takes T(12) = 8,704 cycles, now 104.4 us. One engine
 then codes 9.80 Msample/s, and three engines give 29.41 Msample/s. The goal
 allows
@@ -1802,8 +1805,9 @@ Utilization
 -----------
 
 The 44% of the requirements fixed the outline of releases 1.0 to 1.4 and stays
-with them. Here the outline is set by its goal, so the starting utilization is a
-recorded figure under a ceiling. With release 1.4's netlist, the scan flops and
+with them. Here the outline is set by the die-area goal instead, so the compact
+outline misses the requirements' 44%, and the starting utilization is held under
+a ceiling of the project's own. With release 1.4's netlist, the scan flops and
 the spare cells it is 55.16% (2,829,363 um2 of instances over the core, ``make
 cp-utilization``). The placement density of 0.55 and the 40 um channels were
 proven at 44%, so the ceiling comes from a trial global route of this floorplan
@@ -1914,10 +1918,9 @@ Each cluster holds one mix: a tie cell (``conb_1``), a two-input NAND and NOR
   ``spare_cNN_tie_lo``), and every output is left open.
 - Clocks. A flip-flop with a tied clock is an unclocked register to the timer and
   fails the constraint checks. Each spare flip-flop therefore joins the core
-  clock at the floorplan, and once the tree stands it moves to the leaf net of
-  the free tree whose nearest register is nearest to it. Leaves behind a clock
-  gate are passed over. D and SCD are tied low and SCE is tied low, so each is a
-  timed sink with constant data.
+  clock at the floorplan and stays on the leaf net of the free tree that the
+  tree builder gives it. D and SCD are tied low and SCE is tied low, so each is
+  a timed sink with constant data.
 - Names. Every spare's name begins with ``spare_`` (``spare_c07_xor2``). The scan
   stitcher and the chain count leave them out by name.
 - Use. A metal-only change rewires a spare where it stands. Its frozen table
@@ -1927,9 +1930,10 @@ Each cluster holds one mix: a tie cell (``conb_1``), a two-input NAND and NOR
 
 ``make cp-spares`` checks the final database: every cluster complete, fixed and
 unchanged since the floorplan, its inputs on its tie net and its outputs open,
-each flip-flop on its nearest leaf net of the free tree, no spare on a scan
-chain, and every logic cell within 150 um of a complete cluster. The integration
-notes list the clusters and their locations.
+each flip-flop on a leaf net of the free tree, no spare on a scan chain, and
+every logic cell within 150 um of a complete cluster. For each flip-flop it
+reports how much nearer another leaf's register is than its own leaf's. The
+integration notes list the clusters and their locations.
 
 Targets of the release
 ----------------------
