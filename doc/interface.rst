@@ -78,8 +78,9 @@ A block starts only on a beat with ``in_first`` and ends on the first of:
 - its 256th beat
 - a beat with ``in_first``, which then starts the next block
 
-A block that ends early is padded with zero beats (coefficient 0) up to 256,
-and ``in_ready`` is low while the zero beats are added. Beats that arrive while no
+A block that ends early is padded with zero beats (coefficient 0) up to 256.
+``in_ready`` is low from the cycle after the beat that ends a block early until
+the zero beats have been added. Beats that arrive while no
 block is open are dropped. Each such case is reported in the trailer of the
 block concerned and in the sticky ``ERRORS`` register:
 
@@ -408,8 +409,10 @@ edge, which adds at most seven ``ring_clk`` cycles (0.35 us at 20 MHz).
   16-cycle wait, so the core takes it unready and ignores its mark, and the mask
   is fixed again after the release. The wait covers a ``ring_clk`` of 10 MHz or
   faster.
-- The synchronizers, ``control_mask`` and the mark are not reset, so a reset of
-  either domain never changes the held word under the other's capture.
+- The synchronizers, ``control_mask`` and the mark are not reset, and after a
+  core reset the core takes its first status snapshot only once the 16-cycle
+  wait has run. A reset of either domain therefore never changes a held word
+  under the other's capture.
 - ``STATUS[8]`` reads 0 whenever the core holds a mask, as the ring node sees it.
   This matters only after a ring reset alone.
 
