@@ -26,6 +26,11 @@ sources_t1_distributor_tb="rtl/t1_reset_sync.sv rtl/t1_distributor.sv"
 sources_t1_merger_tb="rtl/t1_merger.sv"
 sources_t1_ring_node_tb="rtl/t1_sync.sv rtl/t1_reset_sync.sv rtl/t1_ring_core.sv rtl/t1_ring_node.sv"
 sources_t1_ring_node_eco1_tb="$sources_t1_ring_node_tb"
+sources_t1_distributor_ready_tb="rtl/t1_reset_sync.sv rtl/t1_clock_gate.sv rtl/t1_distributor.sv"
+sources_t1_crossing_timing_tb="$sources_t1_ring_node_tb"
+
+# Models from the repository itself, such as the kit's clock gate cell
+models_t1_distributor_ready_tb="tests/unit/coder/clock_gate_cell_model.sv"
 
 # The ring node benches run in well under a second, so their C++ is built
 # without optimization, which halves the build.
@@ -45,6 +50,10 @@ for bench in $benches; do
   sources=""
   for file in ${!sources_name}; do
     sources="$sources $source_root/$file"
+  done
+  models_name=models_$bench
+  for file in ${!models_name:-}; do
+    sources="$sources $root/$file"
   done
 
   options_name=options_$bench
