@@ -19,6 +19,7 @@ include tools/grade_83mhz.mk
 include flow/low_power.mk
 include tools/low_power.mk
 include flow/compact.mk
+include tools/compact.mk
 
 .PHONY: all test ci model-test cases cases-check unit bench mutants signoff signoff-checks clean
 
@@ -103,7 +104,7 @@ eco1-signoff-checks: eco1-views eco1-equiv eco1-reset-rtl eco1-first-mask eco1-m
 # the copies and netlists that several of them read are built. Every tool keeps its own thread count. CI keeps, for
 # the earlier releases, the jobs that a change to a shared script or bench can break; the runs of their frozen
 # sources against the locked bench are left to make mutants, eco1-bench and 83mhz-bench.
-CI_GROUPS := ci-1.1 ci-1.2 ci-1.3 ci-1.4-bench ci-1.4-proof ci-1.4-flow ci-2.0
+CI_GROUPS := ci-1.1 ci-1.2 ci-1.3 ci-1.4-bench ci-1.4-proof ci-1.4-flow ci-2.1-bench ci-2.1-flow
 
 .PHONY: ci-shared $(CI_GROUPS)
 
@@ -133,19 +134,22 @@ ci-1.4-proof:
 ci-1.4-flow:
 	$(MAKE) -j1 lp-early lp-equiv lp-check-floorplan
 
-# Release 2.0 has release 1.4's RTL, which the groups above cover; its own flow runs through scan stitching.
-ci-2.0:
+# Release 2.1's sources under the locked bench, the reset and unit benches, and its flow through scan stitching.
+ci-2.1-bench:
+	$(MAKE) -j1 cp-bench cp-reset-rtl cp-unit cp-unit-before cp-first-mask
+
+ci-2.1-flow:
 	$(MAKE) -j1 cp-early cp-equiv cp-check-floorplan
 
 # SIGN-OFF
 # Release 1.1's database, the ECO of release 1.2 on it, the 83 MHz grade of release 1.3, its lower-power release
-# 1.4 and the compact release 2.0, each with its own sign-off configuration and own checks. The databases are built
+# 1.4 and the compact release 2.1, each with its own sign-off configuration and own checks. The databases are built
 # first, one after the other, and two sign-off runs then go side by side, each at SIGNOFF_CORES threads.
-.PHONY: signoff-databases signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-2.0
+.PHONY: signoff-databases signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-2.1
 
 signoff:
 	$(MAKE) -j1 signoff-databases
-	$(MAKE) -j2 signoff-2.0 signoff-1.4
+	$(MAKE) -j2 signoff-2.1 signoff-1.4
 	$(MAKE) -j2 signoff-1.3 signoff-1.2
 	$(MAKE) -j1 signoff-1.1
 
@@ -164,7 +168,7 @@ signoff-1.3: 83mhz-signoff
 
 signoff-1.4: lp-signoff
 
-signoff-2.0: cp-signoff
+signoff-2.1: cp-signoff
 
 signoff-checks: utilization clocks clock-segments sram-slew check-reset check-scan check-rules escapes check-abstract \
   check-model shift-timing

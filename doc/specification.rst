@@ -12,8 +12,10 @@ contains three code-block engines and nine SRAM macros. The tile comes in two
 speed grades with the same outline and pins, the 75 MHz grade (releases 1.1 and
 1.2) and the 83 MHz grade (release 1.3, see 83 MHz speed grade below). Release 1.4
 is the 83 MHz grade with its power recovered (see Release 1.4, lower power at
-83 MHz below), and release 2.0 puts release 1.4 on a compact outline with spare
-cells (see Release 2.0, compact outline below).
+83 MHz below), release 2.0 puts release 1.4 on a compact outline with spare
+cells (see Release 2.0, compact outline below), and release 2.1 repairs its input
+ready and its status snapshot (see Release 2.1, input ready and status snapshot
+below).
 
 The ports and registers are specified in the Millau-T1 interface.
 
@@ -1993,3 +1995,77 @@ Differences from release 1.4
   extractor.
 - RTL, constraints, the manufacturability rules, the power grid's pitches and
   the trunk's structure are release 1.4's.
+
+Release 2.1, input ready and status snapshot
+============================================
+
+Release 2.1 is release 2.0 with two repairs of the RTL, in ``rtl_compact/``,
+laid out again by release 2.0's flow and settings on the same outline and pins.
+Its limits, constraints and abstract pins are release 2.0's, and the rest of this
+specification, release 2.0's section included, applies except where this section
+says otherwise.
+
+Input ready
+-----------
+
+The distributor registers ``in_ready`` from the state that the input slice and
+the framer take at the next edge. A beat that ends a block changes the framing
+state only when it leaves the main register for the engine bus, which can be
+many cycles after it was taken, for example behind the loader's 16-cycle write.
+The ready term therefore also looks at the beat that the main register will hold,
+and keeps ``in_ready`` low while that beat belongs to the open block and ends it:
+
+- a beat with ``in_last`` before the 256th beat, since zero beats follow
+- the 256th beat while no engine is enabled, since no block can start after it
+
+The 256th beat with an engine enabled leaves ``in_ready`` high, so that blocks
+still follow back to back at the full rate. ``in_ready`` is then low from the
+cycle after the beat that ends a block early until the zero beats have been
+added, and no beat is taken while no engine is enabled and no block is open
+(Millau-T1 interface, Block framing and Engines and tags).
+
+Status snapshot after a core reset
+----------------------------------
+
+The core reset clears ``status_req`` at E4, and the snapshot words keep their
+value. The ring node can still act on the request from before the reset: its
+first synchronizer stage may have sampled it up to the crossing bound d after E4,
+and it captures two ``ring_clk`` edges later. The core therefore loads no snapshot
+after a reset until the 16-cycle wait has run, on the counter that also gates
+``core_ready``. With the shortest reset R4 comes at least seven cycles after E4
+(Interface bounds at 12.0 ns), and the first load comes at the 15th edge after R4.
+The stale capture then falls before that load for every ``ring_clk`` with
+
+::
+
+   2 x T_ring + d < (7 + 15) x T_clk,   d <= T_clk
+   T_ring < 10.5 x T_clk = 126 ns at 12.0 ns (7.9 MHz), 140 ns at 13.333 ns (7.1 MHz)
+
+At 10 MHz the worst case has 52 ns to spare at 12.0 ns. The first snapshot after
+a core reset therefore comes 15 cycles (0.18 us) later than in release 2.0.
+
+A ring reset needs no such wait. The ring node stays in reset for at least eight
+``ring_clk`` cycles, so its synchronizer has taken the core's current request
+before it captures again. In the other direction the core takes a control
+transfer within three ``clk`` cycles of seeing the request, long before the ring
+node can load a new mask, which it does only after it has seen the acknowledge
+fall.
+
+The unit bench ``t1_crossing_timing_tb`` runs the ring node and the core side
+with both reset synchronizers at real clock periods (12.0 ns with ``ring_clk`` at
+20, 16 and 10 MHz, and 13.333 ns with 20 and 16 MHz), with 2,000 core resets of
+eight cycles in each (also 2,000 of 16 cycles at 10 MHz), ring resets and
+overlapping resets. It checks that every capture, in either direction, takes a
+word held for at least 12.0 ns, the crossing bound. The bench
+``t1_distributor_ready_tb`` checks the ready rules of the distributor cycle by
+cycle. Both fail on release 2.0's sources (``make cp-unit-before``).
+
+Differences from release 2.0
+----------------------------
+
+- The distributor's ready term and the core's snapshot wait, above. Every other
+  source file is release 2.0's.
+- ``ID[11:8]`` still reads revision 2, since the locked bench expects it, so
+  software cannot tell release 2.1 from releases 1.2 to 2.0 by the ID.
+- The layout is a new run of release 2.0's flow. Its figures stand in the
+  release notes.

@@ -1,20 +1,24 @@
-# 83 MHZ LOW-POWER TILE ON A COMPACT OUTLINE (RELEASE 2.0)
-# Release 1.4's sources in rtl_83mhz_low_power/, unchanged, under the grade's constraints, on an outline derived
-# from the die-area goal, with release 1.4's pins in their order at new positions and spare cells. The release
-# runs the flow in its own build folder with its own settings file (flow/settings_compact.tcl); every setting that
-# it adds is read only where that file names it, so releases 1.1 to 1.4 rebuild as before.
-CP_DIR := build/compact
+# 83 MHZ LOW-POWER TILE ON A COMPACT OUTLINE (RELEASE 2.1)
+# Release 1.4's sources with the input-ready and status-snapshot repairs in rtl_compact/, under the grade's
+# constraints, on an outline derived from the die-area goal, with release 1.4's pins in their order at new positions
+# and spare cells. The release runs the flow in its own build folder with its own settings file
+# (flow/settings_compact.tcl); every setting that it adds is read only where that file names it, so releases 1.1 to
+# 1.4 rebuild as before.
+# Release 2.0, which has release 1.4's sources, rebuilds with CP_SOURCES=rtl_83mhz_low_power CP_DIR=build/compact_2_0.
+CP_SOURCES ?= rtl_compact
+CP_DIR ?= build/compact
 CP_FLOW := $(CP_DIR)/flow
 CP_CONFIG := signoff/millau_t1_compact.toml
 CP_FINAL := $(CP_FLOW)/final
 CP_SETTINGS := flow/settings_compact.tcl
-CP_MAKE = $(MAKE) FLOW_DIR=$(CP_FLOW) RTL="$(LP_RTL)" CONFIG=$(CP_CONFIG) CHECK_DIR=$(CP_DIR)/checks \
+CP_RTL := $(sort $(wildcard $(CP_SOURCES)/*.sv))
+CP_MAKE = $(MAKE) FLOW_DIR=$(CP_FLOW) RTL="$(CP_RTL)" CONFIG=$(CP_CONFIG) CHECK_DIR=$(CP_DIR)/checks \
   FUNC_SDC=constraints/83mhz/func.sdc SHIFT_SDC=constraints/83mhz/shift.sdc \
-  GRADE_SETTINGS=$(CP_SETTINGS) RESET_RTL="$(LP_RTL)" SCAN_LEFT_OUT='[ ]spare_' \
+  GRADE_SETTINGS=$(CP_SETTINGS) RESET_RTL="$(CP_RTL)" SCAN_LEFT_OUT='[ ]spare_' \
   RESET_BENCH=$(ECO1_SRC)/tests/reset/millau_t1_reset_tb.sv SCAN_BENCH=$(ECO1_SRC)/tests/scan/millau_t1_scan_tb.sv
 
 .PHONY: cp-synth cp-floorplan cp-place-global cp-place cp-timing cp-routed-timing cp-finish cp-views cp-copy-views \
-  cp-early cp-equiv cp-check-floorplan cp-utilization cp-picture cp-placed-picture cp-shift-timing cp-clocks
+  cp-early cp-equiv cp-reset-rtl cp-bench cp-check-floorplan cp-utilization cp-picture cp-placed-picture cp-shift-timing cp-clocks
 
 cp-synth: eco1-src
 	$(CP_MAKE) synth
@@ -50,6 +54,12 @@ cp-early: eco1-src
 
 cp-equiv: eco1-src
 	$(CP_MAKE) equiv
+
+cp-reset-rtl: eco1-src
+	$(CP_MAKE) check-reset-rtl
+
+cp-bench: eco1-src
+	$(SIGNOFF) run $(CP_CONFIG) --only lock,design,bench --out build/signoff/cp_bench
 
 cp-check-floorplan: eco1-src
 	$(CP_MAKE) check-floorplan
@@ -137,7 +147,7 @@ cp-own-targets:
 	  --insertion-max 3.5 --skew-max 0.5 --input-pins $(CP_DIR)/input_pins.txt --power $(CP_DIR)/power_breakdown.txt \
 	  --cells-max-mw $(CP_CELLS_MAX_MW) $(addprefix --allow-miss ,$(CP_ALLOWED_MISSES)) --out $(CP_DIR)/own_targets.txt
 
-cp-signoff-checks: cp-views lp-reset-rtl lp-first-mask lp-unit
+cp-signoff-checks: cp-views cp-reset-rtl cp-first-mask cp-unit cp-unit-before
 	$(CP_MAKE) check-floorplan clocks clock-segments sram-slew check-reset check-scan check-rules escapes check-abstract \
 	  check-model shift-timing routed-timing
 	$(MAKE) -j1 cp-spares cp-sram-hold cp-gate-checks cp-input-pins cp-power cp-pin-order

@@ -1,7 +1,7 @@
-# Millau-T1 tile, release 2.0: release 1.4's function, grade and power goal on a compact outline with spare cells,
-# judged against its own locked limits.
+# Millau-T1 tile, release 2.1: release 1.4's function with the input-ready and status-snapshot repairs, grade and
+# power goal on a compact outline with spare cells, judged against its own locked limits.
 include = ["signoff/millau_t1_compact.limits.toml", "signoff/power_sources_compact.toml"]
-design = "design_83mhz_low_power.json"
+design = "design_compact.json"
 
 [vars]
 flow = "build/compact/flow"
@@ -133,12 +133,31 @@ reason = "lockup latch where a scan chain passes from ring_clk flops to clk flop
 
 # REGISTERS THAT SYNTHESIS SIMPLIFIED
 [[retimed]]
-registers = ["g_engine*.u_engine.u_mq.context_mps*", "g_engine*.u_engine.u_mq.loop_mps*", "g_engine*.u_engine.u_mq.a_reg*"]
-reason = "synthesis simplifies the MQ coder's context table and interval register with states that no block reaches from reset; the equivalence proof from reset shows the netlist equal to the RTL"
+registers = [
+  "g_engine*.u_engine.u_mq.context_mps[0]",
+  "g_engine*.u_engine.u_mq.context_mps[1]",
+  "g_engine*.u_engine.u_mq.context_mps[2]",
+  "g_engine*.u_engine.u_mq.context_mps[3]",
+  "g_engine*.u_engine.u_mq.context_mps[4]",
+  "g_engine*.u_engine.u_mq.context_mps[5]",
+  "g_engine*.u_engine.u_mq.context_mps[6]",
+  "g_engine*.u_engine.u_mq.context_mps[7]",
+  "g_engine*.u_engine.u_mq.context_mps[8]",
+  "g_engine*.u_engine.u_mq.context_mps[10]",
+  "g_engine*.u_engine.u_mq.context_mps[11]",
+  "g_engine*.u_engine.u_mq.context_mps[12]",
+  "g_engine*.u_engine.u_mq.context_mps[13]",
+  "g_engine*.u_engine.u_mq.context_mps[14]",
+  "g_engine*.u_engine.u_mq.context_mps[15]",
+  "g_engine*.u_engine.u_mq.context_mps[16]",
+  "g_engine*.u_engine.u_mq.context_mps[17]",
+  "g_engine*.u_engine.u_mq.context_mps[18]",
+  "g_engine*.u_engine.u_mq.loop_mps1", "g_engine*.u_engine.u_mq.loop_mps2"]
+reason = "synthesis simplifies the MQ coder's context table and the two-symbol loop's MPS registers with states that no block reaches from reset, so these next states differ from the RTL's; context_mps[9] and every other register, the interval register a_reg among them, are proved, and the equivalence proof from reset shows the netlist equal to the RTL"
 
 # FAULTS
-# The faults that release 1.4 plants, on this release's database, constraints and sources, and two of its own: a
-# spare flip-flop joined to a scan chain, and a die over the area goal.
+# The faults that release 1.4 plants, on this release's database, constraints and sources, and four of its own: a
+# spare flip-flop joined to a scan chain, a die over the area goal, and each repair of release 2.1 undone.
 [[fault]]
 name = "reserved_track_wire"
 build = "python3 tests/faults/reserved_track_wire.py build/compact/flow/final/millau_t1.def"
@@ -176,16 +195,16 @@ needs = ["build/compact/flow/final/millau_t1.def", "build/compact/flow/final/mil
 
 [[fault]]
 name = "control_valid_no_reset"
-patch = "tests/faults/83mhz_low_power/control_valid_no_reset.patch"
+patch = "tests/faults/compact/control_valid_no_reset.patch"
 build = "make eco1-src"
-command = "make lp-reset-rtl"
+command = "make cp-reset-rtl"
 says = "RESET FAIL: control outputs unknown after reset"
 
 [[fault]]
 name = "control_req_no_reset"
-patch = "tests/faults/83mhz_low_power/control_req_no_reset.patch"
+patch = "tests/faults/compact/control_req_no_reset.patch"
 build = "make eco1-src"
-command = "make lp-reset-rtl"
+command = "make cp-reset-rtl"
 says = "RESET FAIL: in_ready never rose after reset"
 
 # The fixing edge loses a CONTROL write that completes at that edge, and the core takes the mark of a transfer
@@ -195,20 +214,20 @@ says = "RESET FAIL: in_ready never rose after reset"
 # first-mask bench at the grade's period fails on it in every run (carry), so it judges that fault here.
 [[fault]]
 name = "fix_drops_write"
-patch = "tests/faults/83mhz_low_power/fix_drops_write.patch"
+patch = "tests/faults/compact/fix_drops_write.patch"
 build = "make eco1-src"
-command = "make lp-first-mask"
+command = "make cp-first-mask"
 says = "FIRST_MASK FAIL early: carry="
 
 [[fault]]
-patch = "tests/faults/83mhz_low_power/stale_first_mark.patch"
+patch = "tests/faults/compact/stale_first_mark.patch"
 build = "make eco1-src"
 fails = "bench:run/test=first_mask"
 
 # A port gate that drops the trailing deselecting edge leaves the macro's wordline on after an access. The bench's
 # SRAM model acts only on clock edges, so only the wrappers' assertions see it; they fail it in every run.
 [[fault]]
-patch = "tests/faults/83mhz_low_power/gate_without_trailing_edge.patch"
+patch = "tests/faults/compact/gate_without_trailing_edge.patch"
 fails = "bench:run/test=workload"
 
 [[fault]]
@@ -224,6 +243,23 @@ build = "python3 tests/faults/die_over_goal.py build/compact/flow/5_scan_stitch.
 command = "BUILD_DIR=build/compact/flow GRADE_SETTINGS=flow/settings_compact.tcl openroad -exit -no_splash scripts/check_floorplan.tcl"
 says = "over 5250000.0 um2"
 needs = ["build/compact/flow/5_scan_stitch.def", "build/compact/flow/3_scan_swap.def", "build/compact/flow/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef", "build/compact/flow/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"]
+
+# The distributor takes a beat while the beat that ends a block early still waits in its input slice, and the core
+# loads a status snapshot at once after its reset, while the ring node can still capture on the earlier request.
+# The locked bench passes both, so the unit benches of the repairs judge them.
+[[fault]]
+name = "ready_after_ending_beat"
+patch = "tests/faults/compact/ready_after_ending_beat.patch"
+build = "make eco1-src"
+command = "make cp-unit CP_UNIT_BENCH=t1_distributor_ready_tb"
+says = "t1_distributor_ready_tb: FAIL"
+
+[[fault]]
+name = "snapshot_without_wait"
+patch = "tests/faults/compact/snapshot_without_wait.patch"
+build = "make eco1-src"
+command = "make cp-unit CP_UNIT_BENCH=t1_crossing_timing_tb"
+says = "t1_crossing_timing_tb: FAIL"
 
 # HAND-OFF VIEWS
 # The release's views stand in views/compact: the abstract, the constraints of both modes and the timing models of
