@@ -129,8 +129,27 @@ reason = "lockup latch where a scan chain passes from ring_clk flops to clk flop
 
 # REGISTERS THAT SYNTHESIS SIMPLIFIED
 [[retimed]]
-registers = ["g_engine*.u_engine.u_mq.context_mps*", "g_engine*.u_engine.u_mq.loop_mps*", "g_engine*.u_engine.u_mq.a_reg*"]
-reason = "synthesis simplifies the MQ coder's context table and interval register with states that no block reaches from reset; the equivalence proof from reset shows the netlist equal to the RTL"
+registers = [
+  "g_engine*.u_engine.u_mq.context_mps[0]",
+  "g_engine*.u_engine.u_mq.context_mps[1]",
+  "g_engine*.u_engine.u_mq.context_mps[2]",
+  "g_engine*.u_engine.u_mq.context_mps[3]",
+  "g_engine*.u_engine.u_mq.context_mps[4]",
+  "g_engine*.u_engine.u_mq.context_mps[5]",
+  "g_engine*.u_engine.u_mq.context_mps[6]",
+  "g_engine*.u_engine.u_mq.context_mps[7]",
+  "g_engine*.u_engine.u_mq.context_mps[8]",
+  "g_engine*.u_engine.u_mq.context_mps[10]",
+  "g_engine*.u_engine.u_mq.context_mps[11]",
+  "g_engine*.u_engine.u_mq.context_mps[12]",
+  "g_engine*.u_engine.u_mq.context_mps[13]",
+  "g_engine*.u_engine.u_mq.context_mps[14]",
+  "g_engine*.u_engine.u_mq.context_mps[15]",
+  "g_engine*.u_engine.u_mq.context_mps[16]",
+  "g_engine*.u_engine.u_mq.context_mps[17]",
+  "g_engine*.u_engine.u_mq.context_mps[18]",
+  "g_engine*.u_engine.u_mq.loop_mps1", "g_engine*.u_engine.u_mq.loop_mps2"]
+reason = "synthesis simplifies the MQ coder's context table and the two-symbol loop's MPS registers with states that no block reaches from reset, so these next states differ from the RTL's; context_mps[9] and every other register, the interval register a_reg among them, are proved, and the equivalence proof from reset shows the netlist equal to the RTL"
 
 # FAULTS
 [[fault]]
