@@ -75,10 +75,11 @@ foreach iterm [$root_net getITerms] {
 }
 
 # A region with only a few sinks gets no tap of its own, since the tree builder leaves so small a net unbalanced;
-# they join the neighbouring slice.
+# they join the neighbouring slice. Where the settings give row_end_taps 0, the row ends always join it.
 set least_sinks 32
+set own_row_end_taps [expr {[info exists row_end_taps] ? $row_end_taps : 1}]
 foreach {region neighbour} [list west engine0 east engine[expr {[llength $keys] - 1}]] {
-  if {[dict exists $sinks $region] && [llength [dict get $sinks $region]] < $least_sinks} {
+  if {[dict exists $sinks $region] && (!$own_row_end_taps || [llength [dict get $sinks $region]] < $least_sinks)} {
     dict lappend sinks $neighbour {*}[dict get $sinks $region]
     dict unset sinks $region
   }

@@ -51,6 +51,10 @@ set tap_tree_options {-tree_buf sky130_fd_sc_hd__clkbuf_16}
 # The tap balance adds a buffer only where a tap's mean is 0.15 ns early. At 0.1 ns the smallest buffer that fit
 # overshot the latest tap by more than the gap it closed.
 set tap_balance_ns 0.15
+# The row ends are 90 and 76 um wide, beside an engine slice. With 253 sinks at the east row end, a tap of its own
+# moved the branch point 307 um east and lifted the mean insertion from about 3.5 to 3.77 ns at ss, so the row
+# ends join their neighbouring slice's tap.
+set row_end_taps 0
 
 # GLOBAL ROUTE
 # The band is a third lower than in the earlier releases. With release 1.4's 0.05 on met3, one gcell edge of
