@@ -231,6 +231,28 @@ set gated_options [expr {[info exists gated_tree_options] ? $gated_tree_options 
 set tap_options [expr {[info exists tap_tree_options] ? $tap_tree_options : {}}]
 clock_tree_synthesis {*}$tree_options {*}$gated_options -clk_nets [lmap net $gated_nets { $net getName }]
 clock_tree_synthesis {*}$tree_options {*}$tap_options -clk_nets [lmap net [concat [dict values $tap_nets] [list $ring_net]] { $net getName }]
+
+# RING CLOCK ROOT AT ITS PIN
+# Where the settings give ring_root_at_pin, a root buffer of the ring_clk tree that the tree builder placed farther
+# than port_buffer_reach from the pin moves into the rows at the pin, so that the pin meets one buffer as every
+# other input does. The detailed placement below legalizes it.
+if {[info exists ring_root_at_pin] && $ring_root_at_pin} {
+  set ring_port [$block findBTerm ring_clk]
+  set roots [$ring_net getITerms]
+  if {[llength $roots] != 1} { error "ring_clk drives [llength $roots] pins, not one root buffer" }
+  set root [[lindex $roots 0] getInst]
+  set pin [$ring_port getBBox]
+  set root_box [$root getBBox]
+  set far [expr {hypot([$root_box xMin] - [$pin xCenter], [$root_box yMin] - [$pin yCenter]) / double($dbu)}]
+  if {$far > $port_buffer_reach} {
+    set master [$root getMaster]
+    set x [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax] - [$master getWidth])}]
+    $root setLocation $x [expr {[$pin yCenter] - [$master getHeight] / 2}]
+    $root setPlacementStatus PLACED
+    $root setDoNotTouch 1
+    puts [format "ring_clk root %s moved to its pin from %.1f um" [$root getName] $far]
+  }
+}
 estimate_parasitics -placement
 
 # TAP BALANCE

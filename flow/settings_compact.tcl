@@ -55,6 +55,8 @@ set tap_balance_ns 0.15
 # moved the branch point 307 um east and lifted the mean insertion from about 3.5 to 3.77 ns at ss, so the row
 # ends join their neighbouring slice's tap.
 set row_end_taps 0
+# On release 2.1's placement the tree builder put the ring_clk root 75 um from the pin, where the pin saw 16.9 fF.
+set ring_root_at_pin 1
 
 # GLOBAL ROUTE
 # The band is a third lower than in the earlier releases. With release 1.4's 0.05 on met3, one gcell edge of
