@@ -142,8 +142,10 @@ proc next_scan_pin {net} {
     set pin [[$iterm getMTerm] getName]
     if {[$iterm isOutputSignal]} continue
     if {$pin eq "SCD" || ([string match *dlxtn* [$master getName]] && $pin eq "D")} { lappend found $iterm }
-    if {[regexp {__(buf|dlygate|clkbuf)} [$master getName]]} {
-      set output [[[$iterm getInst] findITerm X] getNet]
+    # A bufinv inverts and has no X output, so no chain passes it.
+    set output_pin [[$iterm getInst] findITerm X]
+    if {[regexp {__(buf|dlygate|clkbuf)} [$master getName]] && $output_pin ne "NULL"} {
+      set output [$output_pin getNet]
       if {$output ne "NULL"} { lappend found {*}[next_scan_pin $output] }
     }
   }
@@ -153,8 +155,10 @@ proc reaches_port {net name} {
   foreach bterm [$net getBTerms] { if {[$bterm getName] eq $name} { return 1 } }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {![$iterm isOutputSignal] && [regexp {__(buf|dlygate|clkbuf)} [[$inst getMaster] getName]]} {
-      if {[reaches_port [[$inst findITerm X] getNet] $name]} { return 1 }
+    set output_pin [$inst findITerm X]
+    if {![$iterm isOutputSignal] && [regexp {__(buf|dlygate|clkbuf)} [[$inst getMaster] getName]] && $output_pin ne "NULL"} {
+      set output [$output_pin getNet]
+      if {$output ne "NULL" && [reaches_port $output $name]} { return 1 }
     }
   }
   return 0
