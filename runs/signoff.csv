@@ -46,19 +46,19 @@ millau_t1_83mhz_low_power,timed_endpoints,52738
 millau_t1_83mhz_low_power,wire_length_um,3.00644e+06
 millau_t1_compact,bench_cycles,45898
 millau_t1_compact,bench_msamples_per_s,29.36
-millau_t1_compact,cell_area_um2,606961
+millau_t1_compact,cell_area_um2,604326
 millau_t1_compact,core_area_um2,5.12968e+06
 millau_t1_compact,die_area_um2,5.24229e+06
-millau_t1_compact,excepted_endpoints,236
+millau_t1_compact,excepted_endpoints,252
 millau_t1_compact,exceptions,10
-millau_t1_compact,hold_slack_ns,0.092568
+millau_t1_compact,hold_slack_ns,0.113938
 millau_t1_compact,max_delays_ns,12
 millau_t1_compact,period_ns,12
-millau_t1_compact,power_mw,119.313
-millau_t1_compact,setup_slack_ns,0.673706
-millau_t1_compact,synth_cells,51772
-millau_t1_compact,timed_endpoints,52736
-millau_t1_compact,wire_length_um,3.0937e+06
+millau_t1_compact,power_mw,118.817
+millau_t1_compact,setup_slack_ns,0.801046
+millau_t1_compact,synth_cells,51705
+millau_t1_compact,timed_endpoints,52744
+millau_t1_compact,wire_length_um,3.15004e+06
 millau_t1_eco1,bench_cycles,45898
 millau_t1_eco1,bench_msamples_per_s,26.42
 millau_t1_eco1,cell_area_um2,599877
