@@ -371,8 +371,9 @@ A core reset alone does the following:
   ``ERRORS`` keep their values, and the counters read 0 once the next snapshot
   arrives.
 - After the release ``in_ready`` stays low until the core holds the mask fixed
-  for its first block, about 0.5 us (Millau-T1 interface, First block after a
-  core reset). A ring master that needs a new mask for that block writes
+  for its first block, 0.35 to 0.43 us at 12.0 ns and 20 MHz, and up to 0.35 us
+  more with a control transfer in flight (Millau-T1 interface, First block after
+  a core reset). A ring master that needs a new mask for that block writes
   ``CONTROL`` and then reads ``STATUS``. If ``STATUS[8]`` reads 1, the write
   reaches the first block. If it reads 0, the write applies from the next block
   start after its transfer. This rule holds where ``ID[11:8]`` reads 2 or more
@@ -823,22 +824,26 @@ port gates block. The standard cells' saving of 14.4 mW (24.3%) comes from
 characterized views. Without the macro-pin saving the tile would take 136.4 mW,
 over the goal.
 
-Release 2.0, compact outline
+Release 2.1, compact outline
 ============================
 
-Release 2.0 is release 1.4 on a smaller outline, with spare cells for later
-metal-only changes (Millau-T1 specification, Release 2.0, compact outline). Its
-RTL, function, 12.0 ns core clock, port budgets, resets and scan protocol are
-release 1.4's. The pins keep their sides, layers, shapes and order, but they
-stand at new positions on the new outline. Release 2.0 is therefore not a
-drop-in part for release 1.4. The chip must take the release's own abstract and
-give the tile a slot of the new size. The views stand in ``views/compact`` under
-the names of the other releases' views.
+Release 2.1 is release 2.0 with two repairs of the RTL, to ``in_ready`` after a
+beat that ends a block and to the first status snapshot after a core reset
+(Millau-T1 specification, Release 2.1, input ready and status snapshot). It is
+laid out again by release 2.0's flow on the same outline and pins. Release 2.0
+is release 1.4 on a smaller outline, with spare cells for later metal-only
+changes (Millau-T1 specification, Release 2.0, compact outline). Apart from the
+two repairs, the function, 12.0 ns core clock, port budgets, resets and scan
+protocol are release 1.4's. The pins keep their sides, layers, shapes and order,
+but they stand at new positions on the new outline. Release 2.1 is therefore not
+a drop-in part for release 1.4. The chip must take the release's own abstract
+and give the tile a slot of the new size, that of release 2.0. Release 2.1's
+views stand in ``views/compact`` under the names of the other releases' views.
 
 The figures of this section come from the release's final database under
 ``build/compact/flow/final`` (DEF, SPEF at ss, tt and ff, netlist) and from the
 views in ``views/compact``, through the commands named beside them. The sign-off
-figures stand in the release notes, Release 2.0.
+figures stand in the release notes, Release 2.1.
 
 What differs from release 1.4 for the chip:
 
@@ -863,19 +868,19 @@ What differs from release 1.4 for the chip:
   release 1.4's lengths, 1,287 flops on chains 0 to 4 and 1,286 on chains 5 to
   7 (``build/compact/flow/scan_chains.txt``, equal to release 1.4's chain list).
   A full load still takes 1,287 shift cycles.
-- The clock latency and the port timing differ a little, and the chip must time
-  the tile with the release's own models.
+- The clock latency and the port timing differ, also from release 2.0's, and
+  the chip must time the tile with the release's own models.
 
-Everything else is as in release 1.4, including the supply pair and its
-connection at both strap ends, the resets, the codeword receiver, the scan
-protocol and the SRAM views.
+Everything else is as in release 1.4 apart from the two repairs, including the
+supply pair and its connection at both strap ends, the resets, the codeword
+receiver, the scan protocol and the SRAM views.
 
 The shift simulation of the release's final netlist shifts a pattern through
 all eight chains with no mismatch. It leaves the spare flip-flops out of its
 count of scan flops by name (``make cp-generic CP_TARGET=check-scan``, SCAN
 PASS).
 
-Outline and pins of release 2.0
+Outline and pins of release 2.1
 -------------------------------
 
 The die is 3,965.66 um by 1,321.92 um (5,242,285 um2), with its origin at the
@@ -992,7 +997,7 @@ x (um)             tracks open in y (um)
 3841.46 to 3961.06 27     whole height
 ================== ====== ===================================================
 
-Clocks of release 2.0
+Clocks of release 2.1
 ---------------------
 
 Insertion delay from the pin to every register, with the routed parasitics of
@@ -1001,48 +1006,54 @@ each corner (``make cp-clocks`` on the release's final database):
 ======== ====== ====== ======== ========= ======== ========= ==============
 clock    corner sinks  min (ns) mean (ns) max (ns) skew (ns) port regs (ns)
 ======== ====== ====== ======== ========= ======== ========= ==============
-clk      ss     10,350 3.279    3.496     3.720    0.441     0.146
-clk      tt     10,350 1.890    2.009     2.128    0.239     0.102
-clk      ff     10,350 1.284    1.373     1.445    0.161     0.067
-ring_clk ss     189    2.173    2.184     2.197    0.024     0.013
-ring_clk tt     189    1.254    1.262     1.268    0.014     0.008
-ring_clk ff     189    0.854    0.860     0.863    0.010     0.006
+clk      ss     10,350 3.328    3.540     3.689    0.361     0.127
+clk      tt     10,350 1.894    2.033     2.105    0.211     0.052
+clk      ff     10,350 1.298    1.390     1.437    0.139     0.036
+ring_clk ss     189    2.365    2.374     2.382    0.018     0.007
+ring_clk tt     189    1.353    1.359     1.365    0.012     0.007
+ring_clk ff     189    0.908    0.917     0.922    0.014     0.009
 ======== ====== ====== ======== ========= ======== ========= ==============
 
-The ``clk`` sinks include the 246 spare flip-flops. At ss the mean of 3.496 ns
-meets the release's target of 3.5 ns, and the skew of 0.441 ns its target of
-0.5 ns (Millau-T1 specification, Release 2.0, compact outline, Targets of the
-release). The clock report marks the latest register, at 3.720 ns, as over
-3.5 ns, because it compares the latest register with that figure. The release's
-target applies to the mean.
+The ``clk`` sinks include the 246 spare flip-flops. At ss the skew of 0.361 ns
+meets the release's target of 0.5 ns, but the mean of 3.540 ns misses its target
+of 3.5 ns by 0.040 ns (Millau-T1 specification, Release 2.0, compact outline,
+Targets of the release). The specification's limits of 4.0 ns insertion and
+0.7 ns skew are met, with the latest register at 3.689 ns. The clock report
+marks the insertion delay as over 3.5 ns because it compares the latest register
+with that figure, and it finds both limits met at every corner.
 
-The 18 SRAM clock pins come through their port gates and see the clock at 3.360
-to 3.767 ns at ss and 1.311 to 1.467 ns at ff. With them the skew is 0.488 ns at
-ss and 0.183 ns at ff, within the 0.7 ns limit (``make cp-gate-checks``, GATE
+The 18 SRAM clock pins come through their port gates and see the clock at 3.342
+to 3.790 ns at ss and 1.307 to 1.480 ns at ff. With them the skew is 0.462 ns at
+ss and 0.182 ns at ff, within the 0.7 ns limit (``make cp-gate-checks``, GATE
 CHECKS PASS in both modes at ss and ff). Release 1.4 gave 0.327 ns and 0.150 ns.
 
 The chip should balance the ``clk`` pin as a sink whose own latency is the mean
-insertion delay, 3.496 ns at ss (3.534 ns in release 1.4), and the ``ring_clk``
-pin at 2.184 ns (1.995 ns). On the mean register at ss the ``clk`` tree is
-0.038 ns earlier than release 1.4's and the ``ring_clk`` tree 0.189 ns later.
-The models carry the tree and the minimum period (``scripts/integration_tables.py
-timing`` on the release's models, 0.1 ns edge at the pin):
+insertion delay, 3.540 ns at ss (3.534 ns in release 1.4), and the ``ring_clk``
+pin at 2.374 ns (1.995 ns). On the mean register at ss the ``clk`` tree is
+0.006 ns later than release 1.4's and the ``ring_clk`` tree 0.379 ns later.
+Against release 2.0 the ``clk`` tree is 0.044 ns later and the ``ring_clk`` tree
+0.190 ns later. The models carry the tree and the minimum period
+(``scripts/integration_tables.py timing`` on the release's models, 0.1 ns edge
+at the pin):
 
 ======== ====== ================== ================== ===================
 clock    corner tree path min (ns) tree path max (ns) minimum period (ns)
 ======== ====== ================== ================== ===================
-clk      ss     2.895              3.420              11.328
-clk      ff     1.163              1.384              3.868
-ring_clk ss     1.801              2.189              8.329
-ring_clk ff     0.718              0.856              2.942
+clk      ss     2.981              3.443              11.201
+clk      ff     1.177              1.374              3.940
+ring_clk ss     2.106              2.374              7.681
+ring_clk ff     0.839              0.919              2.608
 ======== ====== ================== ================== ===================
 
-The ss model's minimum period of 11.328 ns agrees within 0.002 ns with the
-layout flow's routed slack of +0.674 ns on engine 0's MQ loop (``make
-cp-routed-timing`` on the final database,
-``build/compact/flow/final/reports/paths/mq_loop.txt``).
+The ss model's minimum period of 11.201 ns agrees within 0.002 ns with the
+layout flow's worst routed setup slack of +0.801 ns, in functional mode at ss
+(``make cp-routed-timing`` on the final database,
+``build/compact/flow/final/reports/paths/``). The worst path is engine 0's MQ
+loop, from ``loop_index2[3]`` to ``a_reg[14]``, so the MQ loop's routed slack is
+also +0.801 ns (``mq_loop.txt``). ``mq_coder.txt`` in the same folder reports
+the same path.
 
-Port timing of release 2.0
+Port timing of release 2.1
 --------------------------
 
 The tables are read from the release's four models as in Port timing above,
@@ -1054,11 +1065,11 @@ Functional mode, inputs, with the largest pin capacitance of the group:
 =========== ======== =========== =========== ============= ============= ============ ============
 ports       clock    cap ss (fF) cap ff (fF) setup ss (ns) setup ff (ns) hold ss (ns) hold ff (ns)
 =========== ======== =========== =========== ============= ============= ============ ============
-in_* inputs clk      5.1         4.9         0.437         -0.064        2.427        0.981
-out_ready   clk      3.8         3.7         0.607         -0.030        1.939        0.846
-ring_in_*   ring_clk 4.2         4.1         0.287         0.042         0.649        0.300
-rst_n       clk      3.7         3.6         2.183         0.735         none         none
-ring_rst_n  ring_clk 3.7         3.6         1.722         0.589         none         none
+in_* inputs clk      5.3         5.0         1.625         0.441         2.501        1.007
+out_ready   clk      4.0         3.9         0.766         0.128         1.690        0.762
+ring_in_*   ring_clk 4.2         4.1         -0.067        -0.142        1.068        0.423
+rst_n       clk      3.7         3.6         2.782         0.954         none         none
+ring_rst_n  ring_clk 3.7         3.6         2.067         0.718         none         none
 =========== ======== =========== =========== ============= ============= ============ ============
 
 Functional mode, outputs, clock to output:
@@ -1066,10 +1077,10 @@ Functional mode, outputs, clock to output:
 ============= ======== ========= =========== =========== =========== ===========
 ports         clock    load (fF) max ss (ns) max ff (ns) min ss (ns) min ff (ns)
 ============= ======== ========= =========== =========== =========== ===========
-in_ready      clk      10        5.821       2.106       5.513       2.044
-out_* outputs clk      20        6.355       2.319       5.180       1.967
-ring_out_*    ring_clk 10        3.423       1.249       3.211       1.214
-scan_out      clk      10        4.756       1.783       4.384       1.676
+in_ready      clk      10        5.668       2.084       5.447       2.026
+out_* outputs clk      20        6.094       2.252       4.965       1.898
+ring_out_*    ring_clk 10        4.134       1.532       3.838       1.446
+scan_out      clk      10        5.226       1.953       4.300       1.627
 ============= ======== ========= =========== =========== =========== ===========
 
 Shift mode adds ``scan_en`` and ``scan_in``. Every other figure of the shift
@@ -1078,62 +1089,68 @@ models equals the functional one:
 ============ ======== =========== =========== ============= ============= ============ ============
 ports        clock    cap ss (fF) cap ff (fF) setup ss (ns) setup ff (ns) hold ss (ns) hold ff (ns)
 ============ ======== =========== =========== ============= ============= ============ ============
-scan_en      clk      3.8         3.7         6.787         2.414         2.237        0.972
-scan_en      ring_clk 3.8         3.7         6.973         2.423         -1.609       -0.541
-scan_in[7:1] clk      4.4         4.3         -1.334        -0.603        2.313        0.976
-scan_in[0]   ring_clk 3.6         3.7         0.620         0.083         0.193        0.125
+scan_en      clk      3.8         3.7         8.287         2.745         2.346        1.002
+scan_en      ring_clk 3.8         3.7         7.030         2.353         -2.438       -0.760
+scan_in[7:1] clk      4.4         4.2         -1.388        -0.613        2.434        0.983
+scan_in[0]   ring_clk 3.6         3.7         -0.068        -0.156        0.911        0.346
 ============ ======== =========== =========== ============= ============= ============ ============
 
-Against release 1.4 the largest change at ss is on ``in_ready``, which leaves
-0.473 ns later (5.821 ns). The ``out_*`` outputs arrive up to 0.095 ns later
-(6.355 ns) and ``ring_out_*`` up to 0.130 ns earlier (3.423 ns). The ``in_*``
-setup at ss rises from 0.338 to 0.437 ns.
+Against release 1.4 the outputs change most at ss on ``ring_out_*``, which
+leave up to 0.581 ns later (4.134 ns), and on ``in_ready``, which leaves
+0.320 ns later (5.668 ns). The latest ``out_*`` output arrives 0.166 ns earlier
+(6.094 ns). The ``in_*`` setup at ss rises from 0.338 to 1.625 ns.
 
 ``make cp-generic CP_TARGET=check-model`` compares the routed tile flat and
-through its four models. The largest difference is 0.0091 ns, on the
-pessimistic side (``out_tag[1]``, at ss in both modes), and no port is more than
-0.0014 ns optimistic. The reset pins differ by 0.0010 ns or less, on the
+through its four models. The largest difference is 0.0087 ns, on the
+pessimistic side (``out_data[4]``, at ss in both modes), and no port is more than
+0.0015 ns optimistic. The reset pins differ by 0.0009 ns or less, on the
 pessimistic side (``build/compact/flow/views/model_vs_flat.txt``, MODEL PASS).
 
-Input pin capacitance of release 2.0
+Input pin capacitance of release 2.1
 ------------------------------------
 
-Every input pin meets exactly one ``sky130_fd_sc_hd__buf_4``, at most 15.5 um
-from the pin (``in_data[27]``), and presents at most that buffer's pin plus
-5 fF (``make cp-input-pins``, INPUT PINS PASS, 92 of 92). The clock pins meet
-the root of their trees. The pin capacitances of the functional models at ss,
-``views/compact/millau_t1_func_ss.lib`` against
+Every one of the 92 input pins meets one buffer within 25 um and presents at
+most that buffer's pin plus 5 fF (``make cp-input-pins``, INPUT PINS PASS, 92 of
+92). The data, control and scan inputs each meet a ``sky130_fd_sc_hd__buf_4``,
+at most 16.3 um from the pin (``in_data[28]``). The clock pins meet the root of
+their trees. The ``clk`` root, a ``clkinv_16``, stands 9.7 um from its pin,
+which presents 42.4 fF against the check's bound of 43.3 fF. The ``ring_clk``
+root, a ``clkbuf_16``, stands 9.8 um from its pin, which presents 9.3 fF
+against a bound of 12.5 fF. The pin capacitances of the functional models at
+ss, ``views/compact/millau_t1_func_ss.lib`` against
 ``views/83mhz_low_power/millau_t1_func_ss.lib``, are:
 
 ================= ==== ================== ==================
-ports             pins release 2.0 (fF)   release 1.4 (fF)
+ports             pins release 2.1 (fF)   release 1.4 (fF)
 ================= ==== ================== ==================
-in_* inputs       69   3.7 to 5.1         3.8 to 5.7
-out_ready         1    3.8                3.9
+in_* inputs       69   3.7 to 5.3         3.8 to 5.7
+out_ready         1    4.0                3.9
 ring_in_*         9    3.6 to 4.2         3.8 to 4.4
 rst_n             1    3.7                3.8
 ring_rst_n        1    3.7                3.7
 scan_en           1    3.8                3.8
 scan_in           8    3.6 to 4.4         3.8 to 4.7
 clk               1    42.4               42.5
-ring_clk          1    36.4               38.1
+ring_clk          1    9.3                38.1
 ================= ==== ================== ==================
 
-The largest ``in_*`` figure is that of ``in_data[21]``, whose buffer stands
-15.2 um from the pin. No data input presents more than 5.1 fF, against 5.7 fF in
-release 1.4. The release 2.0 column equals the model column of ``make
+The largest ``in_*`` figure is that of ``in_data[28]``, whose buffer stands
+16.3 um from the pin. No data input presents more than 5.3 fF, against 5.7 fF in
+release 1.4. The release 2.1 column equals the model column of ``make
 cp-input-pins`` (``build/compact/input_pins.txt``).
 
-Power of release 2.0
+Power of release 2.1
 --------------------
 
-Release 2.0's power comes from the sign-off power check on the release's final
+Release 2.1's power comes from the sign-off power check on the release's final
 database, on the sign-off bench's workload at tt and 12.0 ns, split by the
 project's power breakdown (``scripts/power_breakdown.py``, ``make cp-power``).
 The goal is release 1.4's 128.3 mW, with 53.5 mW for the standard cells. The
-figures are 119.31 mW for the tile and 49.416 mW for the standard cells, against
-114.96 and 45.069 mW in release 1.4, with the SRAMs' 69.9 mW unchanged and an estimate. The 246 spare flip-flops take every ``clk`` edge, so they
-add to the power of the registers and the clock nets.
+figures are 118.82 mW for the tile and 48.921 mW for the standard cells,
+against 114.96 and 45.069 mW in release 1.4 and 119.31 and 49.416 mW in release
+2.0, with the SRAMs' 69.9 mW unchanged and an estimate. The 246 spare flip-flops take
+every ``clk`` edge, so they add to the power of the registers and the clock
+nets.
 
 Spare cells
 -----------
@@ -1150,7 +1167,7 @@ outline, Spare cells).
 ``make cp-spares`` finds every cluster complete, fixed and unchanged since the
 floorplan, its inputs on its tie net and its outputs open, every spare
 flip-flop on a leaf net of the free tree and none on a scan chain. Every one of
-the 57,607 logic cells lies within 150 um of a complete cluster
+the 58,450 logic cells lies within 150 um of a complete cluster
 (``build/compact/spares.txt``, SPARES PASS).
 
 The clusters by region:
@@ -1172,7 +1189,7 @@ channel            16
 The table below gives each cluster's anchor, the point from which the
 floorplan packs its cells eastward, as the floorplan wrote it
 (``build/compact/flow/spares.txt``). The region is that of the anchor on the
-floorplan of Outline and pins of release 2.0. We take the central band first,
+floorplan of Outline and pins of release 2.1. We take the central band first,
 then the row ends, the pockets, and the outer strips below y = 51.68 um and
 above y = 1,270.24 um. Every other anchor lies in the 40 um
 channels around the macros. The regions are those of the release's global-route
@@ -1315,7 +1332,7 @@ change. The change's frozen table keeps the base layers with no exception
 spare flip-flop keeps its clock leaf, and unless the change also stitches it
 in, it stays off the scan chains.
 
-Views of release 2.0
+Views of release 2.1
 --------------------
 
 ``make cp-finish`` builds the release's ``final/`` files under

@@ -2,6 +2,121 @@
 Millau-T1 release notes
 ==========================
 
+Release 2.1
+===========
+
+Release 2.1 is release 2.0 with two repairs of the RTL (Millau-T1
+specification, Release 2.1, input ready and status snapshot), laid out again
+by release 2.0's flow on the same outline and pins. Its abstract has release
+2.0's pins, so it takes release 2.0's slot in the chip, with its own timing
+models. The locked bench passes unchanged, and the revision in ``ID[11:8]``
+stays 2. Release 2.0 stays as released and rebuilds from the same repository
+to the sums of its notes with ``make cp-views CP_SOURCES=rtl_83mhz_low_power
+CP_DIR=build/compact_2_0``.
+
+What changed and why:
+
+- ``in_ready`` stays low from the cycle after a beat that ends a block early
+  until the zero beats have been added, and while no engine is enabled and no
+  block is open. Before, it could rise for one cycle while the ending beat
+  still waited in the input slice (release 2.0's open items).
+- The core takes its first status snapshot after a core reset only once its
+  16-cycle wait has run, so that the ring node never captures a word reloaded
+  under a request from before the reset.
+- Two unit benches test the repairs and fail on release 2.0's sources
+  (``make cp-unit``, ``make cp-unit-before``), and two planted faults undo
+  them. Release 1.4's faults are planted on the new sources.
+- The flow joins the row ends' clock sinks to the neighbouring slice's tap and
+  moves the ``ring_clk`` root buffer to its pin where the tree builder placed
+  it farther than 25 um. On release 2.1's placement the east row end held 253
+  sinks and got a tap of its own, which lifted the mean insertion to 3.773 ns
+  at ss, and the ``ring_clk`` root stood 75 um inside. Neither setting changes
+  release 2.0's layout.
+- Every sign-off configuration lists under ``[[retimed]]`` only the MQ coder's
+  registers whose next states differ from the RTL's: 18 ``context_mps`` bits
+  and the two loop MPS registers of each engine. The rtl check proves every
+  other register, the interval register ``a_reg`` among them.
+
+In a clean checkout of commit a28a1c6 with an empty build folder, ``make
+cp-views`` built the release from synthesis to GDS and views (DEF
+``edf1eb2d…``, GDS ``19631254…``, equal to the working tree's build), and
+``signoff run signoff/millau_t1_compact.toml --record`` passed 30 checks. Its
+faults check failed on the die-over-goal copy alone, whose floorplan check
+stopped on a ``bufinv`` that hangs on a scan flop's output (mended in commit
+14ad75c). The checkout then moved to commit 5112059, which changes no input of
+the layout, and ``signoff run signoff/millau_t1_compact.toml --release`` gave
+SIGNOFF PASS with the release bars (32 checks passed, faults 14 of 14, record 17
+of 17, in 2,341 s). Every own check of the release passed on the same database,
+with the mean insertion a listed miss of the project's own target (run record
+"Release 2.1, input ready and status snapshot").
+
+Results of release 2.1
+----------------------
+
+=========================== ============================================== ==============================================================
+target                      specification                                  release 2.1
+=========================== ============================================== ==============================================================
+power on the workload, tt   at most 128.3 mW                               118.82 mW (release 2.0: 119.31 mW)
+standard cells' power       at most 53.5 mW                                48.921 mW (release 2.0: 49.416 mW)
+core clock, setup at ss     12.0 ns, 5% OCV, 0.4 ns uncertainty            +0.801 ns (func, MQ loop), +9.217 ns (shift)
+one-cycle loops             +0.52 ns or more (project's own)               MQ loop +0.801 ns, stripe-column loop +1.258 ns
+hold                        every mode and corner                          +0.114 ns (ff, func and shift)
+SRAM input pins, hold at ff 0.10 ns or more (project's own)                +0.184 ns (func)
+clock tree at ss            4.0 ns insertion, 0.7 ns skew; 3.5 ns mean and 3.540 ns mean (missed), 3.689 ns latest, 0.361 ns skew
+                            0.5 ns skew (project's own)
+input pins                  one buffer at each pin                         92 of 92
+outline                     at most 5,250,000 um2, 3:1 within 2%           3,965.66 x 1,321.92 um, 5,242,285 um2, 2.9999:1
+utilization                 44% starting; under the project's ceiling of   55.12% starting, a miss of the 44%; under the ceiling
+                            56% on the compact outline
+pins                        release 2.0's                                  176 of 176, equal to release 2.0's abstract
+spare cells                 about 1%, every logic cell within 150 um       123 clusters, 1,353 cells (2.2%); 0 of 58,450 beyond
+flow against sign-off       0.1 ns on each path class                      9 classes, largest difference 0.001 ns
+IR drop                     3%                                             0.71%
+throughput                  28.9 Msample/s                                 29.36 Msample/s
+cells                       about 37,000 placed (an estimate), 74,000      51,705 synthesized, 61,773 placed (1,353 spares)
+DRC, LVS, routing, antennas clean                                          clean
+function                    bench, coverage, mutants, equivalence          locked bench at 12.0 ns on both netlists, coverage, mutants;
+                                                                           unit benches of both repairs
+=========================== ============================================== ==============================================================
+
+Views of release 2.1
+--------------------
+
+The release's small views stand under ``views/compact`` and equal those of the
+clean build (``rebuilt``, 7 of 7). The ``final/`` files stand under
+``build/compact/flow``.
+
+==================================== ================================================================
+file                                 SHA-256
+==================================== ================================================================
+views/compact/millau_t1.lef          a59bff4e15a8d619c401ff4d5464428ab32f8122d57f033871fbf4b1eceef848
+views/compact/millau_t1_func_ss.lib  4bcb80991bda968610154649b23ed743ba345d24a15be725f3df49fedd0a15e5
+views/compact/millau_t1_func_ff.lib  2126cc0c286cccf6261c12960b8e839da69a617f6b27a52e5f6617a6c2cf6f8e
+views/compact/millau_t1_shift_ss.lib 22df038f85855a8e6cf5b4bf44088f5accccd219c88e29cbafba2e9a14cfc4de
+views/compact/millau_t1_shift_ff.lib 7ecdef48beb9e8a3a4d0f8734217d02d18f1529afa0d06d3208dc48aa828fef5
+views/compact/millau_t1_func.sdc     00d23fad9efb85580cae4f1c6790184ad5c2ecc9be3e9a4c8ff38eeb53f40828
+views/compact/millau_t1_shift.sdc    82c2e25c42e4bdc041856b35227c437cb6bc6f55ac5f543f3b843c56421e3ef3
+final/millau_t1.gds                  19631254327b01feeee5f6a3909578d9fd29fcfa94064069a8532faab6037d3e
+final/millau_t1.v                    24bad0b948869dc13530a60c14726d13ffceaee4289e592e5125775becff0373
+final/millau_t1_power.v              c0eb09ba85648f92bf275057768cd9ffcb0b3c15550111808ecb617ce737c0ad
+final/millau_t1_ss.spef              a6e3fdcfffb3a9e12a13f4f498a44a3dd19127c3ba5c7d7f83a2fb1163ebe921
+final/millau_t1_ff.spef              64fb463df2d076230006ba62d6732ddbcbbebe7763d4b05ddd6a3c691af038d1
+final/millau_t1.def                  edf1eb2d1fbc6a088a6ce85b261175f08b47cf1baba24273be6d610c0e913d6e
+==================================== ================================================================
+
+Open items of release 2.1
+-------------------------
+
+- The mean clock insertion at ss is 3.540 ns, over the project's own target
+  of 3.5 ns and under the 4.0 ns limit.
+- The spare cells are 2.2% of the placed cells, and 23 of the 246
+  spare flip-flops hang on a clock leaf whose nearest register is farther than
+  another leaf's, by up to 190 um.
+- The open items of release 2.0 apply, but the input-ready and status-snapshot
+  defects, which are repaired here, and its clock insertion and spare
+  flip-flop figures, which are those above.
+
+
 Release 2.0
 ===========
 
@@ -84,30 +199,31 @@ function                    bench, coverage, mutants, equivalence          relea
 Views of release 2.0
 --------------------
 
-The release's small views stand under ``views/compact`` and equal those of the
-clean build (``rebuilt``, 7 of 7). The ``final/`` files stand under
-``build/compact/flow``. The SPEF sums are those of the final stage from commit
-fa69654 on, which writes the open extractor's date line empty; the same clean
-checkout, moved to 31e2bd1, rebuilt the final stage to these sums and to the
-same DEF, GDS and netlists.
+The release's small views stand under ``views/release_2_0`` since release 2.1
+and equal those of the clean build (``rebuilt``, 7 of 7 at release). ``make
+cp-views CP_SOURCES=rtl_83mhz_low_power CP_DIR=build/compact_2_0`` builds the
+``final/`` files under ``build/compact_2_0/flow``. The SPEF sums are those of
+the final stage from commit fa69654 on, which writes the open extractor's date
+line empty; the same clean checkout, moved to 31e2bd1, rebuilt the final stage
+to these sums and to the same DEF, GDS and netlists.
 
-==================================== ================================================================
-file                                 SHA-256
-==================================== ================================================================
-views/compact/millau_t1.lef          c572b4ad9673ed1593d44335a834d22ebc708ca84998b555684123442fb6512f
-views/compact/millau_t1_func_ss.lib  9874803472905ff106257148bd9047c1993c3064760de246a6f85df5cd3c2599
-views/compact/millau_t1_func_ff.lib  44f2170af225b24a02488e9cb1a4b7aa56f52de7a67e5f304c7fcaf2334e96f5
-views/compact/millau_t1_shift_ss.lib 4cb8997d04b2dd22573df19f74e70bf63db552be5aa63c1a5329a13e383e7bd4
-views/compact/millau_t1_shift_ff.lib a63192c749645b65c89cd68cd7e5531b7a4c8db4d4abda4dc950d1397f2babaa
-views/compact/millau_t1_func.sdc     e0fe48d6e8317dd29b991076664922c325c080967f70dd5c9e52a1fc2490aa0d
-views/compact/millau_t1_shift.sdc    cc8a109d97a52e49343cb09794a6d8b22b9d93f993e4e4eb1795162af3378955
-final/millau_t1.gds                  0c4d1dd0721addc0908dfc0330912954f0fa5396ff3437e9e5789bbc3cec759a
-final/millau_t1.v                    60ea34b2b1ae71b2f5ac442e57e29422450d51645d37007bac50fc266cc9c329
-final/millau_t1_power.v              6a4b6881a28dd70468db278c82f166faf84c8682faabe9a92bbf9d356e46ed83
-final/millau_t1_ss.spef              e34490196fd248ad0c98859ae41a678d1a0799add740b3bcd9481faeb00f2609
-final/millau_t1_ff.spef              b6a79c687984856df2dc585c10e7dc8162a237edf4e834ad936fad363297ab1e
-final/millau_t1.def                  d6c0ed15d953098f7e13c0c1f3809b9c7d1ccb15b2d9422a99b1f536ccdf0c4a
-==================================== ================================================================
+======================================== ================================================================
+file                                     SHA-256
+======================================== ================================================================
+views/release_2_0/millau_t1.lef          c572b4ad9673ed1593d44335a834d22ebc708ca84998b555684123442fb6512f
+views/release_2_0/millau_t1_func_ss.lib  9874803472905ff106257148bd9047c1993c3064760de246a6f85df5cd3c2599
+views/release_2_0/millau_t1_func_ff.lib  44f2170af225b24a02488e9cb1a4b7aa56f52de7a67e5f304c7fcaf2334e96f5
+views/release_2_0/millau_t1_shift_ss.lib 4cb8997d04b2dd22573df19f74e70bf63db552be5aa63c1a5329a13e383e7bd4
+views/release_2_0/millau_t1_shift_ff.lib a63192c749645b65c89cd68cd7e5531b7a4c8db4d4abda4dc950d1397f2babaa
+views/release_2_0/millau_t1_func.sdc     e0fe48d6e8317dd29b991076664922c325c080967f70dd5c9e52a1fc2490aa0d
+views/release_2_0/millau_t1_shift.sdc    cc8a109d97a52e49343cb09794a6d8b22b9d93f993e4e4eb1795162af3378955
+final/millau_t1.gds                      0c4d1dd0721addc0908dfc0330912954f0fa5396ff3437e9e5789bbc3cec759a
+final/millau_t1.v                        60ea34b2b1ae71b2f5ac442e57e29422450d51645d37007bac50fc266cc9c329
+final/millau_t1_power.v                  6a4b6881a28dd70468db278c82f166faf84c8682faabe9a92bbf9d356e46ed83
+final/millau_t1_ss.spef                  e34490196fd248ad0c98859ae41a678d1a0799add740b3bcd9481faeb00f2609
+final/millau_t1_ff.spef                  b6a79c687984856df2dc585c10e7dc8162a237edf4e834ad936fad363297ab1e
+final/millau_t1.def                      d6c0ed15d953098f7e13c0c1f3809b9c7d1ccb15b2d9422a99b1f536ccdf0c4a
+======================================== ================================================================
 
 Open items of release 2.0
 -------------------------
@@ -125,6 +241,22 @@ Open items of release 2.0
   the repair stages.
 - The open items of release 1.4 apply, but the hold of +0.042 ns, the insertion
   over 3.5 ns and the unexplained flow timing, which are closed here.
+- ``in_ready`` rises for one cycle while a beat that ends a block still waits in
+  the distributor's input slice, for example behind the loader's 16-cycle write.
+  The next block's first beat is then taken before the zero beats of a block
+  that ended early, or, with no engine enabled, after the open block's last
+  beat. A ring master that stops the input with ``CONTROL`` = 0, waits for the
+  open block to be sent and then resets the core loses the next block, whose
+  first beat was taken before the reset. Repaired in release 2.1
+  (``t1_distributor_ready_tb``).
+- Right after the release of a core reset the core loads a new status snapshot,
+  while the ring node can still capture on the request from before the reset.
+  With a reset of eight cycles and ``ring_clk`` at 20 MHz or slower at 12.0 ns,
+  or 16 MHz or slower at 13.333 ns, a capture can fall within 12 ns of the
+  reload, inside the words' crossing bound, so that a read of ``STATUS``,
+  ``BLOCKS_IN``, ``BLOCKS_OUT`` or ``BYTES_OUT`` can return a value that the core
+  never had, and error events can be lost. Repaired in release 2.1
+  (``t1_crossing_timing_tb``, which fails on the sources of releases 1.2 to 2.0).
 
 Release 1.4
 ===========
@@ -455,6 +587,7 @@ Open items of release 1.2.1
   31.5 ps at tt and 43.2 to 47.5 ps at ss (``make sram-slew`` on the ECO).
 - SRAM timing, power and IR drop are estimates, DRC did not check density, and
   DRC and LVS treat the SRAMs as black boxes.
+- The input-ready and status-snapshot defects listed for release 2.0 apply.
 
 Release 1.2
 ===========
@@ -579,6 +712,7 @@ Open items of release 1.2
 - SRAM timing, power and IR drop are estimates, the timing models are 0.4 to
   2.8 ns optimistic on the reset pins, DRC did not check density, and DRC and
   LVS treat the SRAMs as black boxes.
+- The input-ready and status-snapshot defects listed for release 2.0 apply.
 
 Release 1.1
 ===========
@@ -705,6 +839,7 @@ Open items of release 1.1
 - The timing models describe the functional mode and are 0.4 to 2.8 ns
   optimistic on the reset pins, which must be budgeted from flat timing.
 - DRC did not check density, and DRC and LVS treat the SRAMs as black boxes.
+- The input-ready and status-snapshot defects listed for release 2.0 apply.
 
 Closed: the capture cycle across ``clk`` and ``ring_clk``, open at release 1.0,
 is timed at setup and hold, with the figures above.
@@ -810,6 +945,7 @@ Open items of release 1.0
 - A capture cycle across the ``clk`` and ``ring_clk`` domains with both clock
   pins on the tester's clock is not timed for hold.
 - DRC did not check density, and DRC and LVS treat the SRAMs as black boxes.
+- The input-ready and status-snapshot defects listed for release 2.0 apply.
 
 Targets tables of the earlier releases
 ======================================

@@ -2067,5 +2067,10 @@ Differences from release 2.0
   source file is release 2.0's.
 - ``ID[11:8]`` still reads revision 2, since the locked bench expects it, so
   software cannot tell release 2.1 from releases 1.2 to 2.0 by the ID.
-- The layout is a new run of release 2.0's flow. Its figures stand in the
-  release notes.
+- The layout is a new run of release 2.0's flow with two clock-stage settings.
+  The row ends' clock sinks always join the neighbouring slice's tap, since on
+  this placement 253 sinks at the east row end got a tap of their own, which
+  moved the branch point 307 um east and lifted the mean insertion to 3.77 ns
+  at ss. A ``ring_clk`` root buffer that the tree builder places beyond the
+  port buffers' 25 um reach moves to its pin, where it stood 75 um inside. Its
+  figures stand in the release notes.

@@ -6,38 +6,39 @@ its west edge, codes them with three column-parallel bit-plane coders and two-sy
 codewords, tagged by block and with their pass lengths, to rate control on its east edge. Releases 1.1 to 1.2.1
 run it at 75 MHz and releases 1.3 and 1.4 at 83 MHz on one outline, release 1.4 with gated clocks that take 24%
 less power on the workload. Release 2.0 puts release 1.4 on a compact outline, 20% smaller, with spare cells and
-new pin positions.
+new pin positions, and release 2.1 repairs its input ready after a block-ending beat and its first status
+snapshot after a core reset.
 
-<img src="doc/millau_t1_compact_layout.png" width="640" alt="The routed tile of release 2.0 on its compact outline">
+<img src="doc/millau_t1_compact_layout.png" width="640" alt="The routed tile of release 2.1 on its compact outline">
 
-## Targets of release 2.0
+## Targets of release 2.1
 
 The specification's limits stand in `signoff/millau_t1_compact.limits.toml`, and the project's own targets are
-marked as such. The results come from the sign-off run of release 2.0 with the release bars in a clean checkout of cd65841 and its own checks on the same database (run record "Release 2.0, compact outline").
+marked as such. The results come from the sign-off run of release 2.1 with the release bars in a clean checkout of
+5112059 and its own checks on the same database (run record "Release 2.1, input ready and status snapshot").
 
-| target | specification | release 2.0 result |
+| target | specification | release 2.1 result |
 |---|---|---|
-| Core clock, setup | 83.3 MHz (12.0 ns) at ss with 0.4 ns uncertainty, and the project's target of at least +0.52 ns on the MQ coder's loop and the coder's stripe-column loop | +0.674 ns (MQ loop, engine 0); stripe-column loop +1.204 ns |
-| Hold | 50 ps uncertainty in every mode and corner, and the project's target of at least 0.10 ns at the SRAM input pins at ff in func | +0.093 ns (shift, ff); SRAM inputs +0.219 ns at ff in func (`make cp-sram-hold`) |
-| Ring clock and crossings | `ring_clk` at 20 MHz, asynchronous, with crossings and asynchronous inputs bounded at 12.0 ns | met (crossings, constrained) |
-| Scan test | 25 MHz on both clock pins, with 10 ns outside the tile on `scan_*` each way | +9.810 ns setup at ss in shift |
-| Port budgets | outside delays of 5.3 ns on `in_*`, 6.0 ns on `out_*` and `in_ready`, 25 ns on the ring | `in_*` +2.514 ns, outputs +2.217 ns |
-| Clock tree | 4.0 ns insertion and 0.7 ns skew, and the project's targets of at most 3.5 ns mean insertion at ss and 0.5 ns skew | 3.496 ns mean, 3.720 ns latest, 0.441 ns skew at ss (`make cp-clocks`) |
+| Core clock, setup | 83.3 MHz (12.0 ns) at ss with 0.4 ns uncertainty, and the project's target of at least +0.52 ns on the MQ coder's loop and the coder's stripe-column loop | +0.801 ns (MQ loop, engine 0); stripe-column loop +1.258 ns |
+| Hold | 50 ps uncertainty in every mode and corner, and the project's target of at least 0.10 ns at the SRAM input pins at ff in func | +0.114 ns (ff, func and shift); SRAM inputs +0.184 ns at ff in func (`make cp-sram-hold`) |
+| Ring clock and crossings | `ring_clk` at 20 MHz, asynchronous, with crossings and asynchronous inputs bounded at 12.0 ns | met (crossings, constrained); every capture takes a word held at least 12.0 ns (`make cp-unit`) |
+| Scan test | 25 MHz on both clock pins, with 10 ns outside the tile on `scan_*` each way | +9.217 ns setup at ss in shift |
+| Port budgets | outside delays of 5.3 ns on `in_*`, 6.0 ns on `out_*` and `in_ready`, 25 ns on the ring | `in_*` +1.277 ns, outputs +2.542 ns |
+| Clock tree | 4.0 ns insertion and 0.7 ns skew, and the project's targets of at most 3.5 ns mean insertion at ss and 0.5 ns skew | 3.540 ns mean, a miss of the 3.5 ns target by 0.040 ns; 3.689 ns latest, 0.361 ns skew at ss (`make cp-clocks`) |
 | Input pins | project's target of one buffer at every input pin | 92 of 92 (`make cp-input-pins`) |
-| Power | at most 128.3 mW on the workload at tt and 12.0 ns | 119.31 mW |
-| Standard cells' power | project's target of at most 53.5 mW | 49.416 mW (`make cp-power`) |
+| Power | at most 128.3 mW on the workload at tt and 12.0 ns | 118.82 mW |
+| Standard cells' power | project's target of at most 53.5 mW | 48.921 mW (`make cp-power`) |
 | Die area and outline | at most 5,250,000 um2, and the project's target of 3:1 within 2% | 3,965.66 x 1,321.92 um, 5,242,285 um2, 2.9999:1 |
-| Utilization | a recorded figure under the project's ceiling of 56% | 55.16% starting (`make cp-utilization`) |
-| Spare cells | project's target of about 1% of placed cells, with every logic cell within about 150 um of a cluster | 123 clusters, 1,353 cells, 2.2% of placed cells; 0 of 57,607 logic cells beyond 150 um (`make cp-spares`) |
-| Flow against sign-off | project's target of the flow's routed timing within 0.1 ns of sign-off's in each path class | 9 classes, largest difference 0.001 ns (run record "Timing correlation") |
+| Starting utilization | 44%, which fixes the outline at RTL freeze; on the compact outline the project's ceiling of 56% | 55.12%, a miss of the 44%, because the compact outline is set from the die-area goal; under the 56% ceiling (`make cp-utilization`) |
+| Spare cells | project's target of about 1% of placed cells, with every logic cell within about 150 um of a cluster | 123 clusters, 1,353 cells, 2.2% of placed cells; 0 of 58,450 logic cells beyond 150 um (`make cp-spares`) |
+| Flow against sign-off | project's target of the flow's routed timing within 0.1 ns of sign-off's in each path class | 9 classes, largest difference 0.001 ns (run record "Release 2.1, input ready and status snapshot") |
 | Static IR drop | at most 3% per rail, with each SRAM counted at 6 mW | 0.71% |
 | Throughput | at least 28.9 Msample/s | 29.36 Msample/s |
-| Size | ceiling 74,000 cells | 51,772 synthesized, 61,123 placed (1,353 spares) |
+| Size | about 37,000 placed cells (an estimate), ceiling 74,000 cells | 51,705 synthesized, 61,773 placed (1,353 spares), 67% over the estimate and under the ceiling |
 | DRC, LVS, routing, antennas | signals up to met4, supplies up to met5 | clean |
-| Function | release 1.4's, under the locked bench | release 1.4's bench at 12.0 ns on both netlists, coverage, mutants, equivalence |
+| Function | release 1.4's with the two repairs, under the locked bench | locked bench at 12.0 ns on both netlists, coverage, mutants, equivalence; unit benches of both repairs, which fail on release 2.0's sources (`make cp-unit`, `make cp-unit-before`) |
 
-The targets tables of releases 1.4, 1.3 and 1.2.1 stand in the Millau-T1 release notes, Targets tables of the
-earlier releases.
+The targets tables of releases 2.0, 1.4, 1.3 and 1.2.1 stand in the Millau-T1 release notes.
 
 ## Releases
 
@@ -48,27 +49,35 @@ earlier releases.
 | 1.2.1 | 75 MHz, 1.2's layout | 4,416.22 x 1,486.08 um | signed off | `make signoff SIGNOFF_FLAGS=--record` at 2229cd8 |
 | 1.3 | 83 MHz | 4,416.22 x 1,486.08 um | signed off, again at 3ccd862 | `make signoff-1.3 SIGNOFF_FLAGS=--record` at 359e914 |
 | 1.4 | 83 MHz, lower power | 4,416.22 x 1,486.08 um | signed off, again at 3ccd862 | `make signoff-1.4 SIGNOFF_FLAGS=--record` at d7076f3 |
-| 2.0 | 83 MHz, lower power, spare cells | 3,965.66 x 1,321.92 um | signed off | `signoff run signoff/millau_t1_compact.toml --release` at cd65841 |
+| 2.0 | 83 MHz, lower power, spare cells | 3,965.66 x 1,321.92 um | signed off, rebuilt to its sums at a28a1c6 | `signoff run signoff/millau_t1_compact.toml --release` at cd65841 |
+| 2.1 | 2.0 with the input-ready and status-snapshot repairs | 3,965.66 x 1,321.92 um | signed off | `signoff run signoff/millau_t1_compact.toml --release` at 5112059 |
 
 ## Status
 
+**Release 2.1** is release 2.0 with two repairs of the RTL in `rtl_compact/` (Millau-T1 specification, Release
+2.1, input ready and status snapshot). `in_ready` stays low from the cycle after a beat that ends a block early
+until the zero beats have been added, and while no engine is enabled and no block is open, and the core takes its
+first status snapshot after a core reset only once its 16-cycle wait has run. It is laid out again by release
+2.0's flow on the same outline and pins, and its abstract has release 2.0's pins. From a clean checkout of commit
+a28a1c6 with an empty build folder, `make cp-views` built the release and `signoff run
+signoff/millau_t1_compact.toml --record` passed every check but one fault copy, whose floorplan check stopped on
+a cell that commit 14ad75c handles. In the same checkout, moved to commit 5112059, which changes no input of the
+layout, `signoff run signoff/millau_t1_compact.toml --release` gave SIGNOFF PASS (32 checks passed, faults 14 of
+14, record 17 of 17) in 2,341 s, and every own check passed on the same database, six of the seven own targets
+met and the mean insertion a listed miss (`make cp-own-targets`). The release's DEF, GDS, SPEF and netlists equal
+the working tree's build (sums in the release notes).
+
 **Release 2.0** takes release 1.4's RTL and function unchanged onto a compact outline, with spare cells for
 metal-only changes (Millau-T1 specification, Release 2.0, compact outline). Its pins keep release 1.4's sides,
-layers and order at new positions, so it is not a drop-in part for release 1.4. From a clean checkout of commit 60d4aa8 with an empty build folder, `make cp-views` built the release and
-`signoff run signoff/millau_t1_compact.toml --record` passed every check but `ir`, whose supply points still lay
-on the earlier outline. With the compact outline's own points (commit cd65841, sign-off configuration only),
-`signoff run signoff/millau_t1_compact.toml --release` gave SIGNOFF PASS in the same checkout (32 checks passed,
-faults 12 of 12, record 17 of 17) in 3,181 s, and every own check passed on the same database, the seven own
-targets among them (`make cp-own-targets`). The release's DEF, GDS and netlists equal the working tree's build
-(sums in the release notes).
+layers and order at new positions, so it is not a drop-in part for release 1.4. It was signed off with the release
+bars at commit cd65841 (run record "Release 2.0, compact outline"). `make cp-views CP_SOURCES=rtl_83mhz_low_power
+CP_DIR=build/compact_2_0` rebuilds it, and at a28a1c6 gave the DEF, GDS, SPEF, netlist and view sums of its
+release notes. Its views stand in `views/release_2_0`, and its release notes list the two defects that release 2.1
+repairs, which releases 1.0 to 1.4 share.
 
 **Release 1.4** gates the clock of each SRAM port and of the register groups that load on few cycles (Millau-T1
-specification, Release 1.4, lower power at 83 MHz), and every input now meets one buffer at its pin. From a clean
-checkout of commit d7076f3 with an empty build folder, `make signoff-1.4 SIGNOFF_FLAGS=--record` gave SIGNOFF PASS
-for `signoff/millau_t1_83mhz_low_power.toml` (32 checks passed) with every own check passing, in 4,786 s. In the
-same checkout `signoff run signoff/millau_t1_83mhz_low_power.toml --release` gave SIGNOFF PASS with the release
-bars (33 checks passed, record 17 of 17 within 2% of the recorded figures) in 3,050 s. CI passed at commit 2aeb972
-in 383 s on an idle machine.
+specification, Release 1.4, lower power at 83 MHz). It was signed off with the release bars at commit d7076f3 (run
+record "Release 1.4").
 
 **Releases 1.1 to 1.3.** Release 1.2 fixes the mask of the first block after a core reset at one `ring_clk`
 edge (Millau-T1 interface, First block after a core reset) as a scripted ECO on release 1.1's database, release
@@ -76,43 +85,43 @@ edge (Millau-T1 interface, First block after a core reset) as a scripted ECO on 
 12.0 ns on the same die and pins.
 
 **Releases 1.1 to 1.4 again.** From a clean checkout of commit 3ccd862, whose files for those releases act as the
-head's (every later change to a shared file acts only where release 2.0's settings ask for it), the four databases
-came out with the DEF and GDS sums of their release notes, as they did again from a clean checkout of fa69654,
-the flow's last change. `make signoff-1.3` and `make signoff-1.4` side by side
-gave SIGNOFF PASS (33 checks each), and `make signoff-1.1` and `make signoff-1.2` side by side SIGNOFF PASS (32
-and 33 checks), every own check passing (run record "Release 2.0, compact outline").
+head's (every later change to a shared file acts only where the compact outline's settings ask for it), the four
+databases came out with the DEF and GDS sums of their release notes, and `make signoff-1.1` to `make signoff-1.4`
+gave SIGNOFF PASS (32, 33, 33 and 33 checks), every own check passing (run record "Release 2.0, compact
+outline"). Their configurations now list under `[[retimed]]` only the MQ coder's registers whose next states
+differ from the RTL's. On the four databases rebuilt at 6d3f1d2 the rtl check passed with that entry, and their
+whole sign-off runs have not been repeated since (run record "Release 2.1, input ready and status snapshot").
 
 The RTL of release 1.1 is frozen at commit 3c4f6f2, and an RTL change needs a reason from a report, a review or
 a failing test.
 
 ## Open items
 
-- Release 2.0's spare cells are 2.2% of the placed cells (123 clusters), against the plan's estimate of about 1%.
+- Release 2.1's mean clock insertion of 3.540 ns at ss misses the project's target of 3.5 ns by 0.040 ns, and its
+  latest register sees 3.689 ns, under the 4.0 ns limit (`make cp-clocks`).
+- Release 2.1's spare cells are 2.2% of the placed cells (123 clusters), against the plan's estimate of about 1%.
   The compact outline's outer strips and channels hold address drivers and write-data logic far from the band,
   and keeping every logic cell within 150 um of a cluster takes that count (`make cp-spares`).
-- 18 of release 2.0's 246 spare flip-flops hang on a clock leaf whose nearest register is farther than another
-  leaf's, by up to 131 um, where the tree builder grouped them. Moved to the nearest leaf after the tree, they
-  raised the latest clock arrival from 3.72 to 4.50 ns, over the 4.0 ns limit (run record "Trial placement of
-  release 2.0").
-- Release 2.0's mean insertion of 3.496 ns meets the 3.5 ns target by 4 ps, and its latest register sees 3.720 ns
-  at ss (`make cp-clocks`). The utilization ceiling of 56% rests on one trial route at 55.16%.
-- CI takes 638 s on an idle machine at commit 68fb953, over release 1.4's 383 s, since release 2.0's flow group
-  shares the cores with the mutant groups (run record "Release 2.0, compact outline").
+- 23 of release 2.1's 246 spare flip-flops hang on a clock leaf whose nearest register is farther than another
+  leaf's, by up to 190 um, where the tree builder grouped them (`make cp-spares`).
+- `ID[11:8]` reads revision 2 in release 2.1 as in releases 1.2 to 2.0, since the locked bench expects it, so
+  software cannot tell the repaired release by the ID.
+- Releases 1.0 to 2.0 keep the two defects that release 2.1 repairs (Millau-T1 release notes, Open items of
+  release 2.0).
+- The utilization ceiling of 56% rests on one trial route at 55.16%.
+- CI passed at commit 14ad75c in 477 s while a sign-off run took eight cores (release 1.4: 383 s on an idle machine).
 - The place-and-route tool's timer counts an output's budget from the early clock arrival, which leaves its repair
   stages about 0.27 ns pessimistic on output setup. The routed report and release 2.0's SPEF use the open tools
   (run record "Timing correlation").
-- The SRAMs' share of release 1.4's saving, 15.7 mW of clock-pin power in the sign-off power run at d7076f3
-  against release 1.3's 37.2 mW, is an estimate on the views' flat clock-pin energy. Without it the tile would take 136.4 mW, over the
-  128.3 mW goal.
-- Release 1.4's hold is +0.042 ns at ff in shift mode and +0.087 ns in functional mode at a state SRAM's write
-  data, and its clock tree is 3.590 ns deep on average at ss, over the project's target of 3.5 ns (sign-off run at
-  d7076f3).
-- The placer puts part of engine 1's MQ coder into the rows below engine 1's state SRAM. Blockages there cost
-  0.38 mW against 0.06 mW for the coder's longer nets, so the rows stay open (run record "Trial placement of
-  release 1.4").
+- Release 1.4's own items, the SRAM clock-pin saving that rests on an estimate, its hold margins and its clock
+  insertion, and the MQ coder cells in the rows below engine 1's state SRAM, stand in the Millau-T1 release notes,
+  Open items of release 1.4.
+- The repair benches drive the distributor and the ring's two sides alone. The locked top-level bench, which stays
+  as it is, passes on the sources before and after the repairs.
 - At a 10 MHz `ring_clk`, `STATUS[8]` first reads 1 up to 397.7 ns (75 MHz grade) and 399.9 ns (83 MHz grade)
   after E4 of a core reset, against the interface's 250 ns. The run stands as a listed miss in
-  `tests/first_mask/misses` (`make eco1-first-mask`, `make 83mhz-first-mask`, `make lp-first-mask`).
+  `tests/first_mask/misses` (`make eco1-first-mask`, `make 83mhz-first-mask`, `make lp-first-mask`, `make
+  cp-first-mask`).
 - At 12.0 ns the sign-off bench's first_mask run no longer catches the planted fault that drops a `CONTROL` write
   at the fixing edge, and the first-mask bench judges it instead. Four of the fifteen mutants of the ECO's logic
   are caught only by the white-box benches (`make eco1-mutants`).
@@ -128,10 +137,11 @@ a failing test.
 The test command, which CI runs, is `make test`. It runs the model's tests, regenerates and compares the bench
 cases and builds the source copies and netlists that several releases read. It then runs one group of jobs for each
 release, the groups side by side and each group's jobs one after the other. The groups run the unit benches, the
-reset simulations and the first-mask benches on the releases' sources, release 1.4's sign-off bench, the hand-made
-mutants of releases 1.2 and 1.4 and the RTL proofs of releases 1.3 and 1.4. They take the flows of releases 1.1,
-1.3, 1.4 and 2.0 through scan stitching with the equivalence proof, the early sign-off and the floorplan check.
-Release 2.0 has release 1.4's RTL, so the RTL jobs of release 1.4 cover it. The runs of the frozen releases'
+reset simulations and the first-mask benches on the releases' sources, the sign-off bench of releases 1.4 and
+2.1, the hand-made mutants of releases 1.2 and 1.4 and the RTL proofs of releases 1.3 and 1.4. Release 2.1's
+repair benches also run on release 1.4's sources, where they must fail. The groups take the flows of releases
+1.1, 1.3, 1.4 and 2.1 through scan stitching with the equivalence proof, the early sign-off and the floorplan
+check. The runs of the frozen releases'
 sources against the locked bench are left to `make mutants`, `make eco1-bench` and `make 83mhz-bench`, whose
 checks each release's sign-off run also makes.
 
@@ -139,10 +149,11 @@ checks each release's sign-off run also makes.
 |---|---|
 | `make test` | the CI checks above |
 | `make signoff` | every release, the databases first and then two sign-off runs at a time; `SIGNOFF_FLAGS=--record` records the figures |
-| `make signoff-1.1`, `make signoff-1.2`, `make signoff-1.3`, `make signoff-1.4`, `make signoff-2.0` | one release's sign-off configuration and its own checks on its final database |
-| `make cp-finish`, `make cp-views`, `make cp-copy-views` | release 2.0's flow from synthesis to GDS in `build/compact/flow`, its views, and their copy to `views/compact` |
-| `make cp-place`, `make cp-timing`, `make cp-routed-timing` | release 2.0's flow to detailed placement, its placed timing at ss by path class, and the same on the routed database |
-| `make cp-signoff-checks` | the project's own checks on release 2.0's final database, `make cp-own-targets` the table of its own targets |
+| `make signoff-1.1`, `make signoff-1.2`, `make signoff-1.3`, `make signoff-1.4`, `make signoff-2.1` | one release's sign-off configuration and its own checks on its final database |
+| `make cp-finish`, `make cp-views`, `make cp-copy-views` | release 2.1's flow from synthesis to GDS in `build/compact/flow`, its views, and their copy to `views/compact`; with `CP_SOURCES=rtl_83mhz_low_power CP_DIR=build/compact_2_0`, release 2.0's |
+| `make cp-place`, `make cp-timing`, `make cp-routed-timing` | release 2.1's flow to detailed placement, its placed timing at ss by path class, and the same on the routed database |
+| `make cp-bench`, `make cp-unit`, `make cp-unit-before` | release 2.1's sources under the locked bench, its unit benches, and the repair benches on release 1.4's sources, where they must fail |
+| `make cp-signoff-checks` | the project's own checks on release 2.1's final database, `make cp-own-targets` the table of its own targets |
 | `make cp-congestion`, `make cp-spares`, `make cp-sram-hold`, `make cp-pin-order` | global-route usage by region, the spare-cell check, hold at the SRAM inputs at ff, the abstract's pin order against release 1.4's |
 | `make cp-picture` | the layout picture above |
 
@@ -161,7 +172,7 @@ every generated file and is never committed.
 
 | folder | contents |
 |---|---|
-| `rtl/`, `rtl_83mhz/`, `rtl_83mhz_low_power/` | the RTL of release 1.1, of release 1.3, and of releases 1.4 and 2.0 |
+| `rtl/`, `rtl_83mhz/`, `rtl_83mhz_low_power/`, `rtl_compact/` | the RTL of release 1.1, of release 1.3, of releases 1.4 and 2.0, and of release 2.1 |
 | `eco/` | release 1.2's patches on release 1.1 and the mutants of its logic |
 | `tb/`, `model/`, `tests/` | the testbench, the reference model, and the benches, faults and mutants |
 | `constraints/` | the SDC of each mode at 75 and 83 MHz |
