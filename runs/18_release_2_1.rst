@@ -28,7 +28,7 @@ DEF, GDS, netlists, SPEF and seven views of its release notes, since its tree ha
 
 CI (``.ci/run`` in a clean clone with an empty HOME) failed at commit a28a1c6 in 472 s on the floorplan check's
 error, in the new group ci-2.1-flow, and passed at commit 14ad75c in 477 s while the release's record run took
-eight cores.
+eight cores, and at commit 7546a95 in 577 s on an otherwise idle machine (release 2.0: 638 s).
 
 What was built
 --------------

@@ -77,7 +77,7 @@ repairs, which releases 1.0 to 1.4 share.
 
 **Release 1.4** gates the clock of each SRAM port and of the register groups that load on few cycles (Millau-T1
 specification, Release 1.4, lower power at 83 MHz). It was signed off with the release bars at commit d7076f3 (run
-record "Release 1.4").
+record "Release 1.4, lower power at 83 MHz").
 
 **Releases 1.1 to 1.3.** Release 1.2 fixes the mask of the first block after a core reset at one `ring_clk`
 edge (Millau-T1 interface, First block after a core reset) as a scripted ECO on release 1.1's database, release
@@ -109,7 +109,8 @@ a failing test.
 - Releases 1.0 to 2.0 keep the two defects that release 2.1 repairs (Millau-T1 release notes, Open items of
   release 2.0).
 - The utilization ceiling of 56% rests on one trial route at 55.16%.
-- CI passed at commit 14ad75c in 477 s while a sign-off run took eight cores (release 1.4: 383 s on an idle machine).
+- CI takes 577 s on an idle machine at commit 7546a95, over release 1.4's 383 s, since release 2.1's two groups
+  share the cores with the mutant groups.
 - The place-and-route tool's timer counts an output's budget from the early clock arrival, which leaves its repair
   stages about 0.27 ns pessimistic on output setup. The routed report and release 2.0's SPEF use the open tools
   (run record "Timing correlation").
