@@ -48,7 +48,10 @@ the layout, and ``signoff run signoff/millau_t1_compact.toml --release`` gave
 SIGNOFF PASS with the release bars (32 checks passed, faults 14 of 14, record 17
 of 17, in 2,341 s). Every own check of the release passed on the same database,
 with the mean insertion a listed miss of the project's own target (run record
-"Release 2.1, input ready and status snapshot").
+"Release 2.1, input ready and status snapshot"). Releases 1.1 to 1.4 were signed
+off again from a clean checkout of commit 3c8ec7f, with the narrowed
+``[[retimed]]`` entries (SIGNOFF PASS, 32, 33, 33 and 33 checks, every own check
+passing, the DEF and GDS sums of their notes).
 
 Results of release 2.1
 ----------------------

@@ -91,7 +91,11 @@ each engine. It left undecided, and rested on random runs, a few bits of ``a_reg
 ``a_reg`` included, so no ``a_reg`` bit needs the entry. The same narrowed entry stands in the configurations of
 releases 1.1 to 1.4. On their databases, rebuilt from this commit's files (``make finish views eco1-views
 eco1-synth 83mhz-views 83mhz-synth lp-views lp-synth``), ``--only rtl`` passed for each (88, 93, 86 and 80 s).
-Their whole sign-off runs were not repeated.
+A clean checkout of commit 3c8ec7f then rebuilt the four databases to the DEF and GDS sums of their release notes
+(1.1 ``78e613ad…`` and ``e0ab11b0…``, 1.2 ``0e2f670a…`` and ``839dfef7…``, 1.3 ``035935cd…`` and ``7f06112e…``,
+1.4 ``8034df22…`` and ``c7f36821…``). ``make signoff-1.3`` and ``make signoff-1.4`` side by side gave SIGNOFF PASS
+(33 checks each, 3,240 s together) and ``make signoff-1.1`` and ``make signoff-1.2`` side by side SIGNOFF PASS (32
+and 33 checks, 2,815 s), the rtl check among them, every own check passing.
 
 Clock stage
 -----------
@@ -177,8 +181,6 @@ What failed or went unchecked
 - The floorplan check stopped with an error on release 2.1's stitched netlist, on a ``bufinv`` that hangs on a scan
   flop's output and has no X pin (CI at a28a1c6, exit 2). It follows a chain now only through cells with an X
   output (commit 14ad75c); the record run's copy of the die-over-goal fault still had the old script.
-- The whole sign-off runs of releases 1.1 to 1.4 were not repeated with the narrowed ``[[retimed]]`` entry; their
-  rtl checks were.
 - The repair benches run on the repaired modules alone, and the locked top-level bench, which must stay as it is,
   passes on both the old and the new sources. The stop-then-reset sequence is tested at the distributor, not through
   the ring.

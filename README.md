@@ -44,11 +44,11 @@ The targets tables of releases 2.0, 1.4, 1.3 and 1.2.1 stand in the Millau-T1 re
 
 | release | grade | outline | status | signing run |
 |---|---|---|---|---|
-| 1.1 | 75 MHz | 4,416.22 x 1,486.08 um | signed off, again at 3ccd862 | `make signoff SIGNOFF_FLAGS=--record` at c2eba09 |
-| 1.2 | 75 MHz, functional ECO on 1.1 | 4,416.22 x 1,486.08 um | signed off, again at 3ccd862 | the ECO half of `make signoff` at 358d601 |
+| 1.1 | 75 MHz | 4,416.22 x 1,486.08 um | signed off, again at 3c8ec7f | `make signoff SIGNOFF_FLAGS=--record` at c2eba09 |
+| 1.2 | 75 MHz, functional ECO on 1.1 | 4,416.22 x 1,486.08 um | signed off, again at 3c8ec7f | the ECO half of `make signoff` at 358d601 |
 | 1.2.1 | 75 MHz, 1.2's layout | 4,416.22 x 1,486.08 um | signed off | `make signoff SIGNOFF_FLAGS=--record` at 2229cd8 |
-| 1.3 | 83 MHz | 4,416.22 x 1,486.08 um | signed off, again at 3ccd862 | `make signoff-1.3 SIGNOFF_FLAGS=--record` at 359e914 |
-| 1.4 | 83 MHz, lower power | 4,416.22 x 1,486.08 um | signed off, again at 3ccd862 | `make signoff-1.4 SIGNOFF_FLAGS=--record` at d7076f3 |
+| 1.3 | 83 MHz | 4,416.22 x 1,486.08 um | signed off, again at 3c8ec7f | `make signoff-1.3 SIGNOFF_FLAGS=--record` at 359e914 |
+| 1.4 | 83 MHz, lower power | 4,416.22 x 1,486.08 um | signed off, again at 3c8ec7f | `make signoff-1.4 SIGNOFF_FLAGS=--record` at d7076f3 |
 | 2.0 | 83 MHz, lower power, spare cells | 3,965.66 x 1,321.92 um | signed off, rebuilt to its sums at a28a1c6 | `signoff run signoff/millau_t1_compact.toml --release` at cd65841 |
 | 2.1 | 2.0 with the input-ready and status-snapshot repairs | 3,965.66 x 1,321.92 um | signed off | `signoff run signoff/millau_t1_compact.toml --release` at 5112059 |
 
@@ -89,8 +89,10 @@ head's (every later change to a shared file acts only where the compact outline'
 databases came out with the DEF and GDS sums of their release notes, and `make signoff-1.1` to `make signoff-1.4`
 gave SIGNOFF PASS (32, 33, 33 and 33 checks), every own check passing (run record "Release 2.0, compact
 outline"). Their configurations now list under `[[retimed]]` only the MQ coder's registers whose next states
-differ from the RTL's. On the four databases rebuilt at 6d3f1d2 the rtl check passed with that entry, and their
-whole sign-off runs have not been repeated since (run record "Release 2.1, input ready and status snapshot").
+differ from the RTL's. From a clean checkout of commit 3c8ec7f the four databases came out with the same sums
+again, `make signoff-1.3` and `make signoff-1.4` side by side gave SIGNOFF PASS (33 checks each) and `make
+signoff-1.1` and `make signoff-1.2` side by side SIGNOFF PASS (32 and 33 checks), every own check passing (run
+record "Release 2.1, input ready and status snapshot").
 
 The RTL of release 1.1 is frozen at commit 3c4f6f2, and an RTL change needs a reason from a report, a review or
 a failing test.
