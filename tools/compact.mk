@@ -15,10 +15,13 @@ $(CP_STAMP): $(ECO1_STAMP) $(call digest,$(CP_RTL))
 	cp -r $(ECO1_SRC)/tests/reset $(ECO1_SRC)/tests/scan $(CP_SRC)/tests/
 	sha256sum $(CP_RTL) > $@
 
-# The first-mask bench at the grade's period, with the runs and listed misses of the 83 MHz grade.
+# The first-mask bench at the grade's period and at 13.333 ns, for a chip that runs the core at 75 MHz, with the
+# runs and listed misses of the earlier grades.
 cp-first-mask: cp-src
 	$(MAKE) --no-print-directory eco1-first-mask FIRST_MASK_SRC=$(CP_SRC) FIRST_MASK_OUT=$(CP_DIR)/first_mask \
 	  FIRST_MASK_PLUSARGS=+period_ns=$(G83_PERIOD_NS)
+	$(MAKE) --no-print-directory eco1-first-mask FIRST_MASK_SRC=$(CP_SRC) FIRST_MASK_OUT=$(CP_DIR)/first_mask_13333 \
+	  FIRST_MASK_PLUSARGS=+period_ns=13.333
 
 # The unit benches of the repaired distributor and crossings, and the patched ring node's bench, on the release's
 # sources. The first two must fail on release 1.4's sources, which have neither repair.
