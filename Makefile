@@ -142,19 +142,21 @@ ci-2.1-flow:
 	$(MAKE) -j1 cp-early cp-equiv cp-check-floorplan
 
 # SIGN-OFF
-# Release 1.1's database, the ECO of release 1.2 on it, the 83 MHz grade of release 1.3, its lower-power release
-# 1.4 and the compact release 2.1, each with its own sign-off configuration and own checks. The databases are built
-# first, one after the other, and two sign-off runs then go side by side, each at SIGNOFF_CORES threads.
-.PHONY: signoff-databases signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-2.1
+# make signoff signs off release 2.1, the release for the chip, with its own checks. Releases 1.0 to 2.0 are
+# withdrawn, and signoff-withdrawn rebuilds and signs off four of their databases for their records: release 1.1's,
+# the ECO of release 1.2 on it, the 83 MHz grade of release 1.3 and its lower-power release 1.4. Those databases are
+# built first, one after the other, and two sign-off runs then go side by side, each at SIGNOFF_CORES threads.
+.PHONY: signoff-withdrawn signoff-databases signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-2.1
 
-signoff:
+signoff: signoff-2.1
+
+signoff-withdrawn:
 	$(MAKE) -j1 signoff-databases
-	$(MAKE) -j2 signoff-2.1 signoff-1.4
-	$(MAKE) -j2 signoff-1.3 signoff-1.2
-	$(MAKE) -j1 signoff-1.1
+	$(MAKE) -j2 signoff-1.4 signoff-1.3
+	$(MAKE) -j2 signoff-1.2 signoff-1.1
 
 signoff-databases:
-	$(MAKE) -j1 finish views eco1-views eco1-synth 83mhz-views 83mhz-synth lp-views lp-synth cp-views cp-synth
+	$(MAKE) -j1 finish views eco1-views eco1-synth 83mhz-views 83mhz-synth lp-views lp-synth
 
 signoff-1.1: finish views
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
