@@ -17,7 +17,7 @@ port buffer and no logic between.
 =================== ===== ===== ======= ====================================================
 port                dir   width side    meaning
 =================== ===== ===== ======= ====================================================
-clk                 in    1     west    core clock, 75 MHz
+clk                 in    1     west    core clock, up to 83.3 MHz
 rst_n               in    1     west    core reset, active low
 ring_clk            in    1     west    ring clock, 20 MHz, asynchronous to clk
 ring_rst_n          in    1     west    ring reset, active low
@@ -50,8 +50,9 @@ scan_out            out   8     west    scan chain outputs
 In normal operation ``scan_en`` is low. ``scan_in`` is read only while
 ``scan_en`` is high.
 
-In the 83 MHz speed grade ``clk`` runs at 83.3 MHz (12.0 ns), with the same
-ports and the same ``ring_clk`` (Millau-T1 specification, 83 MHz speed grade).
+Release 2.1 is timed for ``clk`` at 83.3 MHz (12.0 ns) and also serves a chip
+that runs it at 75 MHz (13.333 ns). Times below are given for both periods where
+they differ (Millau-T1 specification, 83 MHz speed grade).
 
 Coefficient input
 =================
@@ -372,9 +373,8 @@ A write to ``CONTROL`` completes at the ``ring_clk`` edge at which ``CONTROL``
 takes its value, the edge after the last byte of its frame. The core shows to the
 ring domain, as a level through a two-flop synchronizer, whether it is ready for
 the mask of its first block. It is not ready from E4 of a core reset. After the
-release it waits 16 ``clk`` cycles (213 ns) and then becomes ready in the first
-cycle in which it sees no control request. In the 83 MHz speed grade the 16
-cycles take 192 ns (Millau-T1 specification, 83 MHz speed grade). A request
+release it waits 16 ``clk`` cycles (192 ns at 12.0 ns, 213 ns at 13.333 ns) and
+then becomes ready in the first cycle in which it sees no control request. A request
 still up from before the reset is acknowledged first, and the mask that it
 carries is taken but does not raise ``in_ready``.
 
@@ -389,7 +389,7 @@ and clears the pending mark. The core raises ``in_ready`` only after it has
 taken a marked transfer while ready, and uses that mask for the first block.
 From the first ``clk`` edge that samples ``rst_n`` high to ``in_ready`` takes 21 to
 23 ``clk`` cycles and two or three ``ring_clk`` cycles (0.35 to 0.43 us at 12.0 ns
-and 20 MHz). A transfer in flight at the release must end before the fixing
+and 0.38 to 0.46 us at 13.333 ns, with ``ring_clk`` at 20 MHz). A transfer in flight at the release must end before the fixing
 edge, which adds at most seven ``ring_clk`` cycles (0.35 us at 20 MHz).
 
 - A write that completes before the fixing edge, or at it, is carried by the

@@ -2,6 +2,46 @@
 Millau-T1 release notes
 ==========================
 
+Releases offered
+================
+
+Release 2.1 is the release for the chip. Releases 1.0 to 2.0 are withdrawn
+because of two defects that release 2.1 repairs, and release 2.1 takes their
+place, the 75 MHz grade's included.
+
+- ``in_ready`` can rise for one cycle while a beat that ends a block still waits
+  in the distributor's input slice. A beat is then taken before the zero beats
+  of a block that ended early, or after the open block's last beat while no
+  engine is enabled, and a ring master that stops the input and resets the core
+  loses the next block.
+- Right after a core reset the core reloads its status snapshot while the ring
+  node can still capture on the request from before the reset, so that a read
+  can return a word that the core never had and error events can be lost.
+
+======= ================================ =========================================
+release grade                            status
+======= ================================ =========================================
+1.0     75 MHz                           withdrawn, release 2.1 in its place
+1.1     75 MHz                           withdrawn, release 2.1 in its place
+1.2     75 MHz, functional ECO on 1.1    withdrawn, release 2.1 in its place
+1.2.1   75 MHz, release 1.2's layout     withdrawn, release 2.1 in its place
+1.3     83 MHz                           withdrawn, release 2.1 in its place
+1.4     83 MHz, lower power              withdrawn, release 2.1 in its place
+2.0     83 MHz, compact outline          withdrawn, release 2.1 in its place
+2.1     2.0 with both repairs            offered
+======= ================================ =========================================
+
+A chip that runs the core clock at 75 MHz takes release 2.1, whose limits are the
+75 MHz grade's or tighter ones (Millau-T1 specification). Release 2.1 is signed
+off at 12.0 ns. At 13.333 ns the workload takes the same 45,898 cycles
+(26.42 Msample/s), and the crossing and first-mask benches pass with the listed
+miss of ``STATUS[8]`` at a 10 MHz ``ring_clk`` (``make cp-unit``, ``make
+cp-first-mask``). Its outline, pins and views are not the 75 MHz grade's.
+
+The withdrawn releases' sources, flows, sign-off configurations and views stay in
+the repository for their records, and their sections below keep the figures with
+which they were released.
+
 Release 2.1
 ===========
 
@@ -10,9 +50,9 @@ specification, Release 2.1, input ready and status snapshot), laid out again
 by release 2.0's flow on the same outline and pins. Its abstract has release
 2.0's pins, so it takes release 2.0's slot in the chip, with its own timing
 models. The locked bench passes unchanged, and the revision in ``ID[11:8]``
-stays 2. Release 2.0 stays as released and rebuilds from the same repository
-to the sums of its notes with ``make cp-views CP_SOURCES=rtl_83mhz_low_power
-CP_DIR=build/compact_2_0``.
+stays 2. ``make cp-views CP_SOURCES=rtl_83mhz_low_power
+CP_DIR=build/compact_2_0`` rebuilds the withdrawn release 2.0 to the sums of its
+notes.
 
 What changed and why:
 
@@ -112,16 +152,44 @@ Open items of release 2.1
 
 - The mean clock insertion at ss is 3.540 ns, over the project's own target
   of 3.5 ns and under the 4.0 ns limit.
-- The spare cells are 2.2% of the placed cells, and 23 of the 246
-  spare flip-flops hang on a clock leaf whose nearest register is farther than
-  another leaf's, by up to 190 um.
-- The open items of release 2.0 apply, but the input-ready and status-snapshot
-  defects, which are repaired here, and its clock insertion and spare
-  flip-flop figures, which are those above.
-
+- The spare cells are 2.2% of the placed cells, twice the plan's estimate,
+  because the outer strips and channels of the compact outline hold logic far
+  from the band and every logic cell is kept within 150 um of a cluster. 23 of
+  the 246 spare flip-flops hang on a clock leaf whose nearest register is
+  farther than another leaf's, by up to 190 um.
+- The starting utilization of 55.12% misses the requirement's 44%, and the
+  ceiling of 56% rests on one trial route at 55.16%.
+- ``ID[11:8]`` reads 2, so software cannot tell the release from releases 1.2 to
+  2.0 by the ID.
+- The abstract's met4 obstruction reaches the east die edge, on which reserved
+  track k = 862 lies (x = 3,965.66 um), and covers the inner 0.15 um of a chip
+  wire on it. The layout keeps the track empty.
+- The repair benches drive the distributor and the ring's two sides alone, and
+  the locked bench passes before and after the repairs. The snapshot repair's
+  margin, 52 ns at 10 MHz and 12.0 ns, is derived, not measured.
+- At a 10 MHz ``ring_clk``, ``STATUS[8]`` first reads 1 up to 399.9 ns after E4
+  at 12.0 ns and 397.7 ns at 13.333 ns, against the interface's 250 ns, which
+  holds for 16 MHz or faster. The first-mask bench's run slow_ring is a listed
+  miss.
+- At 12.0 ns the sign-off bench's first_mask run does not catch the planted
+  fault that drops a write at the fixing edge, and the first-mask bench does.
+  Four of the fifteen mutants of the first-mask logic are caught only by the
+  white-box benches.
+- The place-and-route tool's timer stays 0.27 ns pessimistic on output setup in
+  the repair stages.
+- FIFO stalls at Laplacian mean 1000 miss the aim of under 1%: 728 of 69,632
+  coding cycles (1.05%) at the unit bench's seed, 0.97% to 1.39% over seeds 1
+  to 8. The item stands in the pending list.
+- The SRAM address pins see 28.7 to 32.0 ps at tt and 43.1 to 48.1 ps at ss
+  and are listed under ``[[timing.macro_pin]]``. SRAM timing, power and IR drop
+  are estimates on typical-only views, DRC did not check density, and DRC and
+  LVS treat the SRAMs as black boxes.
 
 Release 2.0
 ===========
+
+Withdrawn because of the input-ready and status-snapshot defects, with release
+2.1 in its place (Releases offered).
 
 Release 2.0 is release 1.4 on a compact outline of 3,965.66 by 1,321.92 um
 (5,242,285 um2, 20% below the 6.563 mm2 of every earlier release), with spare
@@ -130,8 +198,7 @@ compact outline). The RTL, function, clocks, port budgets, power goal and
 manufacturability rules are release 1.4's, and the locked bench passes
 unchanged. The pins keep their sides, layers, shapes and order at new
 positions, so the release ships a new abstract and is not a drop-in part for
-release 1.4. Releases 1.1 to 1.4 stay as released and rebuild from the same
-repository to the sums of their notes.
+release 1.4.
 
 What changed and why:
 
@@ -264,12 +331,13 @@ Open items of release 2.0
 Release 1.4
 ===========
 
+Withdrawn because of the input-ready and status-snapshot defects, with release
+2.1 in its place (Releases offered).
+
 Release 1.4 is the 83 MHz grade of release 1.3 with its power recovered, a
 drop-in replacement for it: the same function under the locked bench, the same
 outline, pins and pin order, the same 12.0 ns core clock and every limit of the
-grade (Millau-T1 specification, Release 1.4, lower power at 83 MHz). Releases
-1.1, 1.2 and 1.3 stay as released and rebuild from the same repository to the
-sums of their notes.
+grade (Millau-T1 specification, Release 1.4, lower power at 83 MHz).
 
 What changed and why:
 
@@ -378,11 +446,12 @@ Open items of release 1.4
 Release 1.3
 ===========
 
+Withdrawn because of the input-ready and status-snapshot defects, with release
+2.1 in its place (Releases offered).
+
 Release 1.3 is the 83 MHz speed grade of the tile: release 1.2's function built
 anew from synthesis to GDS at a 12.0 ns core clock, on release 1.2's outline and
-pins (Millau-T1 specification, 83 MHz speed grade). The 75 MHz grade stays as
-release 1.2.1, and both 75 MHz releases rebuild from the same repository to the
-sums below.
+pins (Millau-T1 specification, 83 MHz speed grade).
 
 What changed and why:
 
@@ -485,6 +554,9 @@ Open items of release 1.3
 
 Release 1.2.1
 =============
+
+Withdrawn because of the input-ready and status-snapshot defects, with release
+2.1 in its place (Releases offered).
 
 Release 1.2.1 adds tests of the ECO's logic and hand-off timing models for both
 modes. The layout is that of release 1.2: the ECO's DEF and GDS keep their sums,
@@ -590,10 +662,13 @@ Open items of release 1.2.1
   31.5 ps at tt and 43.2 to 47.5 ps at ss (``make sram-slew`` on the ECO).
 - SRAM timing, power and IR drop are estimates, DRC did not check density, and
   DRC and LVS treat the SRAMs as black boxes.
-- The input-ready and status-snapshot defects listed for release 2.0 apply.
+- The input-ready and status-snapshot defects (Releases offered).
 
 Release 1.2
 ===========
+
+Withdrawn because of the input-ready and status-snapshot defects, with release
+2.1 in its place (Releases offered).
 
 Release 1.2 is a functional ECO on the signed-off layout of release 1.1. After a
 core reset the ring node now fixes the engine mask of the first block at one
@@ -715,10 +790,13 @@ Open items of release 1.2
 - SRAM timing, power and IR drop are estimates, the timing models are 0.4 to
   2.8 ns optimistic on the reset pins, DRC did not check density, and DRC and
   LVS treat the SRAMs as black boxes.
-- The input-ready and status-snapshot defects listed for release 2.0 apply.
+- The input-ready and status-snapshot defects (Releases offered).
 
 Release 1.1
 ===========
+
+Withdrawn because of the input-ready and status-snapshot defects, with release
+2.1 in its place (Releases offered).
 
 Release 1.1 times the whole scan test. Up to release 1.0 the shift constraints
 held ``scan_en`` high by case analysis, so the scan enable network, the test
@@ -842,13 +920,16 @@ Open items of release 1.1
 - The timing models describe the functional mode and are 0.4 to 2.8 ns
   optimistic on the reset pins, which must be budgeted from flat timing.
 - DRC did not check density, and DRC and LVS treat the SRAMs as black boxes.
-- The input-ready and status-snapshot defects listed for release 2.0 apply.
+- The input-ready and status-snapshot defects (Releases offered).
 
 Closed: the capture cycle across ``clk`` and ``ring_clk``, open at release 1.0,
 is timed at setup and hold, with the figures above.
 
 Release 1.0
 ===========
+
+Withdrawn because of the input-ready and status-snapshot defects, with release
+2.1 in its place (Releases offered).
 
 Release 1.0 is the routed Millau-T1 tile with three engines (``ENGINES = 3``)
 in sky130hd at 75 MHz, signed off in both modes at ss, tt and ff. The RTL is
@@ -948,12 +1029,12 @@ Open items of release 1.0
 - A capture cycle across the ``clk`` and ``ring_clk`` domains with both clock
   pins on the tester's clock is not timed for hold.
 - DRC did not check density, and DRC and LVS treat the SRAMs as black boxes.
-- The input-ready and status-snapshot defects listed for release 2.0 apply.
+- The input-ready and status-snapshot defects (Releases offered).
 
-Targets tables of the earlier releases
-======================================
+Targets tables of the withdrawn releases
+========================================
 
-For releases 1.4, 1.3 and 1.2.1 the tables below give every target with its
+For the withdrawn releases 1.4, 1.3 and 1.2.1 the tables below give every target with its
 specification, the measured figure and the check that gave it.
 
 83 MHz grade with lower power, release 1.4

@@ -7,15 +7,43 @@ code-blocks of 16-bit sign-magnitude coefficients from the wavelet transform on
 its west edge, codes each block with the JPEG 2000 bit-plane coder and MQ coder
 (ISO/IEC 15444-1 Annex C and Annex D, all mode switches off), and sends the
 codewords with their pass lengths to rate control on its east edge. The tile is
-one flat level, ``millau_t1``, built in the sky130hd library at 75 MHz. It
-contains three code-block engines and nine SRAM macros. The tile comes in two
-speed grades with the same outline and pins, the 75 MHz grade (releases 1.1 and
-1.2) and the 83 MHz grade (release 1.3, see 83 MHz speed grade below). Release 1.4
-is the 83 MHz grade with its power recovered (see Release 1.4, lower power at
-83 MHz below), release 2.0 puts release 1.4 on a compact outline with spare
-cells (see Release 2.0, compact outline below), and release 2.1 repairs its input
-ready and its status snapshot (see Release 2.1, input ready and status snapshot
-below).
+one flat level, ``millau_t1``, in the sky130hd library, designed for a 75 MHz
+core clock. It contains three code-block engines and nine SRAM macros. The
+sections below give the design as first built and then the changes of each later
+release.
+
+Release 2.1 is the release for the chip. It runs the core clock at up to
+83.3 MHz (12.0 ns) on a compact outline with spare cells (see Release 2.1, input
+ready and status snapshot below) and takes the place of every earlier release.
+Releases 1.0 to 2.0 are withdrawn because of two defects that release 2.1
+repairs. In them ``in_ready`` can rise for one cycle while a beat that ends a
+block still waits in the distributor, and the first status snapshot after a core
+reset can be reloaded while the ring node captures it.
+
+======= =========================== ========================= ========================
+release grade                       outline (um)              status
+======= =========================== ========================= ========================
+1.0     75 MHz                      4,416.22 x 1,486.08       withdrawn, see 2.1
+1.1     75 MHz                      4,416.22 x 1,486.08       withdrawn, see 2.1
+1.2     75 MHz, functional ECO      4,416.22 x 1,486.08       withdrawn, see 2.1
+1.2.1   75 MHz, 1.2's layout        4,416.22 x 1,486.08       withdrawn, see 2.1
+1.3     83 MHz                      4,416.22 x 1,486.08       withdrawn, see 2.1
+1.4     83 MHz, lower power         4,416.22 x 1,486.08       withdrawn, see 2.1
+2.0     83 MHz, compact outline     3,965.66 x 1,321.92       withdrawn, see 2.1
+2.1     2.0 with the two repairs    3,965.66 x 1,321.92       offered
+======= =========================== ========================= ========================
+
+The 75 MHz grade is withdrawn with the others, and a chip that runs the core
+clock at 75 MHz takes release 2.1. Every limit of release 2.1 is the 75 MHz
+grade's or a tighter one. The uncertainties, port budgets, ring and scan clocks,
+manufacturability rules, IR limit and routing layers are the same. The period
+and the crossing bound are 12.0 ns against 13.333 and 13.3 ns, the throughput
+goal is 28.9 Msample/s against 26.0, the die at most 5.25 mm2 against
+6.563 mm2, and a power goal of 128.3 mW is added. The workload takes the same
+45,898 cycles, 26.42 Msample/s at 75 MHz. Release 2.1 is signed off at 12.0 ns,
+and its crossing and first-mask benches also run at 13.333 ns. The chip must
+take release 2.1's outline, pins and views, since none of them is the 75 MHz
+grade's.
 
 The ports and registers are specified in the Millau-T1 interface.
 

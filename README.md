@@ -3,11 +3,10 @@
 Millau-T1 is the JPEG 2000 tier-1 block-coder tile of a digital radiography encoder, one flat level, `millau_t1`,
 in sky130hd with nine OpenRAM SRAMs. It takes 32x32 code-blocks of 16-bit sign-magnitude wavelet coefficients on
 its west edge, codes them with three column-parallel bit-plane coders and two-symbol MQ coders, and sends the
-codewords, tagged by block and with their pass lengths, to rate control on its east edge. Releases 1.1 to 1.2.1
-run it at 75 MHz and releases 1.3 and 1.4 at 83 MHz on one outline, release 1.4 with gated clocks that take 24%
-less power on the workload. Release 2.0 puts release 1.4 on a compact outline, 20% smaller, with spare cells and
-new pin positions, and release 2.1 repairs its input ready after a block-ending beat and its first status
-snapshot after a core reset.
+codewords, tagged by block and with their pass lengths, to rate control on its east edge. Release 2.1 is the
+release for the chip. It runs the core clock at up to 83.3 MHz, with gated clocks, on a compact outline with spare
+cells. Releases 1.0 to 2.0, the 75 MHz grade among them, are withdrawn because of two defects that release 2.1
+repairs, and release 2.1 takes their place.
 
 <img src="doc/millau_t1_compact_layout.png" width="640" alt="The routed tile of release 2.1 on its compact outline">
 
@@ -16,6 +15,11 @@ snapshot after a core reset.
 The specification's limits stand in `signoff/millau_t1_compact.limits.toml`, and the project's own targets are
 marked as such. The results come from the sign-off run of release 2.1 with the release bars in a clean checkout of
 5112059 and its own checks on the same database (run record "Release 2.1, input ready and status snapshot").
+
+A chip that runs the core clock at the requirement's 75 MHz takes release 2.1. Each of its limits is the 75 MHz
+grade's or a tighter one (Millau-T1 specification), the workload takes the same 45,898 cycles (26.42 Msample/s at
+75 MHz against the 75 MHz grade's 26.0), and the crossing and first-mask benches also run at 13.333 ns. Release
+2.1 is signed off at 12.0 ns, not at 13.333 ns.
 
 | target | specification | release 2.1 result |
 |---|---|---|
@@ -38,102 +42,89 @@ marked as such. The results come from the sign-off run of release 2.1 with the r
 | DRC, LVS, routing, antennas | signals up to met4, supplies up to met5 | clean |
 | Function | release 1.4's with the two repairs, under the locked bench | locked bench at 12.0 ns on both netlists, coverage, mutants, equivalence; unit benches of both repairs, which fail on release 2.0's sources (`make cp-unit`, `make cp-unit-before`) |
 
-The targets tables of releases 2.0, 1.4, 1.3 and 1.2.1 stand in the Millau-T1 release notes.
+The targets tables of the withdrawn releases 2.0, 1.4, 1.3 and 1.2.1 stand in the Millau-T1 release notes.
 
 ## Releases
 
-| release | grade | outline | status | signing run |
+| release | grade | outline | status | last signed off or rebuilt |
 |---|---|---|---|---|
-| 1.1 | 75 MHz | 4,416.22 x 1,486.08 um | signed off, again at 3c8ec7f | `make signoff SIGNOFF_FLAGS=--record` at c2eba09 |
-| 1.2 | 75 MHz, functional ECO on 1.1 | 4,416.22 x 1,486.08 um | signed off, again at 3c8ec7f | the ECO half of `make signoff` at 358d601 |
-| 1.2.1 | 75 MHz, 1.2's layout | 4,416.22 x 1,486.08 um | signed off | `make signoff SIGNOFF_FLAGS=--record` at 2229cd8 |
-| 1.3 | 83 MHz | 4,416.22 x 1,486.08 um | signed off, again at 3c8ec7f | `make signoff-1.3 SIGNOFF_FLAGS=--record` at 359e914 |
-| 1.4 | 83 MHz, lower power | 4,416.22 x 1,486.08 um | signed off, again at 3c8ec7f | `make signoff-1.4 SIGNOFF_FLAGS=--record` at d7076f3 |
-| 2.0 | 83 MHz, lower power, spare cells | 3,965.66 x 1,321.92 um | signed off, rebuilt to its sums at a28a1c6 | `signoff run signoff/millau_t1_compact.toml --release` at cd65841 |
-| 2.1 | 2.0 with the input-ready and status-snapshot repairs | 3,965.66 x 1,321.92 um | signed off | `signoff run signoff/millau_t1_compact.toml --release` at 5112059 |
+| 1.0 | 75 MHz | 4,416.22 x 1,486.08 um | withdrawn because of the two defects; release 2.1 takes its place | `make finish views` at 55e94b0 |
+| 1.1 | 75 MHz | 4,416.22 x 1,486.08 um | withdrawn because of the two defects; release 2.1 takes its place | `make signoff-1.1` at 3c8ec7f |
+| 1.2 | 75 MHz, functional ECO on 1.1 | 4,416.22 x 1,486.08 um | withdrawn because of the two defects; release 2.1 takes its place | `make signoff-1.2` at 3c8ec7f |
+| 1.2.1 | 75 MHz, 1.2's layout | 4,416.22 x 1,486.08 um | withdrawn because of the two defects; release 2.1 takes its place | `make signoff-1.2` at 3c8ec7f |
+| 1.3 | 83 MHz | 4,416.22 x 1,486.08 um | withdrawn because of the two defects; release 2.1 takes its place | `make signoff-1.3` at 3c8ec7f |
+| 1.4 | 83 MHz, lower power | 4,416.22 x 1,486.08 um | withdrawn because of the two defects; release 2.1 takes its place | `make signoff-1.4` at 3c8ec7f |
+| 2.0 | 83 MHz, lower power, spare cells | 3,965.66 x 1,321.92 um | withdrawn because of the two defects; release 2.1 takes its place | `make cp-views CP_SOURCES=rtl_83mhz_low_power CP_DIR=build/compact_2_0` at a28a1c6 |
+| 2.1 | 2.0 with the input-ready and status-snapshot repairs | 3,965.66 x 1,321.92 um | signed off, offered | `signoff run signoff/millau_t1_compact.toml --release` at 5112059 |
+
+The two defects are these. In releases 1.0 to 2.0 `in_ready` can rise for one cycle while a beat that ends a block
+still waits in the distributor's input slice, so that a beat is taken before the zero beats of a block that ended
+early, or after the open block's last beat while no engine is enabled. A ring master that stops the input, waits
+for the open block and resets the core then loses the next block. After a core reset the core also reloads its
+status snapshot at once, while the ring node can still capture on the request from before the reset, so that a
+read of `STATUS` or a counter can return a word that the core never had.
 
 ## Status
 
 **Release 2.1** is release 2.0 with two repairs of the RTL in `rtl_compact/` (Millau-T1 specification, Release
 2.1, input ready and status snapshot). `in_ready` stays low from the cycle after a beat that ends a block early
 until the zero beats have been added, and while no engine is enabled and no block is open, and the core takes its
-first status snapshot after a core reset only once its 16-cycle wait has run. It is laid out again by release
-2.0's flow on the same outline and pins, and its abstract has release 2.0's pins. From a clean checkout of commit
-a28a1c6 with an empty build folder, `make cp-views` built the release and `signoff run
-signoff/millau_t1_compact.toml --record` passed every check but one fault copy, whose floorplan check stopped on
-a cell that commit 14ad75c handles. In the same checkout, moved to commit 5112059, which changes no input of the
-layout, `signoff run signoff/millau_t1_compact.toml --release` gave SIGNOFF PASS (32 checks passed, faults 14 of
-14, record 17 of 17) in 2,341 s, and every own check passed on the same database, six of the seven own targets
-met and the mean insertion a listed miss (`make cp-own-targets`). The release's DEF, GDS, SPEF and netlists equal
-the working tree's build (sums in the release notes).
+first status snapshot after a core reset only once its 16-cycle wait has run. It is laid out by release 2.0's flow
+on the same outline and pins. In a clean checkout of commit 5112059, `signoff run signoff/millau_t1_compact.toml
+--release` gave SIGNOFF PASS (32 checks passed, faults 14 of 14, record 17 of 17) in 2,341 s, and every own check
+passed on the same database, six of the seven own targets met and the mean insertion a listed miss (`make
+cp-own-targets`). The release's DEF, GDS, SPEF, netlists and views equal the working tree's build (sums in the
+release notes).
 
-**Release 2.0** takes release 1.4's RTL and function unchanged onto a compact outline, with spare cells for
-metal-only changes (Millau-T1 specification, Release 2.0, compact outline). Its pins keep release 1.4's sides,
-layers and order at new positions, so it is not a drop-in part for release 1.4. It was signed off with the release
-bars at commit cd65841 (run record "Release 2.0, compact outline"). `make cp-views CP_SOURCES=rtl_83mhz_low_power
-CP_DIR=build/compact_2_0` rebuilds it, and at a28a1c6 gave the DEF, GDS, SPEF, netlist and view sums of its
-release notes. Its views stand in `views/release_2_0`, and its release notes list the two defects that release 2.1
-repairs, which releases 1.0 to 1.4 share.
-
-**Release 1.4** gates the clock of each SRAM port and of the register groups that load on few cycles (Millau-T1
-specification, Release 1.4, lower power at 83 MHz). It was signed off with the release bars at commit d7076f3 (run
-record "Release 1.4, lower power at 83 MHz").
-
-**Releases 1.1 to 1.3.** Release 1.2 fixes the mask of the first block after a core reset at one `ring_clk`
-edge (Millau-T1 interface, First block after a core reset) as a scripted ECO on release 1.1's database, release
-1.2.1 adds tests of the ECO's logic and timing models of both modes, and release 1.3 meets release 1.2's RTL at
-12.0 ns on the same die and pins.
-
-**Releases 1.1 to 1.4 again.** From a clean checkout of commit 3ccd862, whose files for those releases act as the
-head's (every later change to a shared file acts only where the compact outline's settings ask for it), the four
-databases came out with the DEF and GDS sums of their release notes, and `make signoff-1.1` to `make signoff-1.4`
-gave SIGNOFF PASS (32, 33, 33 and 33 checks), every own check passing (run record "Release 2.0, compact
-outline"). Their configurations now list under `[[retimed]]` only the MQ coder's registers whose next states
-differ from the RTL's. From a clean checkout of commit 3c8ec7f the four databases came out with the same sums
-again, `make signoff-1.3` and `make signoff-1.4` side by side gave SIGNOFF PASS (33 checks each) and `make
-signoff-1.1` and `make signoff-1.2` side by side SIGNOFF PASS (32 and 33 checks), every own check passing (run
-record "Release 2.1, input ready and status snapshot").
+**Withdrawn releases.** Releases 1.0 to 2.0 are withdrawn because of the two defects above, and release 2.1 takes
+their place, the 75 MHz grade included. Their sources, flows, sign-off configurations and views stay in the tree
+for their records, and no chip should take them. `make signoff-withdrawn` rebuilds and signs off releases 1.1 to
+1.4, which last gave SIGNOFF PASS from a clean checkout of commit 3c8ec7f, and release 2.0 last rebuilt to the sums
+of its notes at commit a28a1c6. CI still takes their flows and benches through the checks that a shared script can
+break (Building and checking).
 
 The RTL of release 1.1 is frozen at commit 3c4f6f2, and an RTL change needs a reason from a report, a review or
 a failing test.
 
 ## Open items
 
-- Release 2.1's mean clock insertion of 3.540 ns at ss misses the project's target of 3.5 ns by 0.040 ns, and its
-  latest register sees 3.689 ns, under the 4.0 ns limit (`make cp-clocks`).
-- Release 2.1's spare cells are 2.2% of the placed cells (123 clusters), against the plan's estimate of about 1%.
-  The compact outline's outer strips and channels hold address drivers and write-data logic far from the band,
-  and keeping every logic cell within 150 um of a cluster takes that count (`make cp-spares`).
-- 23 of release 2.1's 246 spare flip-flops hang on a clock leaf whose nearest register is farther than another
-  leaf's, by up to 190 um, where the tree builder grouped them (`make cp-spares`).
-- `ID[11:8]` reads revision 2 in release 2.1 as in releases 1.2 to 2.0, since the locked bench expects it, so
-  software cannot tell the repaired release by the ID.
-- Releases 1.0 to 2.0 keep the two defects that release 2.1 repairs (Millau-T1 release notes, Open items of
-  release 2.0).
-- The utilization ceiling of 56% rests on one trial route at 55.16%.
-- CI takes 577 s on an idle machine at commit 7546a95, over release 1.4's 383 s, since release 2.1's two groups
-  share the cores with the mutant groups.
+All items are release 2.1's.
+
+- The mean clock insertion of 3.540 ns at ss misses the project's target of 3.5 ns by 0.040 ns, and the latest
+  register sees 3.689 ns, under the 4.0 ns limit (`make cp-clocks`).
+- The spare cells are 2.2% of the placed cells (123 clusters), against the plan's estimate of about 1%. The compact
+  outline's outer strips and channels hold address drivers and write-data logic far from the band, and keeping
+  every logic cell within 150 um of a cluster takes that count (`make cp-spares`).
+- 23 of the 246 spare flip-flops hang on a clock leaf whose nearest register is farther than another leaf's, by up
+  to 190 um, where the tree builder grouped them (`make cp-spares`).
+- `ID[11:8]` reads revision 2, as in releases 1.2 to 2.0, since the locked bench expects it, so software cannot
+  tell release 2.1 from the withdrawn releases by the ID.
+- The starting utilization of 55.12% misses the requirement's 44%, since the compact outline is set from the
+  die-area goal, and the project's ceiling of 56% rests on one trial route at 55.16%.
+- The reserved met4 track k = 862 lies on the east die edge, x = 3,965.66 um. The layout keeps it empty, but the
+  abstract's met4 obstruction reaches the edge and covers the inner 0.15 um of a chip wire on that track
+  (Millau-T1 integration notes, Placement and reserved tracks).
+- CI takes 577 s on an idle machine at commit 7546a95, since release 2.1's two groups share the cores with the
+  groups of the withdrawn releases and the mutant groups.
 - The place-and-route tool's timer counts an output's budget from the early clock arrival, which leaves its repair
-  stages about 0.27 ns pessimistic on output setup. The routed report and release 2.0's SPEF use the open tools
+  stages about 0.27 ns pessimistic on output setup. The routed report and the release's SPEF use the open tools
   (run record "Timing correlation").
-- Release 1.4's own items, the SRAM clock-pin saving that rests on an estimate, its hold margins and its clock
-  insertion, and the MQ coder cells in the rows below engine 1's state SRAM, stand in the Millau-T1 release notes,
-  Open items of release 1.4.
 - The repair benches drive the distributor and the ring's two sides alone. The locked top-level bench, which stays
-  as it is, passes on the sources before and after the repairs.
-- At a 10 MHz `ring_clk`, `STATUS[8]` first reads 1 up to 397.7 ns (75 MHz grade) and 399.9 ns (83 MHz grade)
-  after E4 of a core reset, against the interface's 250 ns. The run stands as a listed miss in
-  `tests/first_mask/misses` (`make eco1-first-mask`, `make 83mhz-first-mask`, `make lp-first-mask`, `make
+  as it is, passes on the sources before and after the repairs. The snapshot repair's own margin, 52 ns at 10 MHz
+  and 12.0 ns, is derived in the specification, not measured.
+- At a 10 MHz `ring_clk`, `STATUS[8]` first reads 1 up to 399.9 ns after E4 of a core reset at 12.0 ns and 397.7 ns
+  at 13.333 ns, against the interface's 250 ns. The run stands as a listed miss in `tests/first_mask/misses` (`make
   cp-first-mask`).
-- At 12.0 ns the sign-off bench's first_mask run no longer catches the planted fault that drops a `CONTROL` write
-  at the fixing edge, and the first-mask bench judges it instead. Four of the fifteen mutants of the ECO's logic
-  are caught only by the white-box benches (`make eco1-mutants`).
+- At 12.0 ns the sign-off bench's first_mask run does not catch the planted fault that drops a `CONTROL` write at
+  the fixing edge, and the first-mask bench judges it instead. Four of the fifteen mutants of the ring node's
+  first-mask logic, which release 2.1 carries unchanged from release 1.2, are caught only by the white-box benches
+  (`make eco1-mutants`).
 - FIFO stalls at Laplacian mean 1000 miss the aim of under 1%, with 728 of 69,632 coding cycles (1.05%) at the
   unit bench's seed and 0.97% to 1.39% over seeds 1 to 8 (`make -C tests/unit/coder stalls`). The item stands in
   `signoff/pending`.
-- The SRAM address pins see 43.2 to 48.1 ps at ss against the views' 40 ps (`make sram-slew` in both grades).
-  SRAM timing, power and IR drop are estimates on typical-only views, DRC does not check density, and DRC and LVS
-  treat the SRAMs as black boxes.
+- The SRAM address pins see 43.1 to 48.1 ps at ss against the views' 40 ps (`make cp-generic
+  CP_TARGET=sram-slew`). SRAM timing, power and IR drop are estimates on typical-only views, DRC does not check
+  density, and DRC and LVS treat the SRAMs as black boxes.
 
 ## Building and checking
 
@@ -144,18 +135,19 @@ reset simulations and the first-mask benches on the releases' sources, the sign-
 2.1, the hand-made mutants of releases 1.2 and 1.4 and the RTL proofs of releases 1.3 and 1.4. Release 2.1's
 repair benches also run on release 1.4's sources, where they must fail. The groups take the flows of releases
 1.1, 1.3, 1.4 and 2.1 through scan stitching with the equivalence proof, the early sign-off and the floorplan
-check. The runs of the frozen releases'
-sources against the locked bench are left to `make mutants`, `make eco1-bench` and `make 83mhz-bench`, whose
-checks each release's sign-off run also makes.
+check. The groups of the withdrawn releases keep the jobs that a change to a script or bench that release 2.1
+shares with them can break. The runs of the frozen releases' sources against the locked bench are left to `make
+mutants`, `make eco1-bench` and `make 83mhz-bench`, whose checks each release's sign-off run also makes.
 
 | target | what it does |
 |---|---|
 | `make test` | the CI checks above |
-| `make signoff` | every release, the databases first and then two sign-off runs at a time; `SIGNOFF_FLAGS=--record` records the figures |
-| `make signoff-1.1`, `make signoff-1.2`, `make signoff-1.3`, `make signoff-1.4`, `make signoff-2.1` | one release's sign-off configuration and its own checks on its final database |
+| `make signoff` | release 2.1 from synthesis to GDS and views, its sign-off run and its own checks (`make signoff-2.1`); `SIGNOFF_FLAGS=--record` records the figures |
+| `make signoff-withdrawn` | the withdrawn releases 1.1 to 1.4, their databases first and then two sign-off runs at a time, for their records |
+| `make signoff-1.1`, `make signoff-1.2`, `make signoff-1.3`, `make signoff-1.4` | one withdrawn release's sign-off configuration and its own checks on its final database |
 | `make cp-finish`, `make cp-views`, `make cp-copy-views` | release 2.1's flow from synthesis to GDS in `build/compact/flow`, its views, and their copy to `views/compact`; with `CP_SOURCES=rtl_83mhz_low_power CP_DIR=build/compact_2_0`, release 2.0's |
 | `make cp-place`, `make cp-timing`, `make cp-routed-timing` | release 2.1's flow to detailed placement, its placed timing at ss by path class, and the same on the routed database |
-| `make cp-bench`, `make cp-unit`, `make cp-unit-before` | release 2.1's sources under the locked bench, its unit benches, and the repair benches on release 1.4's sources, where they must fail |
+| `make cp-bench`, `make cp-unit`, `make cp-unit-before`, `make cp-first-mask` | release 2.1's sources under the locked bench, its unit benches, the repair benches on release 1.4's sources, where they must fail, and the first-mask bench at 12.0 and 13.333 ns |
 | `make cp-signoff-checks` | the project's own checks on release 2.1's final database, `make cp-own-targets` the table of its own targets |
 | `make cp-congestion`, `make cp-spares`, `make cp-sram-hold`, `make cp-pin-order` | global-route usage by region, the spare-cell check, hold at the SRAM inputs at ff, the abstract's pin order against release 1.4's |
 | `make cp-picture` | the layout picture above |
@@ -175,14 +167,14 @@ every generated file and is never committed.
 
 | folder | contents |
 |---|---|
-| `rtl/`, `rtl_83mhz/`, `rtl_83mhz_low_power/`, `rtl_compact/` | the RTL of release 1.1, of release 1.3, of releases 1.4 and 2.0, and of release 2.1 |
+| `rtl_compact/`, `rtl/`, `rtl_83mhz/`, `rtl_83mhz_low_power/` | the RTL of release 2.1, and that of the withdrawn releases 1.1, 1.3, and 1.4 and 2.0 |
 | `eco/` | release 1.2's patches on release 1.1 and the mutants of its logic |
 | `tb/`, `model/`, `tests/` | the testbench, the reference model, and the benches, faults and mutants |
 | `constraints/` | the SDC of each mode at 75 and 83 MHz |
 | `flow/` | the layout stages, with each release's settings and make include |
 | `scripts/` | the project's own checks and small utilities |
 | `signoff/` | each release's sign-off configuration and locked limits, and the pending list |
-| `views/` | the committed small views of each release |
+| `views/` | the committed small views of release 2.1 in `views/compact`, and those of the withdrawn releases |
 | `doc/` | specification, interface, integration notes, design review and release notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | the tool layer |
