@@ -28,4 +28,5 @@ record                           commit  stage reached          setup       TNS 
 16_trial_placement_compact.rst   5096ac6 2.0, routed            +0.674 func 0.000 +0.093 0        1934 (0) die 5.242 mm2, start 55.16%
 17_release_2_0.rst               cd65841 2.0, clean, PASS       +0.674 func 0.000 +0.093 0        0 (0)    cells 0.607 mm2, 61,123 placed
 18_release_2_1.rst               5112059 2.1, clean, PASS       +0.801 func 0.000 +0.114 0        0 (0)    cells 0.604 mm2, 61,773 placed
+19_withdrawn_releases.rst        630371e 2.1, clean, PASS       +0.801 func 0.000 +0.114 0        0 (0)    1.0 to 2.0 withdrawn
 ================================ ======= ====================== =========== ===== ====== ======== ======== ====================================

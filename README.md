@@ -73,8 +73,9 @@ first status snapshot after a core reset only once its 16-cycle wait has run. It
 on the same outline and pins. In a clean checkout of commit 5112059, `signoff run signoff/millau_t1_compact.toml
 --release` gave SIGNOFF PASS (32 checks passed, faults 14 of 14, record 17 of 17) in 2,341 s, and every own check
 passed on the same database, six of the seven own targets met and the mean insertion a listed miss (`make
-cp-own-targets`). The release's DEF, GDS, SPEF, netlists and views equal the working tree's build (sums in the
-release notes).
+cp-own-targets`). A clean checkout of commit 630371e rebuilt the release to the same DEF, GDS, SPEF, netlists and
+views (sums in the release notes) and gave SIGNOFF PASS with the release bars again, every own check passing (run
+record "Releases 1.0 to 2.0 withdrawn, release 2.1 for the 75 MHz chip").
 
 **Withdrawn releases.** Releases 1.0 to 2.0 are withdrawn because of the two defects above, and release 2.1 takes
 their place, the 75 MHz grade included. Their sources, flows, sign-off configurations and views stay in the tree
@@ -104,8 +105,9 @@ All items are release 2.1's.
 - The reserved met4 track k = 862 lies on the east die edge, x = 3,965.66 um. The layout keeps it empty, but the
   abstract's met4 obstruction reaches the edge and covers the inner 0.15 um of a chip wire on that track
   (Millau-T1 integration notes, Placement and reserved tracks).
-- CI takes 577 s on an idle machine at commit 7546a95, since release 2.1's two groups share the cores with the
-  groups of the withdrawn releases and the mutant groups.
+- CI took 402 s at commit 630371e, with a build of release 2.1 running beside it, and 577 s on an idle machine at
+  commit 7546a95, since release 2.1's two groups share the cores with the groups of the withdrawn releases and the
+  mutant groups.
 - The place-and-route tool's timer counts an output's budget from the early clock arrival, which leaves its repair
   stages about 0.27 ns pessimistic on output setup. The routed report and the release's SPEF use the open tools
   (run record "Timing correlation").
